@@ -89,3 +89,8 @@ max = 1300
 [[goal]]
 figure = "bench_live_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 52 % starting utilization, 1.6 : 1, 191.592 x 121.50 um die
+[[goal]]
+figure = "die_area_um2"
+max = 23300

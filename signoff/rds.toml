@@ -98,8 +98,3 @@ top_layer = "M7"
 [[retimed]]
 registers = ["u_fetch.ar_queue_*"]
 reason = "queue entries written under a one-hot pointer whose complementary bits synthesis shares"
-
-# the outline fixed at RTL freeze, 52 % starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 23300
