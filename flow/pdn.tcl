@@ -31,12 +31,21 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # macros
 # their supply pins are M4 bars across the whole macro, crossed here by M5 straps that join M6.
 # The grid ends at the outline, so that the core straps still reach the rails beside it.
-define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters \
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells fakeram_256x128 \
     -starts_with POWER
 add_pdn_stripe -grid macro_grid -layer M5 -width $m5_strap_width -pitch $macro_strap_pitch \
     -spacing [expr {$macro_strap_pitch / 2 - $m5_strap_width}] -offset $macro_strap_offset
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
+
+# reorder macros
+# They draw the most current per area, so their M5 straps stand at half the pitch.
+define_pdn_grid -name reorder_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -starts_with POWER
+add_pdn_stripe -grid reorder_grid -layer M5 -width $m5_strap_width -pitch $reorder_strap_pitch \
+    -spacing [expr {$reorder_strap_pitch / 2 - $m5_strap_width}] -offset $reorder_strap_offset
+add_pdn_connect -grid reorder_grid -layers {M4 M5}
+add_pdn_connect -grid reorder_grid -layers {M5 M6}
 
 pdngen
 

@@ -74,6 +74,8 @@ set ring_spacing 0.2
 set ring_offset 0.3
 set macro_strap_pitch 4.32
 set macro_strap_offset 1.08
+set reorder_strap_pitch 2.16
+set reorder_strap_offset 0.54
 set m6_m7_cut_pitch {0.34 0.08}
 
 # placement
