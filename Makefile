@@ -11,6 +11,8 @@ include tools/tools.mk
 -include ci.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
+-include tests/formal/formal.mk
 
 PLATFORM := build/platform
 RDS := build/rds
@@ -96,7 +98,7 @@ clean:
 
 # whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff signoff-checks
-signoff-checks: backend-checks check-scan check-scan-fault check-x check-x-fault
+signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal
 
 signoff: final views signoff-checks
 	signoff run signoff/rds.toml -j $(THREADS)

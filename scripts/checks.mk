@@ -12,7 +12,7 @@ CELL_MODELS := $(CHECKS)/cells/liberty_cells.v $(CHECKS)/cells/physical_cells.v
 NETLIST_MODELS := $(CELL_MODELS) tb/cells/icg_model.sv model/fakeregfile_128x64.sv model/fakeram_256x128.sv
 PHYSICAL_CELLS := TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10
 
-.PHONY: check-scan check-x check-scan-fault check-x-fault
+.PHONY: check-scan check-x check-scan-fault check-scan-fault-gate check-x-fault
 
 # cell models from the libraries that synthesis maps to
 # the clock gate has no function there, so the project's own model stands in for it
@@ -74,6 +74,23 @@ check-scan-fault: $(CELL_MODELS)
 	grep -Eq '^SCAN FAIL chain 4: [0-9]+ of [0-9]+ bits at scan_out\[4\] differ' $(CHECKS)/scan_fault/check.log || \
 	    { echo "check-scan-fault: the shift did not fail on chain 4"; exit 1; }; \
 	echo "check-scan-fault: the cut chain was refused as expected"
+
+# SE of context 0's clock gate inverted, which stops the clock of the gate's flops in shift
+check-scan-fault-gate: $(CELL_MODELS)
+	@test -f $(CHECK_NETLIST) || { echo "check-scan-fault-gate: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_fault_gate
+	python3 tests/cases/netlist_fault.py gate $(CHECK_NETLIST) $(CHECKS)/scan_fault_gate/netlist.v > $(CHECKS)/scan_fault_gate/fault.txt
+	@cat $(CHECKS)/scan_fault_gate/fault.txt
+	@status=0; \
+	$(CHECKS_MAKE) check-scan CHECK_NETLIST=$(CHECKS)/scan_fault_gate/netlist.v SCAN_DIR=$(CHECKS)/scan_fault_gate \
+	    > $(CHECKS)/scan_fault_gate/check.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/scan_fault_gate/check.log; \
+	test $$status -ne 0 || { echo "check-scan-fault-gate: the broken netlist passed"; exit 1; }; \
+	expected=$$(sed -n 's/^chains behind the gate: //p' $(CHECKS)/scan_fault_gate/fault.txt); \
+	failed=$$(sed -En 's/^SCAN FAIL chain ([0-9]+): [0-9]+ of [0-9]+ bits at scan_out.*/\1/p' $(CHECKS)/scan_fault_gate/check.log | sort -n | uniq | xargs); \
+	test -n "$$expected" && test "$$failed" = "$$expected" || \
+	    { echo "check-scan-fault-gate: chains '$$failed' failed where '$$expected' hold the gate's flops"; exit 1; }; \
+	echo "check-scan-fault-gate: chains $$failed, which hold the gate's flops, failed as expected"
 
 check-x-fault: $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "check-x-fault: no netlist $(CHECK_NETLIST)"; exit 1; }

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""usage: netlist_fault.py scan|xcheck NETLIST OUTPUT
+"""usage: netlist_fault.py scan|xcheck|gate NETLIST OUTPUT
 
-scan ties SI of the middle flop of chain 4 low, xcheck ties D of the flop behind isp_tvalid to x.
+scan ties SI of the middle flop of chain 4 low, xcheck ties D of the flop behind isp_tvalid to x,
+gate inverts SE of context 0's clock gate and prints the chains whose flops that gate clocks.
 """
 
 import os
@@ -14,6 +15,8 @@ import scan_chains  # noqa: E402
 
 SCAN_CHAIN = 4
 X_OUTPUT = "isp_tvalid"
+CLOCK_GATE = "u_context[0].u_context.u_clock_gate.u_icg"
+INVERTER = "INVx1_ASAP7_75t_R"
 
 
 def reconnect(text, instance, pin, net):
@@ -41,8 +44,49 @@ def flop_behind(netlist, net):
     raise SystemExit(f"no flop within 16 buffers of {net}")
 
 
+def add_inverter(text, name, source, target):
+    # the new net is declared ahead of every use
+    first_wire = re.search(r"^\s*wire\s", text, re.M)
+    if first_wire is None:
+        raise SystemExit("no wire declarations")
+    end = text.rindex("endmodule")
+    instance = f" {INVERTER} {name} (.A({source}),\n    .Y({target}));\n"
+    text = text[:end] + instance + text[end:]
+    return text[:first_wire.start()] + f" wire {target};\n" + text[first_wire.start():]
+
+
+def gated_chains(netlist, gate):
+    # flops clocked through the gate, over the clock tree's buffers
+    flops = set()
+    frontier = [netlist.pins[gate]["GCLK"]]
+    reached = set()
+    while frontier:
+        net = frontier.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            if netlist.kind(name) in ("buffer", "inverter") and pin == "A":
+                frontier.append(netlist.output_net(name))
+            elif netlist.masters[name].startswith(scan_chains.SCAN_FLOP) and pin == "CLK":
+                flops.add(name)
+    if not flops:
+        raise SystemExit(f"{gate} clocks no scan flop")
+
+    chains = []
+    index = 0
+    while f"scan_in[{index}]" in netlist.loads:
+        chain_flops, _inverters, note = scan_chains.trace(netlist, index)
+        if note:
+            raise SystemExit(f"chain {index} is broken already: {note}")
+        if flops.intersection(chain_flops):
+            chains.append(index)
+        index += 1
+    return flops, chains
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("scan", "xcheck"):
+    if len(sys.argv) != 4 or sys.argv[1] not in ("scan", "xcheck", "gate"):
         raise SystemExit(__doc__.strip())
     mode, source, output = sys.argv[1:]
     netlist = scan_chains.Netlist(source)
@@ -57,6 +101,16 @@ def main():
         victim = flops[position]
         text = reconnect(text, victim, "SI", "1'b0")
         print(f"SI of {victim} (chain {SCAN_CHAIN}, flop {position + 1} of {len(flops)}) tied low")
+    elif mode == "gate":
+        if not netlist.masters.get(CLOCK_GATE, "").startswith("ICG"):
+            raise SystemExit(f"no clock gate {CLOCK_GATE}")
+        flops, chains = gated_chains(netlist, CLOCK_GATE)
+        scan_enable = netlist.pins[CLOCK_GATE]["SE"]
+        inverted = "scan_fault_se_inverted"
+        text = reconnect(text, CLOCK_GATE, "SE", inverted)
+        text = add_inverter(text, "scan_fault_se_inverter", scan_enable, inverted)
+        print(f"SE of {CLOCK_GATE} inverted from {scan_enable}, the gate clocks {len(flops)} scan flops")
+        print("chains behind the gate: " + " ".join(str(chain) for chain in chains))
     else:
         victim = flop_behind(netlist, X_OUTPUT)
         text = reconnect(text, victim, "D", "1'bx")

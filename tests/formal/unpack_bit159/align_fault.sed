@@ -1,0 +1,1 @@
+s/|| frame_addr\[4:0\] != 5'd0) begin/) begin/
