@@ -58,12 +58,17 @@ $(BACKEND_RESULTS)/final.odb $(BACKEND_RESULTS)/final.def $(BACKEND_RESULTS)/fin
 		flow/final.tcl flow/checks.tcl $(BACKEND_RESULTS)/eco.odb build/platform/layers.map $(BACKEND_COMMON)
 	$(call run_stage,final)
 
-# picture from the DEF, which the open tool reads
-picture-final: $(BACKEND_REPORTS)/final.png
+# routed picture from the DEF, which the open tool reads
+# A run record takes its own copy, for example ROUTED_PICTURE=runs/07-routed.png. At 0.1 um a
+# pixel the picture is about 4.6 MB, and 0.2 um keeps a committed copy near a quarter of that.
+ROUTED_PICTURE ?= $(BACKEND_REPORTS)/final.png
+ROUTED_PICTURE_RESOLUTION ?= 0.1
+picture-final: $(ROUTED_PICTURE)
 
-$(BACKEND_REPORTS)/final.png: flow/picture.tcl $(BACKEND_RESULTS)/final.def
-	@mkdir -p $(BACKEND_LOGS)
-	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+$(ROUTED_PICTURE): flow/picture.tcl $(BACKEND_RESULTS)/final.def
+	@mkdir -p $(BACKEND_LOGS) $(@D)
+	PICTURE_STAGE=final PICTURE_FILE=$@ PICTURE_RESOLUTION=$(ROUTED_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(BACKEND_LOGS)/picture_final.log 2>&1 || { tail -n 20 $(BACKEND_LOGS)/picture_final.log; exit 1; }
 
 # checks on the final layout
@@ -119,13 +124,17 @@ clock-report: $(BACKEND_RESULTS)/final.odb
 	cat $(BACKEND_REPORTS)/clock_report.txt; \
 	exit $$status
 
-# the small picture of the README
+# floorplan picture of the README, drawn in Python from the cells and nets that the open tool lists
+FLOORPLAN_DATA := $(BACKEND_SCRATCH)/floorplan_picture.txt
 doc-picture: doc/layout.png
 
-doc/layout.png: flow/picture.tcl $(BACKEND_RESULTS)/final.def
-	PICTURE_STAGE=final PICTURE_RESOLUTION=0.3 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	    > $(BACKEND_LOGS)/picture_doc.log 2>&1 || { tail -n 20 $(BACKEND_LOGS)/picture_doc.log; exit 1; }
+doc/layout.png: flow/picture_floorplan.tcl flow/picture_floorplan.py $(BACKEND_RESULTS)/final.def
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_SCRATCH)
+	PICTURE_STAGE=final PICTURE_DATA=$(FLOORPLAN_DATA) openroad -no_init -no_splash -threads $(THREADS) \
+	    -exit flow/picture_floorplan.tcl > $(BACKEND_LOGS)/picture_doc.log 2>&1 \
+	    || { tail -n 20 $(BACKEND_LOGS)/picture_doc.log; exit 1; }
+	$(PYTHON_EXE) flow/picture_floorplan.py $(FLOORPLAN_DATA) $@ | tee -a $(BACKEND_LOGS)/picture_doc.log; \
+	    exit $${PIPESTATUS[0]}
 
 # hand-off views: abstract, timing model and parasitics for each corner, netlist, GDS and SDC
 VIEW_CORNERS := SS TT FF
