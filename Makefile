@@ -100,5 +100,7 @@ clean:
 .PHONY: signoff signoff-checks
 signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: final views signoff-checks
-	signoff run signoff/rds.toml -j $(THREADS)
+	signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS)
