@@ -29,7 +29,9 @@ Resets
 ======
 
 Both resets are active low. They may be asserted at any time and released at
-any time, since each is synchronized inside the block to its own clock.
+any time. Each is released inside the block through a two-flop synchronizer on
+its own clock, and the cam synchronizer takes cam_rst_n AND core_rst_n. The
+minimum low times below are derived in the Plan, section Minimum lengths.
 
 ==========  =====================================================  ==========================================
 Reset       ARESETn of                                             Minimum low time
@@ -142,59 +144,201 @@ The ISP may hold isp_tready low at any time. Each live FIFO absorbs about
 the camera is held back. The ISP lands the port straight in its line memories,
 so its side of the port uses 65% of the period in each direction (812.5 ps).
 
-Port timing
-===========
+Block integration
+=================
 
-=====================  ======  ==================  ===================
-Group                  Side    Outside, inputs     Outside, outputs
-=====================  ======  ==================  ===================
-cmd_*, cmd_rsp_*, irq  south   40% (500 ps)        40% (500 ps)
-mem_*                  north   50% (625 ps)        45% (562.5 ps)
-live0_*, live1_*       west    45% (844.2 ps)      40% (750.4 ps)
-isp_*                  east    65% (812.5 ps)      65% (812.5 ps)
-scan ports             south   40% in shift        40% in shift
-=====================  ======  ==================  ===================
+The block is delivered as a hard macro for the seven-layer stack, with its
+outline, pins and supply fixed by the final layout. ``make views`` writes the
+views below into build/rds/views/, and ``make views-readback`` reads them back
+as a parent would (see Read-back).
 
-Inputs are driven as by BUFx2_ASAP7_75t_R. Outputs are timed into 10 fF on the
-ISP port and 5 fF elsewhere. Every input is registered next to its pin and
-every output comes from a register.
+Views
+-----
 
-Power and stack
-===============
+===================  ===================  ========  ================  ===============================================================
+View                 File                 Target    Corner            Limits
+===================  ===================  ========  ================  ===============================================================
+GDS                  rds.gds              views                       the macros are empty cells, to be filled from their own GDS
+Abstract (LEF)       rds.lef              views                       M1 to M7 blocked over the whole outline, no detail inside
+Timing model         rds_SS.lib           views     SS 0.63 V 100 C   ports only, functional mode only, no -through or -to exceptions
+Timing model         rds_TT.lib           views     TT 0.70 V 25 C    as SS
+Timing model         rds_FF.lib           views     FF 0.77 V 0 C     as SS
+Parasitics (SPEF)    rds_SS.spef,         views     SS, TT, FF        one set of extraction rules serves every corner
+                     rds_TT.spef,
+                     rds_FF.spef
+Netlist              rds.v                views                       scan-inserted, with fill and tap cells that have no Liberty view
+SDC                  rds_func.sdc,        views                       they source the sign-off command's SDC helper for at_mean_arrival
+                     rds_shift.sdc
+Scan chains          rds_scan_chains.txt  views                       taken from the stitched layout
+Stack script         flow/platform.tcl    platform                    the kit's DRC and LVS decks apply unchanged
+===================  ===================  ========  ================  ===============================================================
 
-The block uses M1 to M7 of the seven-layer stack, so the parent cannot route
-over it. VDD and VSS enter at M7 feed points on a 30 um pitch for each rail.
-The block keeps its static drop within 3% of the supply from those points, and
-the parent's drop to them must be budgeted at the parent level. The block has
-one supply domain.
+Each timing model and its SPEF come from a session of their own, whose
+target is the model's file (build/rds/views/rds_SS.lib, for example). The
+other views come from the SS session, and the scan chains from a session of
+their own.
 
-Test
-====
+Outline and pins
+----------------
 
-Ten scan chains run through every flop but the reset synchronizers, chains 0
-to 7 on core_clk and 8 and 9 on cam_clk. In functional mode scan_en and
-test_mode must be 0. In shift mode both are 1, and test_mode puts both resets
-under the control of the reset pins.
+The outline is 191.592 x 121.5 um. Its pins lie on the edges as below, on the
+block's own tracks, each 0.024 um wide and reaching 0.084 um into the block.
 
-Hand-off views
-==============
+=====  =====  =====  ==========================================================================================
+Side   Layer  Pins   Ports
+=====  =====  =====  ==========================================================================================
+north  M5     324    mem_*
+east   M4     139    isp_*
+south  M5     159    cmd_*, cmd_rsp_*, cmd_irq, core_clk, core_rst_n, scan_en, test_mode, scan_in, scan_out
+west   M4     138    live0_*, live1_*, cam_clk, cam_rst_n
+=====  =====  =====  ==========================================================================================
 
-``make views`` builds these views from the final layout into build/rds/views/.
+The block is placed unmirrored (R0), with its origin on a multiple of
+0.192 um in x and 0.048 um in y, so that its M4 and M5 pins and its M7
+straps lie on the parent's tracks. The block uses M1 to M7. Its signals run
+on M2 to M7 and its grid's straps on M5 to M7, and the abstract blocks M1 to
+M7 over the whole outline, so the parent routes nothing over the block and
+its wires end at the edge pins.
 
-=====================  ============================================================
-View                   Contents
-=====================  ============================================================
-GDS                    final layout, no shape above M7; the macros are empty cells to be filled from their own GDS
-LEF                    abstract with pins, obstructions and supply pins up to M7
-Liberty                timing model at SS 0.63 V 100 C, FF and typical
-Netlist                scan-inserted gate-level netlist
-SPEF                   extracted parasitics per corner
-SDC                    one file per mode, func and shift
-Stack script           derives the seven-layer set-up from the installed kit
-=====================  ============================================================
+Supply
+------
+
+VDD and VSS are pins on M7 only, as straps 0.544 um wide that run the height
+of the core, each rail every 6 um. The block has one supply domain. The parent
+lands its supply from above M7 on the feed points below, one for each rail
+every 30 um in x and y, in block coordinates from the outline's lower left
+corner. The block's own static drop is given from these points, so the
+parent's drop to them adds to it.
+
+====  ============================  ============================  ======
+Rail  Columns, x (um)               Rows, y (um)                  Points
+====  ============================  ============================  ======
+VDD   9.552 + 30 k, k = 0 to 5      15.75 + 30 k, k = 0 to 3      24
+VSS   24.552 + 30 k, k = 0 to 5     15.75 + 30 k, k = 0 to 3      24
+====  ============================  ============================  ======
+
+Port budgets
+------------
+
+The parent's logic outside each port must meet the budgets below, which are
+the shares of the period that constraints/rds_func.sdc gives to the outside
+(set_input_delay and set_output_delay). For an output the budget includes the
+setup time of the parent's register.
+
+=====================  ======  ======  ======================  ======================
+Group                  Side    Clock   Outside, inputs         Outside, outputs
+=====================  ======  ======  ======================  ======================
+cmd_*, cmd_rsp_*, irq  south   core    40% (500 ps)            40% (500 ps)
+mem_*                  north   core    50% (625 ps)            45% (562.5 ps)
+live0_*, live1_*       west    cam     45% (844.2 ps)          40% (750.4 ps)
+isp_*                  east    core    65% (812.5 ps)          65% (812.5 ps)
+scan_in, scan_out      south   both    40% of 10 ns in shift   40% of 10 ns in shift
+=====================  ======  ======  ======================  ======================
+
+The budgets count from the mean clock arrival at the block's registers, so
+the parent's tree must clock its port registers at that arrival. The clock
+report of the final layout gives these insertion delays from the clock pins.
+
+=========  ======  =========================  ==============
+Clock      Corner  Registers                  Macros
+=========  ======  =========================  ==============
+core_clk   SS      236 to 258 ps, mean 247    249 to 266 ps
+core_clk   FF      136 to 152 ps, mean 144    147 to 156 ps
+cam_clk    SS      99 to 106 ps, mean 103     111 to 112 ps
+cam_clk    FF      58 to 64 ps, mean 61       65 to 66 ps
+=========  ======  =========================  ==============
+
+Inputs are timed as driven by BUFx2_ASAP7_75t_R, and outputs into 10 fF on
+the ISP port and 5 fF elsewhere. Setup has a clock uncertainty of 3% of the
+period and hold one of 8 ps, with 5% on-chip variation. Every input is
+registered next to its pin and every output comes from a register. The
+resets have no budget, because their assertion is asynchronous and their
+release is synchronized inside the block (see Resets). mem_arsize and
+mem_arburst are constant and have no timing arcs.
+
+Clock and reset pins
+--------------------
+
+core_clk and core_rst_n enter on the south edge, cam_clk and cam_rst_n on the
+west edge. Each clock pin drives the block's own tree, whose insertion delays
+are given above, and the parent balances its own tree to them. The resets are
+asynchronous inputs with the minimum low times given in Resets. In test mode
+they bypass their synchronizers (see Test).
+
+Timing models
+-------------
 
 Each timing model is written in a session with its corner alone, from the
-functional SDC without its input driver. The models leave out path exceptions
-with -through or -to, which makes them tighter than the block on the
-crossings between core_clk and cam_clk. The macros have typical timing views
-only, so arcs through them are estimates.
+final layout with its extracted parasitics and the functional SDC without
+its input driver. It gives a setup and a hold arc from the clock pin to every
+input and an early and a late clock-to-output arc to every output, as tables
+of the clock pin's slew and the load, and these arcs contain the block's clock
+insertion. The setup and hold arcs hold the SDC's 5% derate. The
+clock-to-output arcs do not, so the parent derates the block's instance as its
+other cells.
+
+The models leave out path exceptions with -through or -to, which makes them
+tighter than the block on the crossings between core_clk and cam_clk. They
+are written in functional mode only. The macros have typical timing views
+only, so arcs through them are estimates. No port path of the ISP or fabric
+port passes a macro.
+
+The read-back of the run 06 layout timed the ports of the ISP and fabric both
+through the models and through the block's netlist and SPEF, with the
+functional SDC and its derate, and with the budgets counted from the clock
+pin as the models count them. At isp_tready, isp_tdata and mem_rdata, for
+setup and hold at SS, TT and FF, the models and the block agreed within 1 ps.
+
+Test
+----
+
+The SDC of each mode holds scan_en and test_mode as below. Capture cycles,
+with scan_en low and test_mode high, have no constraints of their own.
+
+==========  =======  =========  ==================================  ============
+Mode        scan_en  test_mode  Clocks                              SDC
+==========  =======  =========  ==================================  ============
+Functional  0        0          core_clk 800 MHz, cam_clk 533 MHz   rds_func.sdc
+Shift       1        1          both 100 MHz                        rds_shift.sdc
+==========  =======  =========  ==================================  ============
+
+In test mode core_rst_n and cam_rst_n reach the flops directly, past their
+synchronizers, so the tester holds both high during shift. Ten chains run
+through every flop but the four in the reset synchronizers. Every chain is
+clocked on the rising edge, and every scan flop (SDFHx1) has only a QN
+output, so a chain inverts once for each flop that it passes.
+rds_scan_chains.txt gives each chain's register order and, for each register,
+whether it holds the complement of the bit shifted in and whether scan_out
+shows the complement of its state. The chains of the run 06 layout are these.
+
+======  ===========  ============  ========  =====  =================
+Chains  Input        Output        Clock     Flops  scan_out inverted
+======  ===========  ============  ========  =====  =================
+0 to 3  scan_in[k]   scan_out[k]   core_clk  1,300  no
+4 to 7  scan_in[k]   scan_out[k]   core_clk  1,299  yes
+8, 9    scan_in[k]   scan_out[k]   cam_clk   209    yes
+======  ===========  ============  ========  =====  =================
+
+Power and IR drop
+-----------------
+
+Both figures are estimates, because the macros have typical timing and power
+views only and no layout. Run 06 gave 69.1 mW at TT on the workload test of
+the testbench, most of it (55.3 mW) in the macros. Its static IR drop from
+ideal supplies at the feed points was 2.70% on VDD and 2.71% on VSS, against
+the specification's 3% for each rail.
+
+Read-back
+---------
+
+``make views-readback`` places the abstract with the SS timing model as the
+only macro of an empty parent 38.4 um larger on every side. It checks that
+the abstract names no layer above M7, that the abstract, the timing model and
+the block's DEF agree on every pin's name, direction, side and layer, that
+the pins lie on the parent's tracks, and that every feed point lies on a
+strap of its own rail. It then routes a parent net to each of the 760 signal
+pins, and fails if any wire has a violation or runs over the block. A copy of
+the abstract with an M8 shape, a pin of the wrong direction and a missing
+strap must be refused. The timing part reads the netlist with each mode's SDC
+and each corner's SPEF into the timing tool and reports the block's own slack, and
+compares the models with the block at the ports as above.

@@ -36,8 +36,11 @@ read_sdc $view_dir/rds_model.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics and timing model
+# The extraction reaches the timer only through the SPEF, so it is read back before the model is
+# written. Without it the model's clock tree and output arcs miss every wire delay.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $view_dir/rds_$corner.spef
+read_spef $view_dir/rds_$corner.spef
 write_timing_model -library_name rds_$corner $view_dir/rds_$corner.lib
 
 # abstract, netlist and layout, once

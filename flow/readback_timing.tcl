@@ -1,0 +1,149 @@
+source flow/settings.tcl
+
+set corner $::env(READBACK_CORNER)
+set mode $::env(READBACK_MODE)
+set view $::env(READBACK_VIEW)
+set budget $::env(READBACK_BUDGET)
+set view_dir $::env(VIEW_DIR)
+set result_file $::env(READBACK_RESULT)
+
+# libraries of the corner, the macros' typical views in each
+foreach vt $vt_order {
+    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+}
+foreach lib $macro_lib_files {
+    read_liberty $lib
+}
+foreach lef $lef_files {
+    read_lef $lef
+}
+
+# the block's netlist and parasitics, or its timing model alone in an empty parent
+if {$view eq "block"} {
+    read_verilog $view_dir/rds.v
+    link_design rds
+    read_spef $view_dir/rds_$corner.spef
+
+    # parasitics on every net with a load; outputs that drive nothing have none
+    with_output_to_variable annotation {
+        report_parasitic_annotation -report_unannotated
+    }
+    set unannotated 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+            incr unannotated
+            puts "ERROR: no parasitics for $name"
+        }
+    }
+    if {$unannotated} {
+        exit 1
+    }
+} else {
+    read_lef $view_dir/rds.lef
+    read_liberty $view_dir/rds_$corner.lib
+    read_verilog $::env(READBACK_WRAPPER)
+    link_design rds_parent
+}
+
+# Port budgets count from the registers' mean clock arrival once the tree is built, as at sign-off,
+# and from the clock port's edge without it, as the timing model's arcs do.
+set ::clock_tree_built [expr {$budget eq "registers"}]
+read_sdc $view_dir/rds_$mode.sdc
+set_propagated_clock [all_clocks]
+
+set results {}
+
+proc worst {delay args} {
+    set worst ""
+    set endpoint ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set endpoint [get_full_name [get_property $path endpoint]]
+        }
+    }
+    list $worst $endpoint
+}
+
+# whole block: worst slack, total and count of the failing ends
+if {$view eq "block" && $budget eq "registers"} {
+    foreach {check delay} {setup max hold min} {
+        lassign [worst $delay] slack endpoint
+        set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set total 0.0
+        foreach path $failing {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        lappend results [format "slack  %-5s  %-6s  %-5s  %8.1f  %8.1f  %7d  %s" \
+                             $mode $corner $check $slack $total [llength $failing] $endpoint]
+    }
+}
+
+# the ports whose arcs are compared, in functional mode
+# The SDC derates every cell delay, the model's arcs too. The model's setup and hold arcs already
+# hold the block's derate and its clock-to-output arcs do not, so the model is also timed with its
+# own arcs left as written.
+if {$mode eq "func"} {
+    set variants [expr {$view eq "model" ? {model underated} : [list $view]}]
+    foreach variant $variants {
+        if {$variant eq "underated"} {
+            set_timing_derate -early 1.0 -cell_delay [get_cells u_rds]
+            set_timing_derate -late 1.0 -cell_delay [get_cells u_rds]
+        }
+        foreach {group direction pattern} {isp_tready from isp_tready isp_tdata to isp_tdata[*] mem_rdata from mem_rdata[*]} {
+            foreach {check delay} {setup max hold min} {
+                lassign [worst $delay -$direction [get_ports $pattern]] slack endpoint
+                if {$slack eq ""} {
+                    puts stderr "ERROR: no $check path $direction $pattern"
+                    exit 1
+                }
+                lappend results [format "port %s %s %s %s %s %.1f %s" $corner $variant $budget $group $check $slack $endpoint]
+            }
+        }
+    }
+}
+
+# model against block, port group by port group, from the block's two runs and this one
+if {$view eq "model"} {
+    set lines $results
+    foreach file $::env(READBACK_BLOCK_RESULTS) {
+        set channel [open $file]
+        lappend lines {*}[split [read $channel] \n]
+        close $channel
+    }
+    set slacks {}
+    foreach line $lines {
+        if {[regexp {^port (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)} $line -> line_corner variant line_budget group check slack]
+            && $line_corner eq $corner} {
+            dict set slacks $group $check "$variant $line_budget" $slack
+        }
+    }
+    foreach group {isp_tready isp_tdata mem_rdata} {
+        foreach check {setup hold} {
+            set row {}
+            foreach key {{block registers} {block port} {model port} {underated port}} {
+                if {![dict exists $slacks $group $check $key]} {
+                    puts stderr "ERROR: no $key slack of $group $check at $corner"
+                    exit 1
+                }
+                lappend row [dict get $slacks $group $check $key]
+            }
+            lappend results [format "arc  %-6s  %-10s  %-5s  %8.1f  %8.1f  %8.1f  %8.1f  %11.1f" $corner $group $check {*}$row \
+                                 [expr {[lindex $row 2] - [lindex $row 1]}]]
+        }
+    }
+}
+
+foreach line $results {
+    puts $line
+}
+set channel [open $result_file w]
+puts $channel [join $results \n]
+close $channel
