@@ -36,11 +36,13 @@ $(BACKEND_RESULTS)/global_route.odb: flow/global_route.tcl $(BACKEND_RESULTS)/ct
 $(BACKEND_RESULTS)/route.odb: flow/route.tcl $(BACKEND_RESULTS)/global_route.odb $(BACKEND_COMMON)
 	$(call run_stage,route)
 
-# one ECO round a mode on the routed design; shift goes first, so the functional mode has the last word
+# one ECO round a mode on the routed design, then one a mode at the fast corner alone for hold; shift
+# goes first each time, so the functional mode has the last word
+# $(call run_eco,ROUND,MODE,SDC,INPUT,CORNERS)
 define run_eco
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) $(BACKEND_SCRATCH)
 	@start=$$(date +%s); \
-	if ECO_MODE=$(1) ECO_SDC=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(basename $@) \
+	if ECO_ROUND=$(1) ECO_MODE=$(2) ECO_SDC=$(3) ECO_INPUT=$(4) ECO_CORNERS="$(5)" ECO_OUTPUT=$(basename $@) \
 	        $(PNR) flow/eco.tcl > $(BACKEND_LOGS)/eco_$(1).log 2>&1; then \
 	    echo "eco_$(1): $$(( $$(date +%s) - start )) s" | tee $(BACKEND_REPORTS)/eco_$(1).time; \
 	else \
@@ -49,10 +51,16 @@ define run_eco
 endef
 
 $(BACKEND_RESULTS)/eco_shift.odb: flow/eco.tcl $(BACKEND_RESULTS)/route.odb constraints/rds_shift.sdc $(BACKEND_COMMON)
-	$(call run_eco,shift,constraints/rds_shift.sdc,$(BACKEND_RESULTS)/route.odb)
+	$(call run_eco,shift,shift,constraints/rds_shift.sdc,$(BACKEND_RESULTS)/route.odb)
 
-$(BACKEND_RESULTS)/eco.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift.odb $(BACKEND_COMMON)
-	$(call run_eco,func,constraints/rds_func.sdc,$(BACKEND_RESULTS)/eco_shift.odb)
+$(BACKEND_RESULTS)/eco_func.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift.odb $(BACKEND_COMMON)
+	$(call run_eco,func,func,constraints/rds_func.sdc,$(BACKEND_RESULTS)/eco_shift.odb)
+
+$(BACKEND_RESULTS)/eco_shift_fast.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_func.odb constraints/rds_shift.sdc $(BACKEND_COMMON)
+	$(call run_eco,shift_fast,shift,constraints/rds_shift.sdc,$(BACKEND_RESULTS)/eco_func.odb,fast)
+
+$(BACKEND_RESULTS)/eco.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift_fast.odb $(BACKEND_COMMON)
+	$(call run_eco,func_fast,func,constraints/rds_func.sdc,$(BACKEND_RESULTS)/eco_shift_fast.odb,fast)
 
 $(BACKEND_RESULTS)/final.odb $(BACKEND_RESULTS)/final.def $(BACKEND_RESULTS)/final.v $(BACKEND_RESULTS)/final.gds &: \
 		flow/final.tcl flow/checks.tcl $(BACKEND_RESULTS)/eco.odb build/platform/layers.map $(BACKEND_COMMON)

@@ -64,6 +64,8 @@ set v1_cut_spacing 0.023
 # buffers and each buffer costs a reroute
 set eco_setup_margin 0.0
 set eco_hold_margin 5.0
+# the hold rounds repair at the fast corner alone, as sign-off times it, to this margin
+set eco_fast_hold_margin 12.0
 
 # fill
 set filler_masters [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
@@ -145,16 +147,21 @@ proc clock_summary {clock corner kind} {
 }
 
 proc timing_summary {stage} {
-    global report_dir clock_ports
+    global report_dir clock_ports corners
     set lines {}
     foreach clock $clock_ports {
-        lappend lines [clock_summary $clock slow max] [clock_summary $clock slow min] [clock_summary $clock fast min]
+        foreach {corner kind} {slow max slow min fast min} {
+            if {$corner in $corners} {
+                lappend lines [clock_summary $clock $corner $kind]
+            }
+        }
     }
     set channel [open $report_dir/${stage}_summary.txt w]
     puts $channel [join $lines \n]
     close $channel
     puts [join $lines \n]
-    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-        > $report_dir/${stage}_setup.txt
-    report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 > $report_dir/${stage}_hold.txt
+    report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 3 -fields {slew cap fanout} \
+        -digits 1 > $report_dir/${stage}_setup.txt
+    report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 3 -digits 1 \
+        > $report_dir/${stage}_hold.txt
 }

@@ -9,17 +9,31 @@ foreach name {ECO_MODE ECO_SDC ECO_INPUT ECO_OUTPUT} {
     }
 }
 set mode $::env(ECO_MODE)
+set round $mode
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+    set round $::env(ECO_ROUND)
+}
+
+# the hold rounds load the fast corner alone
+# With both corners loaded the port budgets take their reference pin and its latency from a mix of
+# the two, and the inputs' hold at the fast corner reads about 13 ps better than sign-off's.
+if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+    set corners $::env(ECO_CORNERS)
+    set eco_hold_margin $eco_fast_hold_margin
+}
 open_stage $::env(ECO_INPUT) 1 $::env(ECO_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-file delete $report_dir/eco_${mode}_drc.rpt $report_dir/eco_${mode}_antenna.rpt
+file delete $report_dir/eco_${round}_drc.rpt $report_dir/eco_${round}_antenna.rpt
 
+# ends under their margin, which the repair below would take up
 proc failing_ends {} {
+    global eco_setup_margin eco_hold_margin
     set count 0
-    foreach kind {max min} {
+    foreach {kind margin} [list max $eco_setup_margin min $eco_hold_margin] {
         incr count [llength [find_timing_paths -path_delay $kind -group_path_count 100000 \
-                                 -endpoint_path_count 1 -slack_max 0]]
+                                 -endpoint_path_count 1 -slack_max $margin]]
     }
     return $count
 }
@@ -35,10 +49,10 @@ proc net_signature {net} {
     lsort $pins
 }
 
-extract_for_timing eco_${mode}_before
-timing_summary eco_${mode}_before
+extract_for_timing eco_${round}_before
+timing_summary eco_${round}_before
 set before [failing_ends]
-puts "eco: $before failing ends in mode $mode"
+puts "eco: $before ends under the margins in round $round"
 
 if {$before > 0} {
     set signatures {}
@@ -73,7 +87,7 @@ if {$before > 0} {
             $inst setPlacementStatus PLACED
         }
     }
-    check_placement -verbose -report_file $report_dir/eco_${mode}_placement.rpt
+    check_placement -verbose -report_file $report_dir/eco_${round}_placement.rpt
 
     # wires of touched nets are removed and routed again
     set touched 0
@@ -93,14 +107,14 @@ if {$before > 0} {
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
         -droute_end_iter $route_iterations \
-        -output_drc $report_dir/eco_${mode}_drc.rpt \
+        -output_drc $report_dir/eco_${round}_drc.rpt \
         -verbose 1
-    check_antennas -report_file $report_dir/eco_${mode}_antenna.rpt
+    check_antennas -report_file $report_dir/eco_${round}_antenna.rpt
 }
 
 write_db $::env(ECO_OUTPUT).odb
 write_def $::env(ECO_OUTPUT).def
 
-extract_for_timing eco_${mode}_after
-timing_summary eco_$mode
-puts "eco: [failing_ends] failing ends in mode $mode after the change, $before before"
+extract_for_timing eco_${round}_after
+timing_summary eco_$round
+puts "eco: [failing_ends] ends under the margins in round $round after the change, $before before"
