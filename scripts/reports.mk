@@ -1,0 +1,56 @@
+SIGNOFF_DIR ?= build/signoff/rds
+REPORT_DIR ?= build/reports
+REPORT_THREADS ?= 4
+
+# The sign-off database is read by openroad, which wrote it. Each session takes REPORT_THREADS, so
+# run these targets one at a time.
+REPORT_TIMER = openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
+REPORT_SESSION = scripts/signoff_session.tcl flow/settings.tcl $(SIGNOFF_DIR)/layout/final.odb
+
+PATH_TABLES := $(foreach session,func_SS_setup func_FF_hold shift_SS_setup shift_FF_hold,$(REPORT_DIR)/paths_$(session).tsv)
+
+.PHONY: path-report exception-report exception-report-fault
+
+# worst paths: ten of each check in func, five in shift
+# the stem is MODE_CORNER_CHECK
+$(REPORT_DIR)/paths_%.tsv: scripts/path_report.tcl $(REPORT_SESSION) constraints/rds_func.sdc constraints/rds_shift.sdc
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$*); \
+	count=$$(test $$1 = func && echo 10 || echo 5); \
+	echo "path report: $$3 of $$1 at $$2"; \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) MODE=$$1 CORNER=$$2 CHECK=$$3 COUNT=$$count SDC=constraints/rds_$$1.sdc OUT=$@ \
+	    $(REPORT_TIMER) scripts/path_report.tcl > $(REPORT_DIR)/paths_$*.log 2>&1 || \
+	    { tail -n 20 $(REPORT_DIR)/paths_$*.log; echo "path report: $* failed, see $(REPORT_DIR)/paths_$*.log"; exit 1; }
+	@test -s $@ || { echo "path report: no paths in $@"; exit 1; }
+
+$(REPORT_DIR)/path_report.rst: scripts/path_report.py $(PATH_TABLES)
+	python3 scripts/path_report.py $@ $(PATH_TABLES)
+
+path-report: $(REPORT_DIR)/path_report.rst
+	@cat $<
+
+# exceptions of each mode, and no exception within one clock
+$(REPORT_DIR)/exceptions_%.txt: scripts/exception_report.tcl $(REPORT_SESSION) constraints/rds_%.sdc
+	@mkdir -p $(@D)
+	@echo "exception report: $*"
+	@status=0; \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) MODE=$* CORNER=SS SDC=constraints/rds_$*.sdc OUT=$(REPORT_DIR)/exceptions_$* \
+	    $(REPORT_TIMER) scripts/exception_report.tcl > $(REPORT_DIR)/exceptions_$*.log 2>&1 || status=$$?; \
+	grep -q '^EXCEPTIONS PASS $*:' $(REPORT_DIR)/exceptions_$*.log && test $$status -eq 0 || \
+	    { tail -n 30 $(REPORT_DIR)/exceptions_$*.log; echo "exception report: $* failed with exit $$status"; rm -f $@; exit 1; }
+
+exception-report: $(REPORT_DIR)/exceptions_func.txt $(REPORT_DIR)/exceptions_shift.txt
+	@cat $^
+
+# the report must refuse a false path between two core_clk registers
+exception-report-fault: scripts/exception_report.tcl $(REPORT_SESSION) tests/cases/exception_fault.sdc
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) MODE=func CORNER=SS SDC=tests/cases/exception_fault.sdc OUT=$(REPORT_DIR)/exceptions_fault \
+	    $(REPORT_TIMER) scripts/exception_report.tcl > $(REPORT_DIR)/exceptions_fault.log 2>&1 || status=$$?; \
+	grep -E '^ +tests/cases/exception_fault.sdc:[0-9]+ |^EXCEPTIONS' $(REPORT_DIR)/exceptions_fault.log; \
+	test $$status -eq 1 || { tail -n 30 $(REPORT_DIR)/exceptions_fault.log; echo "exception-report-fault: exit $$status, not a refusal"; exit 1; }; \
+	grep -q '^EXCEPTIONS FAIL func:' $(REPORT_DIR)/exceptions_fault.log || { echo "exception-report-fault: no FAIL line"; exit 1; }; \
+	grep -Eq '^ +tests/cases/exception_fault.sdc:[0-9]+ set_false_path covers .*stride\[0\].* to .*backward_wrap\[39\].* within core_clk' \
+	    $(REPORT_DIR)/exceptions_fault.log || { echo "exception-report-fault: the fault line was not named"; exit 1; }; \
+	echo "exception-report-fault: the false path within core_clk was refused as expected"
