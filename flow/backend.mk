@@ -36,8 +36,8 @@ $(BACKEND_RESULTS)/global_route.odb: flow/global_route.tcl $(BACKEND_RESULTS)/ct
 $(BACKEND_RESULTS)/route.odb: flow/route.tcl $(BACKEND_RESULTS)/global_route.odb $(BACKEND_COMMON)
 	$(call run_stage,route)
 
-# one ECO round a mode on the routed design, then one a mode at the fast corner alone for hold; shift
-# goes first each time, so the functional mode has the last word
+# one ECO round a mode on the routed design, then one a mode at the fast corner alone for hold, and a
+# last one with both corners; shift goes first each time, so the functional mode has the last word
 # $(call run_eco,ROUND,MODE,SDC,INPUT,CORNERS)
 define run_eco
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) $(BACKEND_SCRATCH)
@@ -59,8 +59,12 @@ $(BACKEND_RESULTS)/eco_func.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift.odb $
 $(BACKEND_RESULTS)/eco_shift_fast.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_func.odb constraints/rds_shift.sdc $(BACKEND_COMMON)
 	$(call run_eco,shift_fast,shift,constraints/rds_shift.sdc,$(BACKEND_RESULTS)/eco_func.odb,fast)
 
-$(BACKEND_RESULTS)/eco.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift_fast.odb $(BACKEND_COMMON)
+$(BACKEND_RESULTS)/eco_func_fast.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift_fast.odb $(BACKEND_COMMON)
 	$(call run_eco,func_fast,func,constraints/rds_func.sdc,$(BACKEND_RESULTS)/eco_shift_fast.odb,fast)
+
+# the buffers of the fast rounds are checked against the slow corner's slew and load limits
+$(BACKEND_RESULTS)/eco.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_func_fast.odb $(BACKEND_COMMON)
+	$(call run_eco,func_limits,func,constraints/rds_func.sdc,$(BACKEND_RESULTS)/eco_func_fast.odb)
 
 $(BACKEND_RESULTS)/final.odb $(BACKEND_RESULTS)/final.def $(BACKEND_RESULTS)/final.v $(BACKEND_RESULTS)/final.gds &: \
 		flow/final.tcl flow/checks.tcl $(BACKEND_RESULTS)/eco.odb build/platform/layers.map $(BACKEND_COMMON)

@@ -66,6 +66,8 @@ set eco_setup_margin 0.0
 set eco_hold_margin 5.0
 # the hold rounds repair at the fast corner alone, as sign-off times it, to this margin
 set eco_fast_hold_margin 12.0
+# half the slow corner's 320 ps, since a cell's output slew at the fast corner is about half of it
+set eco_fast_max_slew 160.0
 
 # fill
 set filler_masters [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]

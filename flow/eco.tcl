@@ -17,11 +17,17 @@ if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
 # the hold rounds load the fast corner alone
 # With both corners loaded the port budgets take their reference pin and its latency from a mix of
 # the two, and the inputs' hold at the fast corner reads about 13 ps better than sign-off's.
-if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+# The slow corner's slew limit is then held at the fast corner by the ratio of their slews, so that
+# the hold buffers and resized drivers of this round stay within it.
+set fast_alone [expr {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""}]
+if {$fast_alone} {
     set corners $::env(ECO_CORNERS)
     set eco_hold_margin $eco_fast_hold_margin
 }
 open_stage $::env(ECO_INPUT) 1 $::env(ECO_SDC)
+if {$fast_alone} {
+    set_max_transition $eco_fast_max_slew [current_design]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -38,6 +44,11 @@ proc failing_ends {} {
     return $count
 }
 
+# slew and capacitance limits broken, which a hold round at the fast corner alone cannot see
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 # what each net connects, so the nets that the repair touches can be found afterwards
 proc net_signature {net} {
     set pins {}
@@ -51,8 +62,8 @@ proc net_signature {net} {
 
 extract_for_timing eco_${round}_before
 timing_summary eco_${round}_before
-set before [failing_ends]
-puts "eco: $before ends under the margins in round $round"
+set before [expr {[failing_ends] + [electrical_misses]}]
+puts "eco: $before ends under the margins or over a limit in round $round"
 
 if {$before > 0} {
     set signatures {}
@@ -68,6 +79,7 @@ if {$before > 0} {
 
     # repair on extracted wires
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -117,4 +129,5 @@ write_def $::env(ECO_OUTPUT).def
 
 extract_for_timing eco_${round}_after
 timing_summary eco_$round
-puts "eco: [failing_ends] ends under the margins in round $round after the change, $before before"
+puts "eco: [expr {[failing_ends] + [electrical_misses]}] ends under the margins or over a limit in round\
+      $round after the change, $before before"
