@@ -646,6 +646,58 @@ registered next to the macro, and the unpacker shifts in two stages. The
 walker uses only adders and compares, and the deadline compare among six
 contexts is split into the registered pairwise matrix and the select.
 
+Timing exceptions
+-----------------
+
+Each mode has eight exceptions, all in its own SDC. Every delay limit is one
+core period (1,250 ps), the longest set_max_delay that the specification
+allows. The endpoints are those that the sign-off command counts for each
+exception, and ``make exception-report`` lists them from the sign-off
+database.
+
+=================================================  =========  ================================================================
+Functional mode                                    Endpoints  Reason
+=================================================  =========  ================================================================
+set_max_delay from scan_in[9:0]                    10         scan ports carry test data only in shift mode
+set_max_delay to scan_out[9:0]                     10         as above
+set_max_delay from core_rst_n, cam_rst_n           6          asserted asynchronously, released through rds_reset_sync
+set_false_path -hold from core_rst_n, cam_rst_n    6          the release is synchronized in each domain
+set_max_delay from cam_clk to core_clk             46         rds_sync first stages and the line-mark head registers
+set_max_delay from core_clk to cam_clk             28         rds_sync first stages and the cam reset synchronizer
+set_false_path -hold cam_clk to core_clk           46         asynchronous clocks
+set_false_path -hold core_clk to cam_clk           28         asynchronous clocks
+=================================================  =========  ================================================================
+
+=================================================  =========  ================================================================
+Shift mode                                         Endpoints  Reason
+=================================================  =========  ================================================================
+set_max_delay from the functional inputs           736        no test data and no port budget in shift mode
+set_max_delay to the functional outputs            262        as above
+set_max_delay from core_rst_n, cam_rst_n           8,592      in test mode the resets reach every flop past the synchronizers
+set_false_path -hold from core_rst_n, cam_rst_n    8,592      the tester holds the resets still during shift
+set_max_delay from cam_clk to core_clk             46         as in functional mode
+set_max_delay from core_clk to cam_clk             26         as in functional mode, without the cam reset synchronizer
+set_false_path -hold cam_clk to core_clk           46         the tester runs the clocks apart
+set_false_path -hold core_clk to cam_clk           26         as above
+=================================================  =========  ================================================================
+
+The sign-off command counts 18,506 endpoints under an exception over both
+modes, most of them the shift-mode resets. In functional mode no path
+between two registers of one clock falls under an exception: the report
+finds 21,151 such setup and hold ends within core_clk and 833 within cam_clk,
+each with its own slack and none a path-delay end. A copy of the functional
+SDC with one false path between two core_clk registers is refused.
+
+No limit is looser than its reason needs. The crossings need the data of a
+line mark to settle before its synchronized pointer is seen, at least two
+core cycles later, and they are held to one. The reset bound in shift mode
+binds (100 ps of slack at SS in run 06) although the reason would allow the
+10 ns shift period. The crossing exceptions name the clocks rather than the
+ends. They cover exactly the rds_sync first stages and the head registers
+today. A new crossing would also have to pass the sign-off crossing check,
+which needs every clock-domain crossing in the netlist to have a listed
+scheme and that scheme's structure, so the exceptions are kept in that form.
+
 Throughput
 ==========
 
