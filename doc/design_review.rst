@@ -6,7 +6,8 @@ The plan was reviewed twice before design work, against the requirements.
 Each review worked concrete cases through the plan step by step, not through
 the RTL, and kept only faults that a failing case could show. The plan was
 fixed after each review. Every fix is covered by a testbench run (named by its
-``+test`` argument) or a check in the flow.
+``+test`` argument) or a check in the flow. The landed design was then read
+for what its results did not show, and those findings close the table.
 
 First review
 ============
@@ -108,3 +109,55 @@ Second review
      - medium
      - Fixed. The abort takes effect at the end of the current tile, whose rows are fetched and sent with tile end. JOB_END is marked aborted after every issued row has left, and a new START is refused with BUSY until then.
      - commands
+
+Landed design
+=============
+
+The design signed off in run 06 was read again for what its results and
+pictures did not show. Each finding has a case, and the covering check now
+runs in the sign-off target or in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-16
+     - The README picture showed the routing so densely that the macros, the units and the power grid could not be seen, and only the two stitch buffers were named.
+     - minor
+     - Fixed. The README picture is drawn as a floorplan: macros outlined and named, standard cells coloured by unit, pins grouped by side, the M7 grid faint. Registers and macros take the unit of their names, and every other cell the unit of the nearest of them over signal nets. A routed picture of each closing run stays in the run records.
+     - ``make doc-picture``, which prints the count of cells left without a unit
+   * - DR-17
+     - Two mutants survived run 06: bit 159 of the unpacker's shift_bytes stuck at 0, and the test enable of context 0's clock gate inverted.
+     - medium
+     - No test at the ports can tell either apart, and each is proved. The walker offers RAW16 rows only on 8-byte starts, so the bit is never selected, and the unpacker with the bit stuck gives the same ports under that rule. With scan_en low the inverted enable only keeps the gate open, and rds_context gives the same ports. In shift the inverted enable stops context 0's flops, and a netlist with that pin inverted is refused on chains 0 to 4. Both survivors stay listed with these reasons.
+     - ``check-formal`` (k-induction proofs, each with a fault case that must fail), ``check-scan-fault-gate``
+   * - DR-18
+     - 18,506 of 45,656 timed endpoints fall under an exception, and no document said where they come from.
+     - medium
+     - Explained. The plan's timing section lists each exception by mode with its endpoints and reason. Most are the shift-mode resets. No bound is looser than its reason needs, and no path between two registers of one clock is under an exception in functional mode.
+     - ``make exception-report`` and its fault case, sign-off exceptions check
+   * - DR-19
+     - The static drop was 2.70 % (VDD) and 2.71 % (VSS) against 3 %, worst at the upper reorder macros, whose own supply terminals are fed by two M5 straps a rail.
+     - medium
+     - Fixed. The reorder macros have their own M5 grid at half the pitch (2.16 um), which takes the M5 share from 8.8 % to 9.7 % of the 10 % cap. The drop is 2.46 % and 2.47 % in run 10. The worst VDD node moved to the north end of the reorder channel, which already holds two core strap pairs, so no strap was added there.
+     - sign-off ir check, grid share check
+   * - DR-20
+     - The pending list read the locked cells limit, a ceiling on the synthesized count set at twice the estimate, as a miss against the specification's size.
+     - minor
+     - Fixed. The row is removed, and the README's table holds the placed count against about 50,000.
+     - sign-off size check, README table
+   * - DR-21
+     - The read-back of the hand-off views found the timing models up to 206 ps optimistic at isp_tdata, because the models were written before the extracted parasitics reached the timer.
+     - high
+     - Fixed. Each corner's SPEF is read back before its model is written, and the models then agree with the block within 1 ps at isp_tready, isp_tdata and mem_rdata.
+     - ``make views-readback``
+   * - DR-22
+     - Run 08 met hold at FF by 2.9 ps in functional mode, on the fabric read inputs. With both corners loaded the flow took the port budgets' reference pin and its latency from a mix of the corners and read those inputs 13 ps better than sign-off.
+     - medium
+     - Fixed. An ECO round a mode repairs hold with the fast corner alone, to a 12 ps margin and within half the slow corner's slew limit, and a last round with both corners checks slew and load. Hold at FF is 18.2 ps in both modes in run 10.
+     - sign-off slack check at FF

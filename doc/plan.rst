@@ -525,14 +525,16 @@ Power grid
 ==========
 
 The grid uses M1 and M2 followpins, vertical straps on M5 and M7, horizontal
-straps on M6, and a ring of M6 and M7 in the core margin. The supply enters at
+straps on M6, and a ring of M6 and M7 in the core margin. The reorder macros
+have M5 straps at half the core pitch. The supply enters at
 M7 feed points on a 30 um pitch for each rail, at y = 15.75, 45.75, 75.75 and
 105.75 um, 24 a rail. VDD and VSS straps on M7 alternate every 3 um, so each
 rail has a strap every 6 um, and every fifth strap of a rail stands on a column
 of its feed points. The VDD columns start 7.5 um inside the west core edge and
 the VSS columns lie 15 um east of them. The M6 and M7 straps end on the ring,
 so the rows above the last feed row and below the first are also fed from the
-sides. Macros join the grid through M4 to M5.
+sides. Macros join the grid through M4 to M5, the RAMs with a strap of each
+rail every 4.32 um and the register files of the reorder ring every 2.16 um.
 
 A strap blocks every track whose minimum-width wire would break spacing to it,
 which is its width plus one spacing and half a wire on each side. Strap widths
@@ -541,14 +543,15 @@ are taken from the kit's width table for each layer.
 =====  ==========  ========  ==============  ===================  =====  ========  =====
 Layer  Direction   Width     Tracks a strap  Pitch of one rail    Share  Measured  Cap
 =====  ==========  ========  ==============  ===================  =====  ========  =====
-M5     vertical    0.120 um  4               4.32 um (90 tracks)  8.9%   8.8%      10%
+M5     vertical    0.120 um  4               4.32 um (90 tracks)  8.9%   9.7%      10%
 M6     horizontal  0.416 um  8               5.40 um (84 tracks)  19.0%  18.8%     20%
 M7     vertical    0.544 um  10              6.00 um (94 tracks)  21.3%  20.2%     30%
 =====  ==========  ========  ==============  ===================  =====  ========  =====
 
-The measured share comes from the project's own script on the routed layout.
-M6 is the layer closest to its cap, and M7 keeps about 80% of its tracks for
-signals.
+The measured share comes from the project's own script on the routed layout
+of run 10. The planned M5 share leaves out the denser straps over the reorder
+macros, which add 0.9 point. M5 and M6 are close to their caps, and M7 keeps
+about 80% of its tracks for signals.
 
 Static IR drop is judged at the typical corner (0.70 V), where 3% is 21 mV per
 rail. The workload draws about 69 mW, of which the ten macros take 55 mW (their
@@ -564,12 +567,17 @@ drop, M7 1.4, M5 1.0, the via stacks from M2 to M5 0.5 and the followpins 0.4.
 The grid above widens M6 to the next width in the table, adds M7 straps
 between the feed columns, narrows the M5 pitch and adds the ring.
 
-=====  ===========  ==========
-Rail   First grid   This grid
-=====  ===========  ==========
-VDD    3.77%        2.69%
-VSS    3.87%        2.71%
-=====  ===========  ==========
+The worst node of both rails then lay at the reorder macros' own supply
+terminals, which had two M5 straps a rail. With M5 there at half the pitch
+the worst VDD node moved to the north end of the reorder channel, which holds
+two core strap pairs, and the worst VSS node stayed at reorder macro 0.
+
+=====  ===========  ===================  ======================
+Rail   First grid   Uniform M5 (run 06)  Reorder M5 (run 10)
+=====  ===========  ===================  ======================
+VDD    3.77%        2.70%                2.46%
+VSS    3.87%        2.71%                2.47%
+=====  ===========  ===================  ======================
 
 The block's 3% is counted from its own feed points. The parent's drop to those
 points adds to it and is budgeted at the parent level.
@@ -691,8 +699,8 @@ SDC with one false path between two core_clk registers is refused.
 No limit is looser than its reason needs. The crossings need the data of a
 line mark to settle before its synchronized pointer is seen, at least two
 core cycles later, and they are held to one. The reset bound in shift mode
-binds (100 ps of slack at SS in run 06) although the reason would allow the
-10 ns shift period. The crossing exceptions name the clocks rather than the
+sets that mode's worst setup path (222 ps of slack at SS in run 10), although
+the reason would allow the 10 ns shift period. The crossing exceptions name the clocks rather than the
 ends. They cover exactly the rds_sync first stages and the head registers
 today. A new crossing would also have to pass the sign-off crossing check,
 which needs every clock-domain crossing in the netlist to have a listed

@@ -3,20 +3,28 @@ Runs
 
 Each run that decided something has a record in this folder. Slacks are at SS for setup and at
 FF for hold, in ps, from the sign-off command where the run had one and from the flow's own
-reports otherwise. Cells exclude fill and taps.
+reports otherwise. Cells exclude fill and taps, and Area is their area in um2 (n/r where the run
+did not record it).
 
-===  =======  ======================  ========  ====  =========  ========  =====  ======  ============
-Run  Commit   Stage reached           WNS       TNS   Hold       Overflow  DRC    Cells   Utilization
-===  =======  ======================  ========  ====  =========  ========  =====  ======  ============
-01   5185626  synthesis, N = 3 to 6   met       0     n/a        n/a       n/a    40,172  n/a
-02   9708eb1  detailed placement      +42.8     0     -3.9       n/a       n/a    46,895  56.9 %
-03   9708eb1  whole sign-off          +47.2     0     -43.2      0         218    52,436  59.9 %
-04   6bfb008  partial sign-off        +36.3     0     +13.0      0         0      51,257  59.1 %
-05   9e0f58a  whole sign-off          +35.0     0     +13.7      0         0      50,596  59.1 %
-06   6b70837  whole sign-off, PASS    +38.9     0     +13.3      0         0      51,838  59.3 %
-===  =======  ======================  ========  ====  =========  ========  =====  ======  ============
+===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
+Run  Commit   Stage reached            WNS    TNS  Hold   Overflow  DRC  Cells   Area   Utilization
+===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
+01   5185626  synthesis, N = 3 to 6    met    0    n/a    n/a       n/a  40,172  n/a    n/a
+02   9708eb1  detailed placement       +42.8  0    -3.9   n/a       n/a  46,895  n/r    56.9 %
+03   9708eb1  whole sign-off           +47.2  0    -43.2  0         218  52,436  7,953  59.9 %
+04   6bfb008  partial sign-off         +36.3  0    +13.0  0         0    51,257  n/r    59.1 %
+05   9e0f58a  whole sign-off           +35.0  0    +13.7  0         0    50,596  7,774  59.1 %
+06   6b70837  whole sign-off, PASS     +38.9  0    +13.3  0         0    51,838  7,832  59.3 %
+07   49e6ac1  whole sign-off, PASS     +38.9  0    +13.3  0         0    51,838  7,832  59.3 %
+08   b22d2ef  whole sign-off, PASS     +44.9  0    +2.9   0         0    51,436  7,818  59.3 %
+09   b0bcb45  whole sign-off, FAIL     +44.9  0    +18.2  0         0    52,347  7,864  59.5 %
+10   27c3dd4  whole and release, PASS  +45.0  0    +18.2  0         0    52,351  7,864  59.5 %
+===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
 clocks. Run 03 was built from a working copy of the back-end scripts that commit 6bfb008 later
-took in, and its hold miss is in the scan shift mode. Run 06 is the first
-whole run that gave SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures.
+took in, and its hold miss is in the scan shift mode. Run 06 is the first whole run that gave
+SIGNOFF PASS. Run 07 signed off the same design on the locked outline. Run 08 signed off the
+denser grid over the reorder macros with only 2.9 ps of hold at FF, and run 09 failed the slew
+check after the first hold round at the fast corner alone. Run 10 is release 1.0, and
+``runs/signoff.csv`` holds its figures.
