@@ -237,15 +237,16 @@ scan_in, scan_out      south   both    40% of 10 ns in shift   40% of 10 ns in s
 
 The budgets count from the mean clock arrival at the block's registers, so
 the parent's tree must clock its port registers at that arrival. The clock
-report of the final layout gives these insertion delays from the clock pins.
+report of the final layout of run 10 gives these insertion delays from the
+clock pins.
 
 =========  ======  =========================  ==============
 Clock      Corner  Registers                  Macros
 =========  ======  =========================  ==============
-core_clk   SS      236 to 258 ps, mean 247    249 to 266 ps
-core_clk   FF      136 to 152 ps, mean 144    147 to 156 ps
-cam_clk    SS      99 to 106 ps, mean 103     111 to 112 ps
-cam_clk    FF      58 to 64 ps, mean 61       65 to 66 ps
+core_clk   SS      237 to 256 ps, mean 246    242 to 262 ps
+core_clk   FF      137 to 155 ps, mean 144    141 to 156 ps
+cam_clk    SS      106 to 115 ps, mean 111    119 to 120 ps
+cam_clk    FF      61 to 72 ps, mean 67       72 to 73 ps
 =========  ======  =========================  ==============
 
 Inputs are timed as driven by BUFx2_ASAP7_75t_R, and outputs into 10 fF on
@@ -283,7 +284,7 @@ are written in functional mode only. The macros have typical timing views
 only, so arcs through them are estimates. No port path of the ISP or fabric
 port passes a macro.
 
-The read-back of the run 06 layout timed the ports of the ISP and fabric both
+The read-back of the run 10 layout timed the ports of the ISP and fabric both
 through the models and through the block's netlist and SPEF, with the
 functional SDC and its derate, and with the budgets counted from the clock
 pin as the models count them. At isp_tready, isp_tdata and mem_rdata, for
@@ -309,7 +310,7 @@ clocked on the rising edge, and every scan flop (SDFHx1) has only a QN
 output, so a chain inverts once for each flop that it passes.
 rds_scan_chains.txt gives each chain's register order and, for each register,
 whether it holds the complement of the bit shifted in and whether scan_out
-shows the complement of its state. The chains of the run 06 layout are these.
+shows the complement of its state. The chains of the run 10 layout are these.
 
 ======  ===========  ============  ========  =====  =================
 Chains  Input        Output        Clock     Flops  scan_out inverted
@@ -323,9 +324,9 @@ Power and IR drop
 -----------------
 
 Both figures are estimates, because the macros have typical timing and power
-views only and no layout. Run 06 gave 69.1 mW at TT on the workload test of
+views only and no layout. Run 10 gave 69.1 mW at TT on the workload test of
 the testbench, most of it (55.3 mW) in the macros. Its static IR drop from
-ideal supplies at the feed points was 2.70% on VDD and 2.71% on VSS, against
+ideal supplies at the feed points was 2.46% on VDD and 2.47% on VSS, against
 the specification's 3% for each rail.
 
 Read-back
