@@ -13,6 +13,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include tests/formal/formal.mk
+-include eco1.mk
 
 PLATFORM := build/platform
 RDS := build/rds
