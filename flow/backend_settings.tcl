@@ -1,6 +1,9 @@
 source flow/settings.tcl
 
 set backend_dir build/backend
+if {[info exists ::env(RESULT_DIR)]} {
+    set backend_dir $::env(RESULT_DIR)/scratch
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # corners

@@ -2,7 +2,10 @@ set design rds
 set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
 set platform_dir build/platform
 set result_dir build/rds
-set report_dir build/rds/reports
+if {[info exists ::env(RESULT_DIR)]} {
+    set result_dir $::env(RESULT_DIR)
+}
+set report_dir $result_dir/reports
 
 # libraries
 set vt_order {LVT RVT SLVT}
