@@ -50,3 +50,68 @@ eco-test: $(ECO_BENCH)/obj/Vrds_tb
 	    grep '^FIGURE ' $$log || true; \
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))'); \
 	exit $$failed
+
+# the ECO's layout: synthesis of the patched RTL, its cones in 1.0's routed database, then 1.0's
+# repair rounds, fill and GDS in build/eco1/rds
+ECO_RESULTS := $(ECO_DIR)/rds
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_VIEWS = $(shell echo 'source flow/settings.tcl; puts [join [concat $$lef_files $$lib_files]]' | tclsh)
+
+.PHONY: eco-synth eco-patch eco-place eco-route eco-final
+
+eco-synth: $(ECO_RESULTS)/synth.v
+
+$(ECO_RESULTS)/synth.v: $(ECO_SRC)/applied $(ECO_DESIGN) tools/synth.tcl flow/settings.tcl constraints/rds_func.sdc build/platform/tech.lef
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@rm -rf $(ECO_RESULTS)/synth_stages
+	@start=$$(date +%s); \
+	if $(SYNTH) rds $@ constraints/rds_func.sdc $(ECO_RESULTS)/synth_stages $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1; then \
+	    echo "synth: $$(( $$(date +%s) - start )) s" | tee $(ECO_REPORTS)/synth.time; \
+	else \
+	    tail -n 30 $(ECO_LOGS)/synth.log; echo "synthesis failed, see $(ECO_LOGS)/synth.log"; exit 1; \
+	fi
+
+# the cones of the changed registers, as edits of the routed 1.0 netlist
+eco-patch: $(ECO_RESULTS)/patch.tcl
+
+$(ECO_RESULTS)/patch.tcl: flow/eco_patch.py build/rds/synth.v $(ECO_RESULTS)/synth.v build/rds/final.v
+	@mkdir -p $(ECO_LOGS)
+	THREADS=$(THREADS) python3 flow/eco_patch.py build/rds/synth.v $(ECO_RESULTS)/synth.v build/rds/final.v \
+	    $@.tmp $(ECO_REPORTS)/patch.txt $(ECO_VIEWS) > $(ECO_LOGS)/patch.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/patch.log; exit 1; }
+	@cat $(ECO_LOGS)/patch.log
+	@mv $@.tmp $@
+
+# stages on the database, in build/eco1/rds
+ECO_COMMON := $(BACKEND_HOOKS) flow/backend_settings.tcl flow/settings.tcl constraints/rds_func.sdc build/platform/tech.lef
+
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@start=$$(date +%s); \
+	if RESULT_DIR=$(ECO_RESULTS) ECO_START=build/rds/final.odb ECO_PATCH=$(ECO_RESULTS)/patch.tcl \
+	        $(PNR) flow/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1; then \
+	    echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(ECO_REPORTS)/$(1).time; \
+	else \
+	    tail -n 30 $(ECO_LOGS)/$(1).log; echo "$(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+eco-place: $(ECO_RESULTS)/eco1_place.odb
+eco-route: $(ECO_RESULTS)/route.odb
+
+$(ECO_RESULTS)/eco1_place.odb: flow/eco1_place.tcl $(ECO_RESULTS)/patch.tcl build/rds/final.odb $(ECO_COMMON)
+	$(call run_eco_stage,eco1_place)
+
+$(ECO_RESULTS)/route.odb: flow/eco1_route.tcl $(ECO_RESULTS)/eco1_place.odb $(ECO_COMMON)
+	$(call run_eco_stage,eco1_route)
+
+# 1.0's repair rounds, fill and GDS on the ECO's routed database; the stages before the route are
+# the ECO's own, so make takes 1.0's global route as done
+ECO_BACKEND = $(MAKE) --no-print-directory BACKEND_RESULTS=$(ECO_RESULTS) BACKEND_REPORTS=$(ECO_REPORTS) \
+	BACKEND_LOGS=$(ECO_LOGS) BACKEND_SCRATCH=$(ECO_RESULTS)/scratch RESULT_DIR=$(ECO_RESULTS) \
+	-o $(ECO_RESULTS)/global_route.odb
+
+eco-final: $(ECO_RESULTS)/route.odb
+	+$(ECO_BACKEND) final
