@@ -150,7 +150,9 @@ Block integration
 The block is delivered as a hard macro for the seven-layer stack, with its
 outline, pins and supply fixed by the final layout. ``make views`` writes the
 views below into build/rds/views/, and ``make views-readback`` reads them back
-as a parent would (see Read-back).
+as a parent would (see Read-back). For another final layout, such as an ECO's,
+both targets take its folder from BACKEND_RESULTS, BACKEND_REPORTS,
+BACKEND_LOGS and RESULT_DIR.
 
 Views
 -----
@@ -167,16 +169,20 @@ Parasitics (SPEF)    rds_SS.spef,         views     SS, TT, FF        one set of
                      rds_TT.spef,
                      rds_FF.spef
 Netlist              rds.v                views                       scan-inserted, with fill and tap cells that have no Liberty view
-SDC                  rds_func.sdc,        views                       they source the sign-off command's SDC helper for at_mean_arrival
-                     rds_shift.sdc
-Scan chains          rds_scan_chains.txt  views                       taken from the stitched layout
+SDC                  rds_func_SS.sdc,     views     SS, TT, FF        one for each mode and corner, standing alone (see Constraints)
+                     rds_func_TT.sdc,
+                     rds_func_FF.sdc,
+                     rds_shift_SS.sdc,
+                     rds_shift_TT.sdc,
+                     rds_shift_FF.sdc
+Scan chains          rds_scan_chains.txt  views                       traced in the final layout
 Stack script         flow/platform.tcl    platform                    the kit's DRC and LVS decks apply unchanged
 ===================  ===================  ========  ================  ===============================================================
 
 Each timing model and its SPEF come from a session of their own, whose
 target is the model's file (build/rds/views/rds_SS.lib, for example). The
-other views come from the SS session, and the scan chains from a session of
-their own.
+SDCs come from a session for each mode and corner, the other views from the
+SS session, and the scan chains from a session of their own.
 
 Outline and pins
 ----------------
@@ -257,6 +263,32 @@ resets have no budget, because their assertion is asynchronous and their
 release is synchronized inside the block (see Resets). mem_arsize and
 mem_arburst are constant and have no timing arcs.
 
+Constraints
+-----------
+
+The SDC of each mode and corner stands alone. It sources no file and calls no
+procedure beyond the SDC commands, so a parent flow reads it as it is. It is a
+copy of constraints/rds_func.sdc or constraints/rds_shift.sdc in which the
+reference of every port budget is written out as one register's clock pin,
+given to set_input_delay and set_output_delay with -reference_pin. That
+register is the one whose clock arrival lies nearest the mean of its clock's
+registers at the corner, which is the reference that the sign-off command's
+SDC helper gives.
+
+The references are found as the sign-off timing finds them. The helper picks
+each register in a timer session of its own for every mode and corner, on the
+final layout with parasitics extracted by the kit's full rules and via
+resistances. The register nearest the mean differs by corner, which is why
+each corner has its own SDC, and both modes take the same register at a
+corner. Read in the sign-off timing session in place of the source
+constraints and the helper, the SDCs of the release 1.0 layout give the same
+worst setup and hold slack at every mode and corner, and the same slack at the
+ISP, fabric, live and scan ports.
+
+A parent that times the block through its timing model counts the budgets
+from the clock pin, as the model's arcs do, and leaves out -reference_pin,
+whose register the model does not have.
+
 Clock and reset pins
 --------------------
 
@@ -270,8 +302,8 @@ Timing models
 -------------
 
 Each timing model is written in a session with its corner alone, from the
-final layout with its extracted parasitics and the functional SDC without
-its input driver. It gives a setup and a hold arc from the clock pin to every
+final layout with its extracted parasitics and the corner's functional SDC
+without its input driver. It gives a setup and a hold arc from the clock pin to every
 input and an early and a late clock-to-output arc to every output, as tables
 of the clock pin's slew and the load, and these arcs contain the block's clock
 insertion. The setup and hold arcs hold the SDC's 5% derate. The
@@ -310,7 +342,10 @@ clocked on the rising edge, and every scan flop (SDFHx1) has only a QN
 output, so a chain inverts once for each flop that it passes.
 rds_scan_chains.txt gives each chain's register order and, for each register,
 whether it holds the complement of the bit shifted in and whether scan_out
-shows the complement of its state. The chains of the run 10 layout are these.
+shows the complement of its state. It is traced in the final layout from each
+scan_in pin through SI and QN to its scan_out pin, with every scan flop's SE
+driven from scan_en, so a layout changed by an ECO is described as it stands.
+The chains of the run 10 layout are these.
 
 ======  ===========  ============  ========  =====  =================
 Chains  Input        Output        Clock     Flops  scan_out inverted
@@ -340,6 +375,9 @@ the pins lie on the parent's tracks, and that every feed point lies on a
 strap of its own rail. It then routes a parent net to each of the 760 signal
 pins, and fails if any wire has a violation or runs over the block. A copy of
 the abstract with an M8 shape, a pin of the wrong direction and a missing
-strap must be refused. The timing part reads the netlist with each mode's SDC
-and each corner's SPEF into the timing tool and reports the block's own slack, and
-compares the models with the block at the ports as above.
+strap must be refused. The timing part reads the netlist with the SDC of each
+mode and corner and the corner's SPEF into the timing tool, without the
+sign-off command's helper, and reports the block's own slack, and compares the
+models with the block at the ports as above. It first refuses an SDC that
+sources a file or calls at_mean_arrival or mean_clock_arrival, and an SDC that
+still sources the helper must be refused in this way.

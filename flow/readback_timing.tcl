@@ -7,6 +7,33 @@ set budget $::env(READBACK_BUDGET)
 set view_dir $::env(VIEW_DIR)
 set result_file $::env(READBACK_RESULT)
 
+# the view SDC must stand alone, since a parent has no helper to source
+set sdc_file $view_dir/rds_${mode}_$corner.sdc
+if {[info exists ::env(READBACK_SDC)]} {
+    set sdc_file $::env(READBACK_SDC)
+}
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+set misses 0
+set number 0
+foreach line [split $sdc_text \n] {
+    incr number
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp {(^|[;\[])\s*source\M} $line]} {
+        puts "MISS $sdc_file line $number sources a file"
+        incr misses
+    }
+    foreach call [regexp -all -inline {\m(?:at_mean_arrival|mean_clock_arrival)\M} $line] {
+        puts "MISS $sdc_file line $number calls $call"
+        incr misses
+    }
+}
+if {$misses} {
+    puts "FAIL $sdc_file does not stand alone: $misses misses"
+    exit 1
+}
+
 # libraries of the corner, the macros' typical views in each
 foreach vt $vt_order {
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
@@ -51,10 +78,29 @@ if {$view eq "block"} {
     link_design rds_parent
 }
 
-# Port budgets count from the registers' mean clock arrival once the tree is built, as at sign-off,
-# and from the clock port's edge without it, as the timing model's arcs do.
-set ::clock_tree_built [expr {$budget eq "registers"}]
-read_sdc $view_dir/rds_$mode.sdc
+# Port budgets count from the register nearest the mean clock arrival, as at sign-off, or from the
+# clock port's edge, as the timing model's arcs do. For the clock port the reference pins are left
+# out of a copy of the SDC.
+if {$budget eq "registers"} {
+    foreach name [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text] {
+        regexp {\{(.*)\}} $name -> pin
+        if {[get_pins -quiet $pin] eq ""} {
+            puts stderr "ERROR: reference pin $pin of $sdc_file is not in the netlist"
+            exit 1
+        }
+    }
+} else {
+    regsub -all -- {\s+-reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text {} sdc_text
+    if {[string match *-reference_pin* $sdc_text]} {
+        puts stderr "ERROR: $sdc_file names a reference pin in a form that is not read here"
+        exit 1
+    }
+    set sdc_file [file rootname $result_file].sdc
+    set channel [open $sdc_file w]
+    puts -nonewline $channel $sdc_text
+    close $channel
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 set results {}

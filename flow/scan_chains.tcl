@@ -1,7 +1,6 @@
 source flow/settings.tcl
 
 set chains_file $::env(SCAN_CHAINS_FILE)
-set stitch_report $report_dir/scan_chains.txt
 read_db $result_dir/final.odb
 set block [ord::get_db_block]
 
@@ -109,19 +108,23 @@ foreach inst [$block getInsts] {
         fail "$kind $name feeds SI of both [lindex [dict get $follower $key] 0] and [$inst getName]"
     }
     dict set follower $key [list [$inst getName] $inversions]
-}
 
-# the chains as the stitching report lists them
-set stitched {}
-set channel [open $stitch_report]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^chain (\d+) (\S+) (\d+) flops, from (\S+) to (\S+)$} $line -> index domain length first last]} {
-        dict set stitched $index [list $domain $length $first $last]
+    # shift enable straight from scan_en
+    lassign [scan_source [[$inst findITerm SE] getNet]] kind name inversions
+    if {$kind ne "port" || $name ne "scan_en" || $inversions % 2} {
+        fail "SE of [plain [$inst getName]] comes from $kind $name through $inversions inverters"
     }
 }
-close $channel
-if {![dict size $stitched]} {
-    fail "no chain in $stitch_report"
+
+# one chain for each pair of scan ports, as the database connects them
+set chain_indices {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        lappend chain_indices $index
+    }
+}
+if {![llength $chain_indices]} {
+    fail "the layout has no scan_out port"
 }
 
 # walk each chain from scan_in to scan_out
@@ -129,8 +132,7 @@ set summary {}
 set listings {}
 set edges {}
 set total 0
-foreach index [lsort -integer [dict keys $stitched]] {
-    lassign [dict get $stitched $index] domain length first last
+foreach index [lsort -integer $chain_indices] {
     set input "scan_in\[$index\]"
     set output "scan_out\[$index\]"
     set output_bterm [$block findBTerm $output]
@@ -165,14 +167,11 @@ foreach index [lsort -integer [dict keys $stitched]] {
     }
     set output_parity [expr {($parity + $end_inversions) % 2}]
 
-    # the stitching report must agree
-    if {[llength $flops] != $length || [lindex $flops 0 0] ne $first || [lindex $flops end 0] ne $last} {
-        fail "chain $index holds [llength $flops] flops from [lindex $flops 0 0] to [lindex $flops end 0],\
-              the stitching report $length from $first to $last"
+    # a chain shifts on one clock
+    if {[dict size $clocks] != 1 || [lindex [dict keys $clocks] 0] eq ""} {
+        fail "chain $index is clocked from '[join [dict keys $clocks] {', '}]'"
     }
-    if {[dict keys $clocks] ne [list $domain]} {
-        fail "chain $index is clocked from [dict keys $clocks], the stitching report says $domain"
-    }
+    set domain [lindex [dict keys $clocks] 0]
     incr total [llength $flops]
 
     lappend summary [format "%-5s  %-12s  %-12s  %-8s  %6d  %s" \
@@ -223,5 +222,5 @@ puts $channel ""
 puts $channel [join $listings \n\n]
 close $channel
 
-puts "scan_chains: [dict size $stitched] chains, $total flops, written to $chains_file"
+puts "scan_chains: [llength $chain_indices] chains, $total flops, written to $chains_file"
 puts [join $summary \n]
