@@ -10,7 +10,7 @@ test -d "$stages"
 test -n "$sources"
 
 # eqcheck refuses a path through a link and inputs in its own folder
-work=build/ci/eqcheck
+work=${EQCHECK_WORK:-build/ci/eqcheck}
 rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
