@@ -115,3 +115,24 @@ ECO_BACKEND = $(MAKE) --no-print-directory BACKEND_RESULTS=$(ECO_RESULTS) BACKEN
 
 eco-final: $(ECO_RESULTS)/route.odb
 	+$(ECO_BACKEND) final
+	+$(MAKE) --no-print-directory $(ECO_RESULTS)/frozen.toml
+
+# the [frozen] table of the ECO's sign-off configuration, which [[rebuilt]] compares with the
+# committed copy
+$(ECO_RESULTS)/frozen.toml: flow/eco1_frozen.py build/rds/final.def $(ECO_RESULTS)/final.def
+	python3 flow/eco1_frozen.py build/rds/final.def $(ECO_RESULTS)/final.def $@
+
+# hand-off views of 1.1 and their read-back, from the ECO's database
+.PHONY: eco-views eco-signoff-checks eco-signoff
+eco-views: eco-final
+	+$(ECO_BACKEND) views views-readback
+
+# the project's own checks on the ECO's layout and netlist
+ECO_CHECKS := build/checks/eco1
+eco-signoff-checks: eco-final
+	+$(ECO_BACKEND) backend-checks
+	+$(MAKE) --no-print-directory check-scan check-x CHECK_NETLIST=$(ECO_RESULTS)/final.v \
+	    CHECK_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt SCAN_DIR=$(ECO_CHECKS)/scan X_DIR=$(ECO_CHECKS)/xcheck
+
+eco-signoff: eco-views eco-signoff-checks
+	signoff run signoff/rds_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)

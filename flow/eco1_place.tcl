@@ -247,7 +247,7 @@ foreach inst [$block getInsts] {
         incr taps
         set driver [[driver_of $net] getInst]
         set buffer [odb::dbInst_create $block $tap_master "eco1_tap$taps"]
-        set output [odb::dbNet_create $block "eco1_tap$taps"]
+        set output [odb::dbNet_create $block "eco1_tapnet$taps"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         foreach iterm $loads {
