@@ -101,7 +101,11 @@ clean:
 .PHONY: signoff signoff-checks
 signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal
 
+# release 1.0 and then ECO 1.1, each signed off on its own; both runs go ahead even if the first fails
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: final views signoff-checks
-	signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff: final views signoff-checks eco-views eco-signoff-checks eco-formal eco-ring-fault
+	@status=0; \
+	signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rds_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
