@@ -217,8 +217,11 @@ def flatten(modules, top):
 
 
 class Netlist:
-    def __init__(self, path, top, directions, functions=None):
-        self.instances, self.ports = flatten(read_modules(path), top)
+    def __init__(self, path, top, directions, functions=None, instances=None):
+        if instances is None:
+            self.instances, self.ports = flatten(read_modules(path), top)
+        else:
+            self.instances, self.ports = instances
         self.directions = directions
         self.functions = functions or {}
         self.values = {}
@@ -480,7 +483,7 @@ def main():
     functions = read_functions([path for path in views if ".lib" in path])
     old = Netlist(old_path, "rds", directions, functions)
     new = Netlist(new_path, "rds", directions, functions)
-    layout = Netlist(layout_path, "rds", directions)
+    layout = Netlist(layout_path, "rds", directions, functions)
 
     # one table of hashes for both syntheses
     new.ids = old.ids
@@ -531,11 +534,14 @@ def main():
         else:
             port_nets[port] = port
 
-    # old nets by hash, where the layout still has them
-    reusable = {old.hash(port): port_nets[port] for port in sorted(port_nets)}
-    for net in sorted(set(old.driver) | {port for port, direction in old.ports.items() if direction == "input"}):
-        if net in layout_nets:
-            reusable.setdefault(old.hash(net), net)
+    # layout nets by hash
+    # The layout's own cones are hashed, not the old synthesis's: repair with inverter pairs can leave
+    # a net name of the old synthesis on the complement of its old function.
+    layout.ids = old.ids
+    reusable = {layout.hash(port): port_nets[port] for port in sorted(port_nets)}
+    for net in sorted(layout.driver):
+        if layout.kind(layout.instances[layout.driver[net][0]][0]) in ("logic", "buffer", "register"):
+            reusable.setdefault(layout.hash(net), net)
 
     commands = []
     created = {}
@@ -550,11 +556,11 @@ def main():
     for register in new_registers:
         new_nets[("register", register, "QN")] = fresh("n")
 
-    # an old net with the same random values, once the solver has proved the two equal
+    # a layout net with the same random values, once the solver has proved the two equal
     by_value = defaultdict(list)
-    for old_net in sorted(old.driver):
-        if old_net in layout_nets and old.kind(old.instances[old.driver[old_net][0]][0]) in ("logic", "buffer", "register"):
-            by_value[simulate(old, old_net)].append(old_net)
+    for layout_net_name in sorted(layout.driver):
+        if layout.kind(layout.instances[layout.driver[layout_net_name][0]][0]) in ("logic", "buffer", "register"):
+            by_value[simulate(layout, layout_net_name)].append(layout_net_name)
     proofs = [0, 0]
 
     def proved_twin(net):
@@ -563,7 +569,7 @@ def main():
             return None
         for candidate in by_value.get(value, [])[:3]:
             proofs[0] += 1
-            clauses, count = miter(old, candidate, new, net)
+            clauses, count = miter(layout, candidate, new, net)
             if prove_equal((clauses, count, folder, "twin")):
                 proofs[1] += 1
                 return candidate
@@ -693,6 +699,38 @@ def main():
             if all(reader in changed_pins or reader[0] in exclusive for reader in readers):
                 exclusive.add(name)
                 growing = True
+
+    # the patch applied here to the layout netlist must give every changed or new sink the new
+    # synthesis's values
+    instances = {name: (master, dict(pins)) for name, (master, pins) in layout.instances.items()}
+    for command in commands:
+        if command[0] in ("cell", "register"):
+            instances[command[2]] = (command[1], {})
+        elif command[0] in ("connect", "rewire"):
+            instances[command[1]][1][command[2]] = command[3]
+    patched = Netlist(None, "rds", directions, functions, (instances, layout.ports))
+    wrong = []
+    for key in changed + added:
+        kind, owner, pin = key
+        if kind == "register":
+            name = new.registers[owner] if key in added else layout.registers[owner]
+            net = instances[name][1].get(pin)
+        elif kind == "output":
+            net = owner
+        else:
+            net = instances[owner][1].get(pin)
+        if net is None or simulate(patched, net) != simulate(new, new_sinks[key]):
+            wrong.append(key)
+    if wrong and os.environ.get("ECO_DEBUG"):
+        for net, mapped in sorted(new_nets.items(), key=str):
+            if isinstance(net, tuple):
+                continue
+            if simulate(patched, mapped) != simulate(new, net):
+                origin = new.driver.get(net)
+                how = "reused" if not mapped.startswith("eco1_") else "built"
+                print(f"eco_patch: {net} ({origin}) maps to {mapped} ({how}), values differ")
+    if wrong:
+        fail(f"{len(wrong)} sinks of the patched layout netlist differ from the new synthesis: {wrong[:8]}")
 
     with open(patch_path, "w") as patch:
         patch.write(f"# generated by flow/eco_patch.py from {old_path}, {new_path} and {layout_path}\n")

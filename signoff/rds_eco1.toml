@@ -108,13 +108,13 @@ committed = "signoff/rds_eco1_frozen.toml"
 built = "build/eco1/rds/frozen.toml"
 
 # targets of the ECO
-# The trial synthesis of the patched RTL gives 2,013 cells for the changed cones and 1,716 old cells
+# The trial synthesis of the patched RTL gives 2,000 cells for the changed cones and 1,716 old cells
 # that feed nothing but them; the ceilings are twice these. No unchanged cell may move. The router
 # takes up the neighbours of each changed net as well, so nets_rerouted is held to three times the
-# 2,092 nets whose pins the ECO changed.
+# 2,025 nets whose pins the ECO changed.
 [[goal]]
 figure = "cells_added"
-max = 4026
+max = 4000
 
 [[goal]]
 figure = "cells_removed"
@@ -126,7 +126,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6276
+max = 6075
 
 # setup and hold against release 1.0's 45.0 ps and 18.2 ps
 [[goal]]
