@@ -136,3 +136,6 @@ eco-signoff-checks: eco-final
 
 eco-signoff: eco-views eco-signoff-checks
 	signoff run signoff/rds_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# the formal proofs on the patched RTL, and the picture of the ECO's cells
+include eco/formal.mk eco/picture.mk

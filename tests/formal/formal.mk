@@ -4,6 +4,9 @@ SBY ?= sby
 
 UNPACK_PROOF := tests/formal/unpack_bit159
 GATE_PROOF := tests/formal/context_gate
+UNPACK_SBY = $(UNPACK_PROOF)/unpack_bit159.sby
+GATE_SBY = $(GATE_PROOF)/context_gate.sby
+GATE_FAULT_PATTERN = st_tiles
 
 .PHONY: check-formal check-formal-fault
 
@@ -17,24 +20,30 @@ define edited_copy
 	@mv $(3).tmp $(3)
 endef
 
-$(FORMAL_DIR)/rds_unpack_bit159.sv: $(UNPACK_PROOF)/mutant.sed rtl/rds_unpack.sv
-	$(call edited_copy,$<,rtl/rds_unpack.sv,$@)
+# the edited copies that the proofs and fault cases read, made in FOLDER from the RTL in RTL_FOLDER
+# $(call formal_copies,FOLDER,RTL_FOLDER)
+define formal_copies
+$(1)/rds_unpack_bit159.sv: $(UNPACK_PROOF)/mutant.sed $(2)/rds_unpack.sv
+	$$(call edited_copy,$$<,$(2)/rds_unpack.sv,$$@)
 
-$(FORMAL_DIR)/align_fault/rds_context.sv: $(UNPACK_PROOF)/align_fault.sed rtl/rds_context.sv
-	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+$(1)/align_fault/rds_context.sv: $(UNPACK_PROOF)/align_fault.sed $(2)/rds_context.sv
+	$$(call edited_copy,$$<,$(2)/rds_context.sv,$$@)
 
-$(FORMAL_DIR)/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed rtl/rds_context.sv rtl/rds_clock_gate.sv
-	$(call edited_copy,$<,rtl/rds_context.sv rtl/rds_clock_gate.sv,$@)
+$(1)/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed $(2)/rds_context.sv $(2)/rds_clock_gate.sv
+	$$(call edited_copy,$$<,$(2)/rds_context.sv $(2)/rds_clock_gate.sv,$$@)
 
-$(FORMAL_DIR)/enable_fault/rds_context.sv: $(GATE_PROOF)/enable_fault.sed rtl/rds_context.sv
-	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+$(1)/enable_fault/rds_context.sv: $(GATE_PROOF)/enable_fault.sed $(2)/rds_context.sv
+	$$(call edited_copy,$$<,$(2)/rds_context.sv,$$@)
 
-$(FORMAL_DIR)/enable_fault/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed $(FORMAL_DIR)/enable_fault/rds_context.sv rtl/rds_clock_gate.sv
-	$(call edited_copy,$<,$(FORMAL_DIR)/enable_fault/rds_context.sv rtl/rds_clock_gate.sv,$@)
+$(1)/enable_fault/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed $(1)/enable_fault/rds_context.sv $(2)/rds_clock_gate.sv
+	$$(call edited_copy,$$<,$(1)/enable_fault/rds_context.sv $(2)/rds_clock_gate.sv,$$@)
+endef
 
-FORMAL_COPIES := $(FORMAL_DIR)/rds_unpack_bit159.sv $(FORMAL_DIR)/align_fault/rds_context.sv \
-    $(FORMAL_DIR)/rds_context_se_inverted.sv $(FORMAL_DIR)/enable_fault/rds_context.sv \
-    $(FORMAL_DIR)/enable_fault/rds_context_se_inverted.sv
+formal_copy_files = $(addprefix $(1)/,rds_unpack_bit159.sv align_fault/rds_context.sv rds_context_se_inverted.sv \
+    enable_fault/rds_context.sv enable_fault/rds_context_se_inverted.sv)
+
+$(eval $(call formal_copies,$(FORMAL_DIR),rtl))
+FORMAL_COPIES := $(call formal_copy_files,$(FORMAL_DIR))
 
 # one task of a proof, run from the repository root, which the sby files' paths start from
 # $(call sby_task,SBY_FILE,TASK,RUN_NAME)
@@ -76,15 +85,19 @@ endef
 
 # each proof must also give the counterexample that a faulty input leads to
 define formal_faults
-	$(call counterexample,$(UNPACK_PROOF)/unpack_bit159.sby,walker_fault,walker_start_fault,$(UNPACK_PROOF)/walker_start_harness.sv,frame_addr)
-	$(call counterexample,$(UNPACK_PROOF)/unpack_bit159.sby,fault,unpack_bit159_fault,$(UNPACK_PROOF)/unpack_bit159_harness.sv,pix_data)
-	$(call counterexample,$(GATE_PROOF)/context_gate.sby,fault,context_gate_fault,$(GATE_PROOF)/context_gate_harness.sv,st_tiles)
+	$(call counterexample,$(UNPACK_SBY),walker_fault,walker_start_fault,$(UNPACK_PROOF)/walker_start_harness.sv,frame_addr)
+	$(call counterexample,$(UNPACK_SBY),fault,unpack_bit159_fault,$(UNPACK_PROOF)/unpack_bit159_harness.sv,pix_data)
+	$(call counterexample,$(GATE_SBY),fault,context_gate_fault,$(GATE_PROOF)/context_gate_harness.sv,$(GATE_FAULT_PATTERN))
+endef
+
+define formal_proofs
+	$(call proof,$(UNPACK_SBY),walker,walker_start)
+	$(call proof,$(UNPACK_SBY),prove,unpack_bit159)
+	$(call proof,$(GATE_SBY),prove,context_gate)
 endef
 
 check-formal: $(FORMAL_COPIES)
-	$(call proof,$(UNPACK_PROOF)/unpack_bit159.sby,walker,walker_start)
-	$(call proof,$(UNPACK_PROOF)/unpack_bit159.sby,prove,unpack_bit159)
-	$(call proof,$(GATE_PROOF)/context_gate.sby,prove,context_gate)
+	$(formal_proofs)
 	$(formal_faults)
 
 check-formal-fault: $(FORMAL_COPIES)

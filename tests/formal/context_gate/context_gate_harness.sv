@@ -13,6 +13,11 @@ module context_gate_harness
   input  logic                  row_sent,
   input  logic                  row_sent_tile_end,
   input  logic                  rd_error,
+  // answer of the ring checker that release 1.1 adds, free here
+`ifdef RING_CHECK
+  input  logic                  check_done,
+  input  logic                  check_pass,
+`endif
   input  logic                  end_ack,
   input  logic                  miss_ack
 );
@@ -32,6 +37,15 @@ module context_gate_harness
   logic [2:0]            end_flags [2];
   logic [31:0]           end_tiles [2];
   logic                  miss_req [2];
+`ifdef RING_CHECK
+  logic                  check_request [2];
+  logic [ADDR_WIDTH-1:0] check_ring_base [2];
+  logic [ADDR_WIDTH-1:0] check_ring_size [2];
+  logic [23:0]           check_stride [2];
+  logic [ADDR_WIDTH-1:0] check_frame_addr [2];
+  logic [15:0]           check_height [2];
+  logic [16:0]           check_line_bytes [2];
+`endif
 
   rds_context #(.CTX_ID(0)) gold (
     .clk               (clk),
@@ -56,6 +70,17 @@ module context_gate_harness
     .row_sent          (row_sent),
     .row_sent_tile_end (row_sent_tile_end),
     .rd_error          (rd_error),
+`ifdef RING_CHECK
+    .check_request     (check_request[0]),
+    .check_ring_base   (check_ring_base[0]),
+    .check_ring_size   (check_ring_size[0]),
+    .check_stride      (check_stride[0]),
+    .check_frame_addr  (check_frame_addr[0]),
+    .check_height      (check_height[0]),
+    .check_line_bytes  (check_line_bytes[0]),
+    .check_done        (check_done),
+    .check_pass        (check_pass),
+`endif
     .end_req           (end_req[0]),
     .end_flags         (end_flags[0]),
     .end_tiles         (end_tiles[0]),
@@ -87,6 +112,17 @@ module context_gate_harness
     .row_sent          (row_sent),
     .row_sent_tile_end (row_sent_tile_end),
     .rd_error          (rd_error),
+`ifdef RING_CHECK
+    .check_request     (check_request[1]),
+    .check_ring_base   (check_ring_base[1]),
+    .check_ring_size   (check_ring_size[1]),
+    .check_stride      (check_stride[1]),
+    .check_frame_addr  (check_frame_addr[1]),
+    .check_height      (check_height[1]),
+    .check_line_bytes  (check_line_bytes[1]),
+    .check_done        (check_done),
+    .check_pass        (check_pass),
+`endif
     .end_req           (end_req[1]),
     .end_flags         (end_flags[1]),
     .end_tiles         (end_tiles[1]),
@@ -118,6 +154,15 @@ module context_gate_harness
       assert (end_flags[0] == end_flags[1]);
       assert (end_tiles[0] == end_tiles[1]);
       assert (miss_req[0] == miss_req[1]);
+`ifdef RING_CHECK
+      assert (check_request[0] == check_request[1]);
+      assert (check_ring_base[0] == check_ring_base[1]);
+      assert (check_ring_size[0] == check_ring_size[1]);
+      assert (check_stride[0] == check_stride[1]);
+      assert (check_frame_addr[0] == check_frame_addr[1]);
+      assert (check_height[0] == check_height[1]);
+      assert (check_line_bytes[0] == check_line_bytes[1]);
+`endif
     end
   end
 

@@ -13,6 +13,11 @@ module walker_start_harness
   input  logic                  row_sent,
   input  logic                  row_sent_tile_end,
   input  logic                  rd_error,
+  // answer of the ring checker that release 1.1 adds, free here
+`ifdef RING_CHECK
+  input  logic                  check_done,
+  input  logic                  check_pass,
+`endif
   input  logic                  end_ack,
   input  logic                  miss_ack
 );
@@ -44,6 +49,17 @@ module walker_start_harness
     .row_sent          (row_sent),
     .row_sent_tile_end (row_sent_tile_end),
     .rd_error          (rd_error),
+`ifdef RING_CHECK
+    .check_request     (),
+    .check_ring_base   (),
+    .check_ring_size   (),
+    .check_stride      (),
+    .check_frame_addr  (),
+    .check_height      (),
+    .check_line_bytes  (),
+    .check_done        (check_done),
+    .check_pass        (check_pass),
+`endif
     .end_req           (),
     .end_flags         (),
     .end_tiles         (),
@@ -77,13 +93,20 @@ module walker_start_harness
   localparam logic [3:0] ROW_WAIT = 4'd8;
   localparam logic [3:0] END = 4'd10;
 
+  // the ring check state follows END and holds registers that the START checks passed
+`ifdef RING_CHECK
+  localparam logic [3:0] LAST = 4'd11;
+`else
+  localparam logic [3:0] LAST = END;
+`endif
+
   logic in_job;
 
-  assign in_job = walker.state inside {[SETUP:END]};
+  assign in_job = walker.state inside {[SETUP:LAST]};
 
   always_comb begin
     if (reset_done) begin
-      assert (walker.state <= END);
+      assert (walker.state <= LAST);
       assert (walker.line_addr[4:0] == 5'd0);
       assert (walker.band_addr[4:0] == 5'd0);
       assert (walker.next_band_addr[4:0] == 5'd0);
