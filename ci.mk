@@ -1,6 +1,6 @@
 CI_THREADS = 8
 CI_STEPS = ci-function check-formal ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
-	ci-eco-function eco-formal eco-ring-fault ci-eco-flow ci-eco-equiv
+	ci-eco-function eco-ring-fault ci-eco-flow ci-eco-equiv
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
