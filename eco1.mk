@@ -138,4 +138,4 @@ eco-signoff: eco-views eco-signoff-checks
 	signoff run signoff/rds_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the formal proofs on the patched RTL, and the picture of the ECO's cells
-include eco/formal.mk eco/picture.mk
+include eco/formal.mk eco/picture.mk eco/ring_fault.mk

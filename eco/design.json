@@ -68,7 +68,8 @@
       "+test=commands",
       "+test=reset_core",
       "+test=reset_cam",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=ring_rules"
     ]
   },
   "spec": "doc/plan.rst",
