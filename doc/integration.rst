@@ -53,10 +53,14 @@ Commands
 
 Software writes a context's registers and starts, aborts or queries a job with
 one 64-bit command word each. The decoder handles one word at a time, in 3 to
-8 core_clk cycles (see Interface, Command stream). Software should keep
-cmd_rsp_tready high. While the response queue stays full, job ends and
-refusals wait, but live errors beyond a small count are lost (see Interface,
-Response stream).
+8 core_clk cycles (see Interface, Command stream). The exception is a START
+that passes the rules checked without a division, which then waits for the
+ring checks. The next word is taken 86 cycles after such a START when it is
+accepted and 87 when it is refused with RING, where release 1.0 took 7 and 8.
+cmd_tready stays low meanwhile, so no command to any context is taken during
+the checks. Software should keep cmd_rsp_tready high. While the response queue
+stays full, job ends and refusals wait, but live errors beyond a small count
+are lost (see Interface, Response stream).
 
 Frames and lines
 ================
@@ -84,13 +88,22 @@ Rule                                                                If broken
 RING_BASE, RING_SIZE, FRAME_ADDR and STRIDE multiples of 32 bytes   refused (ALIGN)
 STRIDE at least the line's bytes                                    refused (STRIDE)
 RING_SIZE nonzero, FRAME_ADDR inside the ring                       refused (RING)
-RING_SIZE a multiple of STRIDE and at least height x STRIDE         not checked, wrong lines read
-RING_BASE + RING_SIZE not above 2^40                                not checked, wrong lines read
+RING_BASE + RING_SIZE not above 2^40                                refused (RING)
+RING_SIZE a multiple of STRIDE and at least height x STRIDE         refused (RING), ring checks
+Frame offset in its line plus the line's bytes at most STRIDE       refused (RING), ring checks
 ==================================================================  ==============================
 
 A line holds width x 5/4 bytes in RAW10, width x 3/2 in RAW12 and width x 2 in
 RAW16. The ring holds whole lines, so a line never wraps, and the frame may
-start in any line of the ring.
+start in any line of the ring. It may also start inside its line, behind a
+line header for example, when the offset (FRAME_ADDR - RING_BASE modulo STRIDE)
+plus the line's bytes is at most STRIDE. Every fabric read of a job then lies
+inside its ring.
+
+Release 1.0 did not check the last three rules. Software written for it that
+keeps to them sees no change beyond the START timing (see Commands). A job that
+breaks one of them is refused with RING in release 1.1, where release 1.0 read
+past the ring's end or wrapped at 2^40.
 
 The throughput target holds when STRIDE is an odd multiple of 256 bytes and
 RING_SIZE a multiple of 4 KB, that is of 16 lines. Then at most one frame row

@@ -77,15 +77,28 @@ Command stream
 
 Every command is one 64-bit word and words are carried out in order. A packet
 is one or more words ending with cmd_tlast, which has no effect on the
-commands. cmd_tready is low in reset and while the response queue (8 words)
-could not take the response that a word may cause. With cmd_rsp_tready held
-high, cmd_tready is never low for more than 16 cycles in a row.
+commands. cmd_tready is low in reset, while the decoder holds a word, and while
+the response queue (8 words) could not take the response that a word may
+cause. With cmd_rsp_tready held high, cmd_tready is never low for more than 86
+cycles in a row, and never for more than 16 unless a START is waiting for the
+ring checks (see Commands).
 
 cmd_tready is a flop and the decoder holds one word at a time. With
-cmd_rsp_tready high it takes the next word 3 cycles after an IRQ_CLEAR, 4
-after a word that it refuses itself (BAD_OPCODE, BAD_CONTEXT), 5 after a WRITE
-or ABORT and 7 after a START, and one cycle later than that when the context
-answers with a REFUSED or STATUS response.
+cmd_rsp_tready high the next word is taken the number of cycles below after
+the word before it. cmd_tready is low for one cycle less.
+
+==============================================================  ===========  ===========
+Word                                                            Release 1.1  Release 1.0
+==============================================================  ===========  ===========
+IRQ_CLEAR                                                       3            3
+refused by the decoder (BAD_OPCODE, BAD_CONTEXT)                4            4
+WRITE or ABORT taken                                            5            5
+WRITE or ABORT refused, STATUS                                  6            6
+START refused with BUSY                                         6            6
+START refused before the ring checks (FORMAT to RING)           8            8
+START accepted                                                  86           7
+START refused with RING by the ring checks                      87           8
+==============================================================  ===========  ===========
 
 =======  ===========  ======================================================================
 Bits     Field        Meaning
@@ -106,10 +119,10 @@ START. The check names the refusal reason given when a rule fails.
 ===  ============  ==============  ================================================================
 No.  Name          Bits            Rule at START (reason when broken)
 ===  ============  ==============  ================================================================
-0    RING_BASE     39:0            multiple of 32 (ALIGN)
-1    RING_SIZE     39:0            multiple of 32 (ALIGN), nonzero (RING)
+0    RING_BASE     39:0            multiple of 32 (ALIGN), RING_BASE + RING_SIZE at most 2^40 (RING)
+1    RING_SIZE     39:0            multiple of 32 (ALIGN), nonzero (RING), a multiple of STRIDE and at least height x STRIDE (RING, ring checks)
 2    STRIDE        23:0            multiple of 32 (ALIGN), at least the line's bytes (STRIDE)
-3    FRAME_ADDR    39:0            multiple of 32 (ALIGN), RING_BASE <= FRAME_ADDR < RING_BASE + RING_SIZE (RING)
+3    FRAME_ADDR    39:0            multiple of 32 (ALIGN), RING_BASE <= FRAME_ADDR < RING_BASE + RING_SIZE (RING), r + line bytes at most STRIDE (RING, ring checks)
 4    FRAME_SIZE    15:0 width      width a multiple of 8 and at least 128, height even and at least 64 (SIZE)
                    31:16 height
 5    FORMAT        1:0             0 RAW10, 1 RAW12, 2 RAW16, 3 refused (FORMAT)
@@ -117,10 +130,17 @@ No.  Name          Bits            Rule at START (reason when broken)
 ===  ============  ==============  ================================================================
 
 A line holds width x 5/4 bytes in RAW10, width x 3/2 in RAW12 and width x 2 in
-RAW16. FRAME_ADDR is the address of frame row 0. RING_SIZE must also be a
-multiple of STRIDE and at least height x STRIDE, and RING_BASE + RING_SIZE must
-not pass 2^40. These three rules are not checked, and a job that breaks them
-reads the wrong lines.
+RAW16. FRAME_ADDR is the address of frame row 0, and r is the remainder of
+FRAME_ADDR - RING_BASE divided by STRIDE, the offset of the frame within its
+line. r may be nonzero, for example behind a line header. With every rule met,
+each fabric read of the job lies in [RING_BASE, RING_BASE + RING_SIZE), as the
+Plan derives in section Ring rules at START. The rules marked ring checks need
+a division and are checked last.
+
+No rule on these registers is left unchecked. Release 1.0 did not check
+RING_BASE + RING_SIZE against 2^40, RING_SIZE against STRIDE and height, or r,
+and a job that broke one of them could read past the ring's end or wrap at
+2^40 into low memory.
 
 Commands
 ========
@@ -142,7 +162,12 @@ A refused command changes nothing.
 
 A context is busy from the START that it takes until the job's JOB_END is
 queued. A START is checked in this order and refused with the first reason
-that applies: BAD_CONTEXT, BUSY, FORMAT, SIZE, ALIGN, STRIDE, RING.
+that applies: BAD_CONTEXT, BUSY, FORMAT, SIZE, ALIGN, STRIDE, RING. The ring
+checks come last and run only when every other rule holds. They are made by
+one checker that the contexts share, and the START waits for them, so an
+accepted START and one refused by them are answered later than the others
+(see Command stream). The deadline is loaded when the START is accepted, 79
+cycles later than in release 1.0.
 
 Abort
 -----
@@ -211,7 +236,7 @@ Code  Reason        Cause
 7     SIZE          width or height breaks its rule
 8     ALIGN         RING_BASE, RING_SIZE, STRIDE or FRAME_ADDR not a multiple of 32
 9     STRIDE        STRIDE is less than the line's bytes
-10    RING          RING_SIZE is 0 or FRAME_ADDR lies outside the ring
+10    RING          RING_SIZE is 0, FRAME_ADDR lies outside the ring, or the frame does not fit the ring (see Context registers)
 ====  ============  ====================================================
 
 A job that passes its deadline, counted as in the Plan, section Deadlines,
@@ -377,6 +402,12 @@ ABORT racing the end of a job                        as in Abort
 STATUS to a busy context                             answered with state 1 or 2
 START during a core reset                            not taken, cmd_tready is low
 START during a cam reset alone                       taken and carried out as usual
+Any command while a START waits for the ring checks  not taken until the START is answered, then carried out as usual
+STATUS or START to another context meanwhile         as above, the START then waits for its own checks
+WRITE to the context being checked                   taken after the answer, REFUSED with BUSY if the job started, else written
+ABORT to the context being checked                   taken after the answer, aborts the job if it started, else REFUSED with IDLE
+Core reset during the ring checks                    the START ends with no response, the checker is reset with the contexts
+START in the first cycle after that reset            checked from the reset register values, as after any core reset
 Two responses raised in one cycle                    order free for different sources
 Responses of one context                             event order, DEADLINE_MISS before JOB_END
 REFUSED and STATUS responses                         in command order

@@ -40,19 +40,20 @@ Every unit except the live write sides runs on core_clk. The parameter
 The cell counts are from a stand-alone synthesis estimate of each unit at SS
 (0.63 V, 100 C, 1,250 ps), before scan, clock tree and repair.
 
-==================  ============  ======  ==================================================================
-Unit                Module        Cells   Function
-==================  ============  ======  ==================================================================
-Command decoder     rds_cmd        2,100  parses command words, writes context registers, queues responses, drives cmd_irq
-Frame context (xN)  rds_context    4,500  registers, tile walker, absolute deadline, job state and flags
-Scheduler           rds_sched      1,100  time count, earliest-deadline grant of the fetch slot, one tile row a grant
-Fetch engine        rds_fetch      8,500  AXI4 read bursts, 16 IDs, 128-beat reorder ring, release in issue order
-Unpacker            rds_unpack     3,500  512-bit window, two-stage byte shifter, RAW10/12/16 to 8 pixels a beat
-Stitcher            rds_stitch     3,300  overlap words, edge mirroring, 17-beat row framing
-Live ingress (x2)   rds_live       2,000  cam_clk input and write side, line-mark queue, Gray pointers, reset handshake, segments
-Output stage        rds_isp_out    3,100  packet select, ISP flags, output register enabled by isp_tready
-Wrappers                                  rds_reset_sync, rds_sync, rds_clock_gate, rds_regfile_128x64, rds_sram_256x128
-==================  ============  ======  ==================================================================
+==================  ==============  ======  ==================================================================
+Unit                Module          Cells   Function
+==================  ==============  ======  ==================================================================
+Command decoder     rds_cmd          2,100  parses command words, writes context registers, queues responses, drives cmd_irq
+Frame context (xN)  rds_context      4,500  registers, tile walker, absolute deadline, job state and flags
+Scheduler           rds_sched        1,100  time count, earliest-deadline grant of the fetch slot, one tile row a grant
+Fetch engine        rds_fetch        8,500  AXI4 read bursts, 16 IDs, 128-beat reorder ring, release in issue order
+Unpacker            rds_unpack       3,500  512-bit window, two-stage byte shifter, RAW10/12/16 to 8 pixels a beat
+Stitcher            rds_stitch       3,300  overlap words, edge mirroring, 17-beat row framing
+Live ingress (x2)   rds_live         2,000  cam_clk input and write side, line-mark queue, Gray pointers, reset handshake, segments
+Output stage        rds_isp_out      3,100  packet select, ISP flags, output register enabled by isp_tready
+Ring checker        rds_ring_check     900  division for the ring rules at START, shared by the contexts (release 1.1)
+Wrappers                                    rds_reset_sync, rds_sync, rds_clock_gate, rds_regfile_128x64, rds_sram_256x128
+==================  ==============  ======  ==================================================================
 
 Synthesis of the whole block at SS gives the counts below, before scan, clock
 tree, repair and hold buffers. They are lower than the sum of the units,
@@ -140,6 +141,73 @@ is row -4 mirrored) comes from four forward steps at the start of the job, and
 the address of the next band's first row is captured while
 the current band is walked. The walker may take several cycles for a row,
 because one context needs a row at most every 17 cycles.
+
+Ring rules at START
+-------------------
+
+The walker relies on the ring rules of Interface, Context registers. With S
+for STRIDE, R for RING_SIZE, L for the line's bytes and H for the height, write
+FRAME_ADDR - RING_BASE = qS + r with 0 <= r < S. START refuses with RING unless
+FRAME_ADDR lies in the ring and
+
+1. RING_BASE + R is at most 2^40,
+2. R = nS for a whole number n,
+3. n is at least H,
+4. r + L is at most S.
+
+The walker starts at offset qS + r from RING_BASE, and q < n because the offset
+is below R. A forward step from offset kS + r wraps exactly when kS + r reaches
+R - S, that is when k = n - 1 because r < S, and then lands on r. A backward
+step wraps exactly when k = 0 and lands on (n - 1)S + r. So every line starts
+at r plus a multiple of S, no later than R - S + r, and frame row y lies in line
+(q + y) mod n. A row's bursts start at or after its line's start, which is a
+multiple of 32, and end no later than the line's end rounded up to 32 bytes.
+S - r is a multiple of 32 and at least L, so that end is at most
+R - S + r + (S - r) = R. Every fabric read therefore lies in
+[RING_BASE, RING_BASE + R), and rule 1 keeps all of it below 2^40, where a
+40-bit address would wrap into low memory. Rule 3 gives every frame row a line
+of its own. When R is not a multiple of S, each wrap moves the line start
+within its line by R mod S, and after some wraps a line can end past the ring.
+
+Release 1.0 checked only that RING_SIZE is nonzero and that FRAME_ADDR lies in
+the ring. A frame at offset r behind a line header was read correctly whenever
+the four rules held, and release 1.1 still accepts it.
+
+Rule 1 needs no division. It is tested with the release 1.0 rules from the
+41-bit ring end, in the context's S_CHECK_RULES state, and answers with 1.0's
+timing. A START that passes every other rule enters S_CHECK_RING and requests
+the ring checker, u_ring_check, which makes two restoring divisions in units of
+32 bytes, one quotient bit a cycle: R/32 by S/32 (35 bits by 19), whose
+remainder must be 0 and quotient at least H, and (FRAME_ADDR - RING_BASE)/32 by
+S/32, whose remainder gives r. One subtractor makes both in turn. The context
+then refuses with RING, or does what S_CHECK_RULES does for an accepted START
+in release 1.0. Its answer comes 79 cycles later than one from S_CHECK_RULES,
+and the command timing is given in Interface, Command stream.
+
+Every context shares the one checker, because the command decoder holds one
+START at a time and no other command reaches a context until that START is
+answered. The checker registers the request in the cycle after it rises and
+selects that context's registers with its own copy. The request is decoded from
+the context's state, whose fan-out is already wide, and the copy for the frame
+address and one for the ring base each drive a third of the selection. Each
+step of the division compares in two halves with a carry select, the ring base
+is taken off the frame address in three parts of at most 12 bits, one a cycle,
+and the last step turns the remainder into STRIDE less r, so that no cycle
+holds a carry chain longer than 12 bits after the selection. The checker copies
+STRIDE and RING_SIZE into its own registers when it starts. Those context
+registers launch the walker's longest paths, so the checker adds only a load on
+them, and the layout buffers these taps so that the walker's paths keep their
+slack. A core reset clears the checker together with the contexts, so a check
+that it cuts leaves no state behind.
+
+The arrangement follows a trial synthesis of the checker alone. One subtractor
+used in turn took 816 cells, 84 of them flops. Two subtractors working side by
+side, answering in 37 cycles, took 978 cells with 136 flops, and one checker in
+each context added 2,000 to 2,500 cells to the block. A START comes once a job,
+so the 36 cycles saved do not pay for 52 more flops in an ECO. The registered
+selection and the short carry chains came from the ECO's first layouts, where
+the selection and the 35-bit offset subtraction missed setup at SS by up to
+425 ps before repair. They add 14 flops and 5 cycles.
 
 Byte positions
 --------------
