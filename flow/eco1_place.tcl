@@ -261,65 +261,71 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $taps operand taps buffered"
 
-# clock: new leaf buffers beside the nearest register's leaf buffer, on the same parent net
-# Hanging the new flops on existing leaf nets overloaded them, with slews of 350 ps at the flops.
+# clock: each new flop joins a leaf net of the tree near it, at most three on one leaf
+# Hanging them all on the nearest leaf gave slews of 350 ps, and new leaf buffers on the parent
+# nets arrived 30 ps later than the tree's mean.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-set by_parent {}
+set new_register_names {}
 foreach inst $new_registers {
-    set best ""
-    foreach peer_name [dict get $clock_peers [$inst getName]] {
-        set peer [find_inst $peer_name]
-        set gap [distance $inst $peer]
-        if {$best eq "" || $gap < $best} {
-            set best $gap
-            set nearest $peer
-        }
-    }
-    set leaf_net [[$nearest findITerm CLK] getNet]
-    set leaf_buffer [[driver_of $leaf_net] getInst]
-    set parent_net [[$leaf_buffer findITerm A] getNet]
-    dict lappend by_parent [$parent_net getName] [list $inst $leaf_buffer $leaf_net]
+    dict set new_register_names [$inst getName] 1
 }
 
-set clock_group_size 12
-set clock_buffers 0
-dict for {parent_name members} $by_parent {
-    set parent_net [$block findNet $parent_name]
-    set members [lsort -integer -index 0 [lmap member $members {
-        list [lindex [[lindex $member 0] getLocation] 0] {*}$member
-    }]]
-    for {set start 0} {$start < [llength $members]} {incr start $clock_group_size} {
-        set group [lrange $members $start [expr {$start + $clock_group_size - 1}]]
-        lassign [lindex $group 0] - - leaf_buffer leaf_net
-        incr clock_buffers
-        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco1_clkbuf$clock_buffers"]
-        set net [odb::dbNet_create $block "eco1_clknet$clock_buffers"]
-        $net setSigType CLOCK
-        if {[$leaf_net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule [$leaf_net getNonDefaultRule]
+# the net at the top of a register's branch: a clock port or a clock gate's output
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [$net getName]
         }
-        [$buffer findITerm A] connect $parent_net
-        [$buffer findITerm Y] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach member $group {
-            set flop [lindex $member 1]
-            [$flop findITerm CLK] connect $net
-            lassign [$flop getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
         }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend new_insts $buffer
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master] && ![string match CLK* $master]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
+    return [$net getName]
 }
-puts "eco: $clock_buffers leaf clock buffers for [llength $new_registers] new registers"
+
+set leaves_of_root {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $new_register_names [$inst getName]]} continue
+    set leaf_net [[$inst findITerm CLK] getNet]
+    dict set leaves_of_root [clock_root $leaf_net] [$leaf_net getName] [[driver_of $leaf_net] getInst]
+}
+
+set leaf_sinks_added 3
+set leaf_added {}
+foreach inst $new_registers {
+    set peer [find_inst [lindex [dict get $clock_peers [$inst getName]] 0]]
+    set root [clock_root [[$peer findITerm CLK] getNet]]
+    set leaves {}
+    dict for {name driver} [dict get $leaves_of_root $root] {
+        lappend leaves [list $name [distance $inst $driver]]
+    }
+    set chosen ""
+    foreach leaf [lsort -integer -index 1 $leaves] {
+        set name [lindex $leaf 0]
+        if {![dict exists $leaf_added $name] || [dict get $leaf_added $name] < $leaf_sinks_added} {
+            set chosen $name
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        fail "eco: no leaf net with room for [$inst getName]"
+    }
+    dict incr leaf_added $chosen
+    [$inst findITerm CLK] connect [$block findNet $chosen]
+}
+puts "eco: [llength $new_registers] new registers on [dict size $leaf_added] leaf clock nets"
 
 # legalize the new cells alone
 detailed_placement
@@ -415,10 +421,6 @@ proc clock_source {net} {
     return ""
 }
 
-set new_register_names {}
-foreach inst $new_registers {
-    dict set new_register_names [$inst getName] 1
-}
 set old_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $new_register_names [$inst getName]]} {

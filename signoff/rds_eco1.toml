@@ -111,7 +111,7 @@ built = "build/eco1/rds/frozen.toml"
 # The trial synthesis of the patched RTL gives 2,000 cells for the changed cones and 1,716 old cells
 # that feed nothing but them; the ceilings are twice these. No unchanged cell may move. The router
 # takes up the neighbours of each changed net as well, so nets_rerouted is held to three times the
-# 2,025 nets whose pins the ECO changed.
+# 2,129 nets whose pins the ECO changed.
 [[goal]]
 figure = "cells_added"
 max = 4000
@@ -126,7 +126,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6075
+max = 6387
 
 # setup and hold against release 1.0's 45.0 ps and 18.2 ps
 [[goal]]
