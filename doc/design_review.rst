@@ -161,3 +161,59 @@ runs in the sign-off target or in CI.
      - medium
      - Fixed. An ECO round a mode repairs hold with the fast corner alone, to a 12 ps margin and within half the slow corner's slew limit, and a last round with both corners checks slew and load. Hold at FF is 18.2 ps in both modes in run 10.
      - sign-off slack check at FF
+
+ECO 1.1
+=======
+
+A reading of release 1.0's interface found that START accepts jobs whose fabric
+reads leave the ring. The change was reviewed once as a plan, against the same
+requirements, before the RTL and bench patches were written. Its rows follow
+the defect itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - Defect
+     - RING_BASE 0, STRIDE 256, RING_SIZE 16,384, FRAME_ADDR 32, a 128 x 64 RAW16 frame passes every rule that 1.0 checks and every rule that its interface lists as unchecked. Frame row 63, at offset 16,160, is read as 8 beats up to byte 16,415, 32 bytes past the ring end. The three unchecked rules, when broken, read past the end too or wrap at 2^40.
+     - high
+     - START refuses with RING when RING_BASE + RING_SIZE passes 2^40, RING_SIZE is not a multiple of STRIDE or is less than height x STRIDE, or r + line bytes passes STRIDE. The plan's Ring rules at START derives why every read then lies in the ring.
+     - ring_rules, the AR-in-ring assertion in every run, ``make eco-ring-fault`` (the assertion fails the 1.0 RTL on this case)
+   * - DR-E1
+     - RING_BASE 0, STRIDE 512, RING_SIZE 32,768, FRAME_ADDR 32, 128 x 64 RAW16: every line ends inside the ring and 1.0 reads it correctly, but the planned rule "FRAME_ADDR - RING_BASE a multiple of STRIDE" refused it.
+     - high
+     - Refuse only when r + line bytes passes STRIDE, r being the remainder that the division gives.
+     - ring_rules: r = 0, r > 0 fitting in RAW10, RAW12 and RAW16 with the rows read and checked, r + line bytes = STRIDE accepted and lines 2 to 32 bytes longer refused
+   * - DR-E2
+     - START then STATUS to another context: the STATUS waited about 43 cycles against the interface's bound of 16, and a START refused for FORMAT waited as long for nothing.
+     - medium
+     - Refusals that need no division, the 2^40 test included, answer with 1.0's timing, and the division runs only when they pass. The interface and the integration notes give 86 cycles for an accepted START and 87 for one refused by the ring checks, and cmd_tready low for at most 86 cycles, or 16 with no START waiting.
+     - ring_rules, which measures every kind of START against the interface's figures and fails on any other cmd_tready stall over 16 cycles
+   * - DR-E3
+     - 300 cells a context and 36 cycles could not both hold: two parallel dividers need about 114 flops and 73 adder bits, about 600 cells, and one shared subtractor about 380 cells and 71 cycles.
+     - low
+     - One divider serves every context, since the decoder holds one START at a time. The trial synthesis of the patched RTL sets the ECO's cell targets: 2,000 cells for the changed cones and 1,716 old cells that feed only them, with ceilings of twice these.
+     - sign-off goals cells_added and cells_removed
+   * - DR-E4
+     - STRIDE and RING_SIZE launch the walker paths, +50.5 ps in run 10, and the divider's operand loads could take part of that.
+     - caution
+     - The layout buffers every new load on the registers' outputs and on the inverters and buffers behind them, each buffer beside its driver. The walker paths keep +62.4 ps in run 11.
+     - sign-off slack at SS, the walker paths before and after in the run record
+
+The landed ECO was read for what its results did not show. Its mutant draw left
+one new survivor, bit 2 of the checker's phase stuck at 0 in the decode that
+holds the ring base's selection. That decode then differs only for a phase code
+that never occurs, and ``make eco-formal`` proves by k-induction that the
+checker's outputs stay equal, with a fault case (the selection kept stale into
+the next check) that must give a counterexample on pass. An ABORT offered
+during the check would set the context's aborting flag, which the accepted
+START then clears, but the decoder takes no command until the START is
+answered, so it cannot arrive then. The new flops lengthen three scan chains,
+the longest to 1,366 flops, and the clock skew at SS grew from 19.1 to about 33
+ps because the new flops hang on leaf nets of the 1.0 tree, as the run record
+states.

@@ -167,6 +167,14 @@ as a parent would (see Read-back). For another final layout, such as an ECO's,
 both targets take its folder from BACKEND_RESULTS, BACKEND_REPORTS,
 BACKEND_LOGS and RESULT_DIR.
 
+Release 1.1 is an ECO on release 1.0's layout, with the same outline, pins,
+supply and pin order. ``make eco-views`` writes its views, the same files as
+below, into build/eco1/rds/views/ and reads them back. Only the netlist, the
+GDS, the timing models, the SPEF, the SDCs' reference registers and the scan
+chains differ from 1.0's: the ring checker's 98 flops join three of the
+core_clk chains, the longest of which now holds 1,366 flops against 1.0's
+1,300.
+
 Views
 -----
 

@@ -16,14 +16,25 @@ copy of the three folders in build/eco1/src:
 ==============  ============================================================================
 Patch           Changes
 ==============  ============================================================================
-model.patch     The reference model refuses START by the four ring rules.
+model.patch     The reference model refuses START by the four ring rules. Its burst split
+                counts in 41 bits, since 40 wrapped for a row in the last 4 KB below 2^40,
+                which only the new boundary cases reach.
 rtl.patch       The 2^40 test joins the RING refusals that need no division. A START that
                 passes them waits in a new context state for rds_ring_check, one restoring
                 divider shared by the contexts, which divides RING_SIZE and the frame offset
                 by STRIDE.
-tb.patch        Bench cases for the new rules, their boundaries, commands during a check and
-                the command timing.
+tb.patch        +test=ring_rules for the new rules, their boundaries, header offsets,
+                commands and core resets during a check and the command timing, and a check
+                of every AR burst against its ring in every run.
 ==============  ============================================================================
+
+The 1.0 bench cases run on the patched RTL with four changes, each forced by 1.1's interface
+or found by its new timing. cmd_tready may stay low for 86 cycles while a START waits for the
+ring checks, where 1.0 allowed 16. A job starts, and takes its deadline, 79 cycles after its
+START word, where 1.0 counted 0. The commands case that started a 66-row frame on a 64-line
+ring, which the new rules refuse, now gives the ring 66 lines. The bench's core reset could
+fall exactly on a core_clk edge, which the later start times made happen in reset_both, so the
+reset edge is now 1 ps later.
 
 eco/design.json names the patched sources for the bench and the sign-off configuration
 signoff/rds_eco1.toml.
