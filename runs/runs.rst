@@ -19,6 +19,8 @@ Run  Commit   Stage reached            WNS    TNS  Hold   Overflow  DRC  Cells  
 08   b22d2ef  whole sign-off, PASS     +44.9  0    +2.9   0         0    51,436  7,818  59.3 %
 09   b0bcb45  whole sign-off, FAIL     +44.9  0    +18.2  0         0    52,347  7,864  59.5 %
 10   27c3dd4  whole and release, PASS  +45.0  0    +18.2  0         0    52,351  7,864  59.5 %
+11   3235fea  ECO layouts, partial     +49.8  0    +14.8  n/a       n/r  n/r     n/r    n/r
+12   3235fea  whole and release, PASS  +61.1  0    +14.0  0         0    54,179  8,060  60.4 %
 ===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -27,4 +29,7 @@ took in, and its hold miss is in the scan shift mode. Run 06 is the first whole 
 SIGNOFF PASS. Run 07 signed off the same design on the locked outline. Run 08 signed off the
 denser grid over the reorder macros with only 2.9 ps of hold at FF, and run 09 failed the slew
 check after the first hold round at the fast corner alone. Run 10 is release 1.0, and
-``runs/signoff.csv`` holds its figures.
+``runs/signoff.csv`` holds its figures. Runs 11 and 12 are ECO 1.1 on run 10's database: run 11
+collects the ECO layouts that decided its stages, from the flow's reports (its last layout
+shown), and run 12 is release 1.1, whose ``rds-eco1`` figures ``runs/signoff.csv`` holds beside
+1.0's.
