@@ -6,13 +6,16 @@ commit 3235fea with build/ empty, in 106 minutes. It built release 1.0 to GDS an
 then the ECO on 1.0's final database and the ECO's views, ran the project's own checks on both
 layouts, and signed off both configurations one after the other. The rows of ``rds-eco1`` were
 recorded into ``runs/signoff.csv``; the rows of ``rds`` came out as run 10 recorded them. The
-release run followed on the same build with ``signoff run signoff/rds_eco1.toml --release``.
+release run followed on the same build with ``signoff run signoff/rds_eco1.toml --release``,
+which applies the release bars and compares every figure with the record that run 12 had just
+written (record, 22 of 22 items); it took 29 minutes. ``12-release-excerpt.txt`` holds its
+lines. CI passed on commit c9d6c00 in 1,172 s, all 11 steps, beside the release run.
 
 ::
 
     make signoff:  SIGNOFF PASS rds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
                    SIGNOFF PASS rds-eco1: 30 passed; not applicable: antenna, levels, faults, record
-    --release:     RELEASE_VERDICT
+    --release:     SIGNOFF PASS rds-eco1: 31 passed; not applicable: antenna, levels, faults
 
 Release 1.0's figures in run 12 equal run 10's. The project's own checks passed on the ECO's
 layout in the same call: no GDS shape above M7 (the M8 fault case refused), grid shares, SLVT
