@@ -5,15 +5,19 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 
+# the layout closes the 937.5 MHz grade, whose every setup bound is tighter than the 800 MHz one's
+export CORE_PERIOD_PS ?= 1066.6
+
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tb/bench.mk
 -include ci.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include tests/formal/formal.mk
--include eco1.mk
+-include flow/eco_stages.mk
 
 PLATFORM := build/platform
 RDS := build/rds
@@ -101,11 +105,12 @@ clean:
 .PHONY: signoff signoff-checks
 signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal
 
-# release 1.0 and then ECO 1.1, each signed off on its own; both runs go ahead even if the first fails
+# one layout signed off for both grades; both runs go ahead even if the first fails, and each takes
+# the core period from its own configuration
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: final views signoff-checks eco-views eco-signoff-checks eco-formal eco-ring-fault
+signoff: final views signoff-checks
 	@status=0; \
-	signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rds_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

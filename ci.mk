@@ -1,6 +1,5 @@
 CI_THREADS = 8
-CI_STEPS = ci-function check-formal ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
-	ci-eco-function eco-ring-fault ci-eco-flow ci-eco-equiv
+CI_STEPS = ci-function check-formal ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
@@ -24,7 +23,8 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/rds.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_THREADS)
+	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_THREADS)
+	env -u CORE_PERIOD_PS signoff run signoff/rds.toml --only lock,design,bench --out build/signoff/ci-function-800 -j $(CI_THREADS)
 
 ci-flow:
 	$(MAKE) place THREADS=$(CI_THREADS)
@@ -32,19 +32,8 @@ ci-flow:
 ci-equiv:
 	$(EQUIV_PLACED) build/rds/place.def build/rds/synth_stages $(RTL_SOURCES)
 
-# ECO 1.1: its bench, coverage and mutants on the patched RTL, and its placed netlist on the routed
-# 1.0 database proved equal to the patched RTL
-ci-eco-function: eco-src
-	signoff run signoff/rds_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function -j $(CI_THREADS)
-
-ci-eco-flow:
-	$(MAKE) final eco-place THREADS=$(CI_THREADS)
-
-ci-eco-equiv:
-	EQCHECK_WORK=build/ci/eqcheck_eco $(EQUIV_PLACED) build/eco1/rds/eco1_place.def build/eco1/rds/synth_stages $(ECO_RTL)
-
 ci-early:
-	signoff run signoff/rds.toml --early build/rds/place.def --out build/signoff/ci-early -j $(CI_THREADS)
+	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml --early build/rds/place.def --out build/signoff/ci-early -j $(CI_THREADS)
 
 check-floorplan:
 	PLACED_DEF=build/rds/place.def FLOORPLAN_DEF=build/rds/floorplan.def \

@@ -11,6 +11,7 @@
     "rtl/rds_live.sv",
     "rtl/rds_regfile_128x64.sv",
     "rtl/rds_reset_sync.sv",
+    "rtl/rds_ring_check.sv",
     "rtl/rds_sched.sv",
     "rtl/rds_sram_256x128.sv",
     "rtl/rds_stitch.sv",
@@ -67,7 +68,8 @@
       "+test=commands",
       "+test=reset_core",
       "+test=reset_cam",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=ring_rules"
     ]
   },
   "spec": "doc/plan.rst",

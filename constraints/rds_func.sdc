@@ -1,5 +1,8 @@
-set core_period 1250.0
+# the grade's period in ps comes from the configuration's mode variables
+set core_period $::env(CORE_PERIOD_PS)
 set cam_period 1876.0
+# one layout serves both grades, so every crossing bound takes the faster grade's period
+set crossing_bound 1066.6
 
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -65,30 +68,30 @@ set_output_delay {*}$core_edge -min 0.0 $isp_outputs
 
 # scan ports
 # they carry test data only in shift mode, whose constraints time them, so here they keep only a
-# bound of one core period from and to their pins
+# crossing bound from and to their pins
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $scan_inputs
 # the same bound to the scan outputs
-set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
+set_max_delay $crossing_bound -ignore_clock_latency -to $scan_outputs
 
 # resets
 # both resets are asserted asynchronously and released through rds_reset_sync, so each input is
-# anchored to the clock of its synchronizer and bounded to one core period
+# anchored to the clock of its synchronizer and held to the crossing bound
 set reset_inputs [get_ports {core_rst_n cam_rst_n}]
 set_input_delay {*}$core_edge 0.0 [get_ports core_rst_n]
 set_input_delay {*}$cam_edge 0.0 [get_ports cam_rst_n]
-set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # the release is synchronized in each domain, so the asynchronous inputs have no hold relation
 set_false_path -hold -from $reset_inputs
 
 # clock crossings
 # the live write pointers and reset status pass rds_sync into core_clk, and the line marks are read
-# only under a synchronized pointer, so these paths are bounded to one core period
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
+# only under a synchronized pointer, so these paths are held to the crossing bound
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
 # the read pointers, the reset handshake and the quasi-static enables pass rds_sync into cam_clk
 # under the same bound
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 # the clocks are asynchronous, so no hold relation exists from cam_clk to core_clk
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
 # nor from core_clk to cam_clk

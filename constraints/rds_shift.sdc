@@ -1,5 +1,6 @@
 set shift_period 10000.0
-set functional_period 1250.0
+# one layout serves both grades, so every crossing bound takes the faster grade's period
+set crossing_bound 1066.6
 
 # core_clk
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
@@ -46,28 +47,28 @@ set_output_delay {*}$cam_edge -max [expr {0.40 * $shift_period}] $cam_scan_outpu
 set_output_delay {*}$cam_edge -min 0.0 $cam_scan_outputs
 
 # functional ports
-# they carry no test data and have no budget in shift mode, so they keep only a bound of one
-# functional core period from and to their pins
+# they carry no test data and have no budget in shift mode, so they keep only the
+# crossing bound from and to their pins
 set functional_inputs [get_ports {cmd_tvalid cmd_tdata[*] cmd_tlast cmd_rsp_tready mem_arready mem_rvalid mem_rdata[*] mem_rid[*] mem_rresp[*] mem_rlast isp_tready live0_tvalid live0_tdata[*] live0_tlast live0_tuser live1_tvalid live1_tdata[*] live1_tlast live1_tuser}]
 set functional_outputs [get_ports {cmd_tready cmd_rsp_tvalid cmd_rsp_tdata[*] cmd_rsp_tlast cmd_irq mem_arvalid mem_araddr[*] mem_arlen[*] mem_arsize[*] mem_arburst[*] mem_arid[*] mem_rready isp_tvalid isp_tdata[*] isp_tid[*] isp_tuser[*] isp_tlast live0_tready live1_tready}]
-set_max_delay $functional_period -ignore_clock_latency -from $functional_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $functional_inputs
 # the same bound to the functional outputs
-set_max_delay $functional_period -ignore_clock_latency -to $functional_outputs
+set_max_delay $crossing_bound -ignore_clock_latency -to $functional_outputs
 
 # resets
 # in test mode both resets drive the flops straight from their pins, asynchronously to either
-# clock, so their arrival is bounded to one functional core period
+# clock, so their arrival is held to the crossing bound
 set reset_inputs [get_ports {core_rst_n cam_rst_n}]
-set_max_delay $functional_period -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # the tester holds the resets still during shift, so they have no hold relation
 set_false_path -hold -from $reset_inputs
 
 # clock crossings
 # the chains stay within one clock, and the paths between the domains end on data inputs that
 # the scan mux shuts, on rds_sync or on the line-mark queue, so they keep the functional bound
-set_max_delay $functional_period -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
 # the same bound from core_clk into cam_clk
-set_max_delay $functional_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 # the tester runs the two clocks apart, so no hold relation exists from cam_clk to core_clk
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
 # nor from core_clk to cam_clk

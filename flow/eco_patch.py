@@ -20,6 +20,8 @@ from collections import defaultdict
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 MACRO = re.compile(r"^fake")
+# new cells and nets take the ECO's name as a prefix
+ECO_NAME = os.environ["ECO_NAME"]
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI|FA|HA)\d*$")
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
@@ -551,7 +553,7 @@ def main():
 
     def fresh(prefix):
         counter[0] += 1
-        return f"eco1_{prefix}{counter[0]}"
+        return f"{ECO_NAME}_{prefix}{counter[0]}"
 
     for register in new_registers:
         new_nets[("register", register, "QN")] = fresh("n")
@@ -727,7 +729,7 @@ def main():
                 continue
             if simulate(patched, mapped) != simulate(new, net):
                 origin = new.driver.get(net)
-                how = "reused" if not mapped.startswith("eco1_") else "built"
+                how = "reused" if not mapped.startswith(f"{ECO_NAME}_") else "built"
                 print(f"eco_patch: {net} ({origin}) maps to {mapped} ({how}), values differ")
     if wrong:
         fail(f"{len(wrong)} sinks of the patched layout netlist differ from the new synthesis: {wrong[:8]}")
@@ -742,7 +744,7 @@ def main():
         summary.write(f"changed sinks        {len(changed)}\n")
         summary.write(f"new registers        {len(new_registers)}\n")
         summary.write(f"new logic cells      {len(created)}\n")
-        summary.write(f"reused layout nets   {sum(1 for value in new_nets.values() if not value.startswith('eco1_'))}\n")
+        summary.write(f"reused layout nets   {sum(1 for value in new_nets.values() if not value.startswith(f"{ECO_NAME}_"))}\n")
         summary.write(f"old exclusive cells  {len(exclusive)}\n")
         for key in changed:
             summary.write(f"changed  {key[0]:<9} {key[1]} {key[2]}\n")

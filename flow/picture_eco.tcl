@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 
 # cell names of the released layout
 set released [dict create]
+set eco_name $::env(ECO_NAME)
 set def [open $::env(PICTURE_RELEASED_DEF)]
 set in_components 0
 while {[gets $def line] >= 0} {
@@ -46,12 +47,16 @@ foreach inst [$block getInsts] {
         incr kept
         continue
     }
-    switch -glob -- $name {
-        u_ring_check.* { set kind register }
-        eco1_tap* { set kind tap }
-        eco1_clkbuf* { set kind clock }
-        eco1_* { set kind logic }
-        default { set kind repair }
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set kind register
+    } elseif {[string match ${eco_name}_tap* $name]} {
+        set kind tap
+    } elseif {[string match ${eco_name}_clkbuf* $name]} {
+        set kind clock
+    } elseif {[string match ${eco_name}_* $name]} {
+        set kind logic
+    } else {
+        set kind repair
     }
     lappend added($kind) $inst
 }

@@ -162,6 +162,16 @@ module rds
   logic rd_error_valid;
   logic [2:0] rd_error_ctx;
 
+  logic [NUM_CONTEXTS-1:0] check_request;
+  logic [NUM_CONTEXTS-1:0][ADDR_WIDTH-1:0] check_ring_base;
+  logic [NUM_CONTEXTS-1:0][ADDR_WIDTH-1:0] check_ring_size;
+  logic [NUM_CONTEXTS-1:0][23:0] check_stride;
+  logic [NUM_CONTEXTS-1:0][ADDR_WIDTH-1:0] check_frame_addr;
+  logic [NUM_CONTEXTS-1:0][15:0] check_height;
+  logic [NUM_CONTEXTS-1:0][16:0] check_line_bytes;
+  logic check_done;
+  logic check_pass;
+
   for (genvar k = 0; k < NUM_CONTEXTS; k++) begin : u_context
     rds_context #(
       .CTX_ID(k)
@@ -193,9 +203,35 @@ module rds
       .end_tiles(end_tiles[k]),
       .end_ack(end_ack[k]),
       .miss_req(miss_req[k]),
-      .miss_ack(miss_ack[k])
+      .miss_ack(miss_ack[k]),
+      .check_request(check_request[k]),
+      .check_ring_base(check_ring_base[k]),
+      .check_ring_size(check_ring_size[k]),
+      .check_stride(check_stride[k]),
+      .check_frame_addr(check_frame_addr[k]),
+      .check_height(check_height[k]),
+      .check_line_bytes(check_line_bytes[k]),
+      .check_done(check_done),
+      .check_pass(check_pass)
     );
   end
+
+  // ring checker shared by the contexts
+  rds_ring_check #(
+    .NUM_CONTEXTS(NUM_CONTEXTS)
+  ) u_ring_check (
+    .clk(core_clk),
+    .rst_n(core_rst_n_sync),
+    .request(check_request),
+    .ring_base(check_ring_base),
+    .ring_size(check_ring_size),
+    .stride(check_stride),
+    .frame_addr(check_frame_addr),
+    .height(check_height),
+    .line_bytes(check_line_bytes),
+    .done(check_done),
+    .pass(check_pass)
+  );
 
   // deadline scheduler
   logic fetch_desc_valid;

@@ -38,7 +38,17 @@ module rds_context
   output logic [31:0] end_tiles,
   input  logic end_ack,
   output logic miss_req,
-  input  logic miss_ack
+  input  logic miss_ack,
+
+  output logic check_request,
+  output logic [ADDR_WIDTH-1:0] check_ring_base,
+  output logic [ADDR_WIDTH-1:0] check_ring_size,
+  output logic [23:0] check_stride,
+  output logic [ADDR_WIDTH-1:0] check_frame_addr,
+  output logic [15:0] check_height,
+  output logic [16:0] check_line_bytes,
+  input  logic check_done,
+  input  logic check_pass
 );
 
   typedef enum logic [3:0] {
@@ -52,7 +62,8 @@ module rds_context
     S_ROW,
     S_ROW_WAIT,
     S_DRAIN,
-    S_END
+    S_END,
+    S_CHECK_RING
   } state_t;
 
   state_t state;
@@ -147,10 +158,20 @@ module rds_context
       refusal = WHY_ALIGN;
     end else if (stride < {7'd0, line_bytes}) begin
       refusal = WHY_STRIDE;
-    end else if (ring_size == '0 || frame_addr < ring_base || {1'b0, frame_addr} >= ring_end) begin
+    end else if (ring_size == '0 || frame_addr < ring_base || {1'b0, frame_addr} >= ring_end
+                 || (ring_end[ADDR_WIDTH] && ring_end[ADDR_WIDTH-1:0] != '0)) begin
       refusal = WHY_RING;
     end
   end
+
+  // ring rules that need a division, in the shared checker
+  assign check_request = (state == S_CHECK_RING);
+  assign check_ring_base = ring_base;
+  assign check_ring_size = ring_size;
+  assign check_stride = stride;
+  assign check_frame_addr = frame_addr;
+  assign check_height = height;
+  assign check_line_bytes = line_bytes;
 
   // line address step with ring wrap
   logic step_backward;
@@ -376,20 +397,33 @@ module rds_context
         end
 
         S_CHECK_RULES: begin
-          ack_valid <= 1'b1;
           if (refusal != 4'd0) begin
+            ack_valid <= 1'b1;
             ack_refused <= 1'b1;
             ack_reason <= refusal;
             state <= S_IDLE;
           end else begin
-            deadline <= time_now + {8'd0, budget};
-            aborting <= 1'b0;
-            flag_aborted <= 1'b0;
-            flag_rd_error <= 1'b0;
-            flag_missed <= 1'b0;
-            tiles_done <= '0;
-            job_live <= 1'b1;
-            state <= S_SETUP;
+            state <= S_CHECK_RING;
+          end
+        end
+
+        S_CHECK_RING: begin
+          if (check_done) begin
+            ack_valid <= 1'b1;
+            if (!check_pass) begin
+              ack_refused <= 1'b1;
+              ack_reason <= WHY_RING;
+              state <= S_IDLE;
+            end else begin
+              deadline <= time_now + {8'd0, budget};
+              aborting <= 1'b0;
+              flag_aborted <= 1'b0;
+              flag_rd_error <= 1'b0;
+              flag_missed <= 1'b0;
+              tiles_done <= '0;
+              job_live <= 1'b1;
+              state <= S_SETUP;
+            end
           end
         end
 
@@ -513,6 +547,7 @@ module rds_context
 
   // status
   always_comb begin
+    // the decoder holds every command until a START is answered, so S_CHECK_RING is never reported
     if (state == S_IDLE || state == S_CHECK_SUMS || state == S_CHECK_RULES) begin
       st_state = STATE_IDLE;
     end else if (aborting) begin

@@ -6,9 +6,11 @@ synth = "build/rds/synth.v"
 def = "build/rds/final.def"
 gds = "build/rds/final.gds"
 
+# one SDC set serves both grades, with the core period in ps as a mode variable
 [[mode]]
 name = "func"
 sdc = ["constraints/rds_func.sdc"]
+vars = { CORE_PERIOD_PS = "1250.0" }
 
 [[mode]]
 name = "shift"

@@ -203,6 +203,10 @@ module rds_tb;
   logic previous_rsp_ready;
   logic [63:0] previous_rsp_data;
   logic previous_rsp_last;
+  longint start_taken_cycle;
+  bit start_waiting;
+  string start_waiting_kind;
+  bit start_timed;
 
   function automatic void clear_port_state();
     in_packet = 0;
@@ -273,11 +277,18 @@ module rds_tb;
       if (edges_since_release == 5 && !command_port_opened && (cmd_tready !== 1'b1 || mem_rready !== 1'b1))
         fail($sformatf("cmd_tready %b mem_rready %b five edges after core reset, expected both high", cmd_tready, mem_rready));
 
-      // with responses always taken, a command waits at most 16 cycles
+      // with responses always taken, cmd_tready is low for at most 86 cycles, and for at most 16 unless a
+      // START waits for the ring checks
       response_ready_run = cmd_rsp_tready ? response_ready_run + 1 : 0;
       command_stall_run = (!cmd_tready && response_ready_run > 24 && edges_since_release > 5) ? command_stall_run + 1 : 0;
-      if (command_stall_run == 17)
-        fail("cmd_tready low for 17 cycles while cmd_rsp_tready was held high");
+      if (command_stall_run > command_stall_largest)
+        command_stall_largest = command_stall_run;
+      if (command_stall_run == COMMAND_STALL_LIMIT + 1)
+        fail($sformatf("cmd_tready low for %0d cycles while cmd_rsp_tready was held high", COMMAND_STALL_LIMIT + 1));
+      if (command_stall_run == COMMAND_STALL_PLAIN_LIMIT + 1
+          && !(start_waiting && (start_waiting_kind == "accepted" || start_waiting_kind == "ring_rule")))
+        fail($sformatf("cmd_tready low for %0d cycles with no START waiting for the ring checks",
+                       COMMAND_STALL_PLAIN_LIMIT + 1));
 
       if (core_cycle - core_released_cycle > 4) begin
         if ($isunknown({isp_tvalid, mem_arvalid, cmd_rsp_tvalid, cmd_tready, cmd_irq, mem_rready}))
@@ -353,8 +364,23 @@ module rds_tb;
   always @(posedge core_clk) begin
     bit accepted;
     accepted = cmd_tvalid && cmd_tready && core_rst_n && !core_reset_before && !offer_during_reset;
+    if (!core_rst_n)
+      start_waiting = 0;
+    if (start_waiting && cmd_tready) begin
+      if (start_timed && cmd_rsp_tready)
+        start_answered(start_waiting_kind, int'(core_cycle - start_taken_cycle));
+      start_waiting = 0;
+    end
+    if (start_waiting && !cmd_rsp_tready)
+      start_timed = 0;
     if (accepted) begin
       command_sent(cmd_tdata, core_cycle);
+      if (cmd_tdata[63:60] == OP_START && cmd_tdata[59:56] < CONTEXTS) begin
+        start_waiting = 1;
+        start_waiting_kind = start_kind;
+        start_taken_cycle = core_cycle;
+        start_timed = response_ready_run > 24;
+      end
       void'(command_queue.pop_front());
       commands_sent++;
     end
@@ -391,6 +417,8 @@ module rds_tb;
     scan_in = '0;
     // the first edge of the power-up reset is not judged, since the flops have not seen it yet
     core_reset_before = 1'b0;
+    start_waiting = 0;
+    start_timed = 0;
     edges_since_release = 0;
     response_ready_run = 0;
     command_stall_run = 0;
@@ -399,12 +427,14 @@ module rds_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     trace_rows = $test$plusargs("trace_rows");
+    ring_rules_unchecked = $test$plusargs("ring_rules_unchecked");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
     case (test)
       "frame1080": watchdog_ns = 2_000_000;
       "reset_core", "reset_cam", "reset_both": watchdog_ns = 300_000;
+      "ring_rules": watchdog_ns = 500_000;
       default: watchdog_ns = 150_000;
     endcase
     fork

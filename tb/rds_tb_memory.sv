@@ -91,6 +91,7 @@ module rds_tb_memory (
     foreach (outstanding[i])
       if (outstanding[i].id == arid)
         fail($sformatf("burst at %h uses ID %0d, which is still outstanding", araddr, arid));
+    ring_burst_seen(araddr, arlen);
     entry.error = burst_issued(araddr, arlen);
     entry.early_last = entry.error && error_by_rlast && entry.beats > 1;
     if (entry.early_last)

@@ -10,6 +10,18 @@ package rds_tb_pkg;
   // margin after which a live segment is taken as committed in the output stage
   localparam int LIVE_COMMIT_CYCLES = 16;
 
+  // cmd_tready timing with cmd_rsp_tready high: cycles from a START to the next word taken, and
+  // the longest run of cmd_tready low, with and without a START waiting for the ring checks
+  localparam int START_REFUSED_CYCLES = 8;
+  localparam int START_BUSY_CYCLES = 6;
+  localparam int START_ACCEPTED_CYCLES = 86;
+  localparam int START_RING_RULE_CYCLES = 87;
+  localparam int COMMAND_STALL_LIMIT = 86;
+  localparam int COMMAND_STALL_PLAIN_LIMIT = 16;
+
+  // an accepted job starts, and loads its deadline, this many cycles later than in release 1.0
+  localparam int CHECK_CYCLES = START_ACCEPTED_CYCLES - 7;
+
   longint core_cycle;
   real core_period_ns;
   int errors;
@@ -84,8 +96,8 @@ package rds_tb_pkg;
 
     function new(int context_id, job_config_t cfg, longint cycle);
       super.new(context_id, cfg);
-      start_cycle = cycle;
-      deadline = TIME_WIDTH'(cycle) + TIME_WIDTH'(cfg.budget);
+      start_cycle = cycle + CHECK_CYCLES;
+      deadline = TIME_WIDTH'(start_cycle) + TIME_WIDTH'(cfg.budget);
       aborting = 0;
       read_error = 0;
       error_row = -1;
@@ -93,7 +105,7 @@ package rds_tb_pkg;
       rows_fetched = 0;
       rows_sent = 0;
       overtaken = 0;
-      last_row_cycle = cycle;
+      last_row_cycle = start_cycle;
     endfunction
 
     function int tiles_done();
@@ -295,6 +307,73 @@ package rds_tb_pkg;
 
   live_channel live[2];
 
+  // ring of each START taken, held until its refusal or JOB_END
+  bit ring_armed[CONTEXTS];
+  logic [39:0] ring_low[CONTEXTS];
+  logic [40:0] ring_high[CONTEXTS];
+  int ring_bursts_checked;
+  int ring_faults;
+
+  function automatic void arm_ring(int c, job_config_t cfg);
+    ring_armed[c] = 1;
+    ring_low[c] = cfg.ring_base;
+    ring_high[c] = {1'b0, cfg.ring_base} + {1'b0, cfg.ring_size};
+  endfunction
+
+  function automatic void ring_burst_seen(logic [39:0] address, logic [7:0] length);
+    logic [40:0] finish;
+    finish = {1'b0, address} + 41'(32 * (int'(length) + 1));
+    ring_bursts_checked++;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ring_armed[c] && address >= ring_low[c] && finish <= ring_high[c])
+        return;
+    ring_faults++;
+    fail($sformatf("ar_in_ring: burst %h to %h is not inside the ring of any started job", address, finish));
+  endfunction
+
+  // set for the fault case, where START takes jobs that break the ring rules as release 1.0 did
+  bit ring_rules_unchecked;
+
+  // START timing
+  string start_kind;
+  bit start_timing_check;
+  int start_cycles_low[string];
+  int start_cycles_high[string];
+  int command_stall_largest;
+
+  // refusals by the ring checks, which need a division, are answered later than the others
+  function automatic string kind_of_start(job_config_t cfg, logic [3:0] reason);
+    longint ring_end;
+    if (reason == 0)
+      return "accepted";
+    if (reason != WHY_RING)
+      return "refused";
+    ring_end = longint'(cfg.ring_base) + longint'(cfg.ring_size);
+    if (cfg.ring_size == 0 || cfg.frame_addr < cfg.ring_base || longint'(cfg.frame_addr) >= ring_end)
+      return "refused";
+    if (ring_end > 64'h100_0000_0000)
+      return "refused";
+    return "ring_rule";
+  endfunction
+
+  function automatic int start_cycles_stated(string kind);
+    case (kind)
+      "accepted": return START_ACCEPTED_CYCLES;
+      "ring_rule": return START_RING_RULE_CYCLES;
+      "busy": return START_BUSY_CYCLES;
+      default: return START_REFUSED_CYCLES;
+    endcase
+  endfunction
+
+  function automatic void start_answered(string kind, int cycles);
+    if (!start_cycles_low.exists(kind) || cycles < start_cycles_low[kind])
+      start_cycles_low[kind] = cycles;
+    if (!start_cycles_high.exists(kind) || cycles > start_cycles_high[kind])
+      start_cycles_high[kind] = cycles;
+    if (start_timing_check && cycles != start_cycles_stated(kind))
+      fail($sformatf("START %s: next word taken after %0d cycles, expected %0d", kind, cycles, start_cycles_stated(kind)));
+  endfunction
+
   // figures
   int live_latency_largest;
   int live_latency_count;
@@ -307,6 +386,7 @@ package rds_tb_pkg;
              response_count[1], response_count[2], response_count[3], response_count[4], response_count[5]);
     $display("packet boundaries with a live segment waiting: %0d, with both waiting: %0d", live_first_checks,
              alternation_checks);
+    $display("bursts checked against their ring: %0d, outside: %0d", ring_bursts_checked, ring_faults);
   endfunction
 
   function automatic void bench_reset_state();
@@ -358,6 +438,13 @@ package rds_tb_pkg;
     end
     for (int s = 0; s < 2; s++)
       live[s] = new(s);
+    ring_armed = '{default: 0};
+    ring_rules_unchecked = 0;
+    ring_bursts_checked = 0;
+    ring_faults = 0;
+    start_kind = "";
+    start_timing_check = 0;
+    command_stall_largest = 0;
   endfunction
 
   // core reset: jobs, responses and fetches are gone
@@ -375,6 +462,7 @@ package rds_tb_pkg;
     command_queue.delete();
     deadline_check = 0;
     error_context = -1;
+    ring_armed = '{default: 0};
     for (int s = 0; s < 2; s++)
       live[s].core_reset(cycle);
   endfunction
@@ -422,7 +510,7 @@ package rds_tb_pkg;
     if (row_last) begin
       if (deadline_check)
         for (int other = 0; other < CONTEXTS; other++)
-          if (other != c && jobs[other] != null)
+          if (other != c && jobs[other] != null && core_cycle >= jobs[other].start_cycle)
             if (!jobs[other].aborting && !jobs[other].fetch_done() && deadline_earlier(jobs[other].deadline, job.deadline)) begin
               jobs[other].overtaken++;
               if (jobs[other].overtaken == DEADLINE_SLACK_ROWS + 1)
@@ -526,10 +614,17 @@ package rds_tb_pkg;
       end
       OP_START: begin
         if (jobs[c] != null) begin
+          start_kind = "busy";
           expect_refusal(word, WHY_BUSY, cycle);
         end else begin
           cfg = config_from_registers(registers[c]);
           reason = start_refusal(cfg);
+          start_kind = kind_of_start(cfg, reason);
+          if (ring_rules_unchecked && start_kind == "ring_rule") begin
+            reason = 0;
+            start_kind = "accepted";
+          end
+          arm_ring(c, cfg);
           if (reason != 0) begin
             expect_refusal(word, reason, cycle);
           end else begin
@@ -617,6 +712,7 @@ package rds_tb_pkg;
     last_flags[c] = flags;
     last_tiles[c] = tiles;
     jobs[c] = null;
+    ring_armed[c] = 0;
     jobs_ended++;
   endfunction
 
@@ -658,6 +754,8 @@ package rds_tb_pkg;
         end
       end
       RSP_REFUSED, RSP_STATUS: begin
+        if (word[63:60] == RSP_REFUSED && word[47:44] == OP_START && word[55:48] != 8'(WHY_BUSY) && c < CONTEXTS)
+          ring_armed[c] = 0;
         while (command_responses.size() > 0 && command_responses[0].optional
                && (word & command_responses[0].mask) != (command_responses[0].value & command_responses[0].mask))
           take_optional_write(command_responses.pop_front());

@@ -13,6 +13,8 @@ package rds_tb_tests;
 
   class bench_tests;
 
+    int accepted_cases;
+
     // waiting
 
     task wait_cycles(int count);
@@ -172,7 +174,17 @@ package rds_tb_tests;
 
     // both resets at their minimum lengths, the cam reset delayed when both are given
 
+    function bit on_core_edge();
+      real edges;
+      edges = ($realtime - core_period_ns / 2.0) / core_period_ns;
+      return edges - $floor(edges + 0.5) < 0.0001 && $floor(edges + 0.5) - edges < 0.0001;
+    endfunction
+
     task reset_pulse(bit core, bit cam, real cam_delay_ns);
+      // a core reset asserted on a core_clk edge races the design's flops against the bench's checks,
+      // so it is moved 1 ps later
+      if (core && on_core_edge())
+        #(0.001);
       if (core) begin
         core_reset_n = 1'b0;
         core_reset_state(core_cycle);
@@ -592,7 +604,7 @@ package rds_tb_tests;
         fail("cmd_irq set after IRQ_CLEAR and STATUS");
 
       // a job's size comes from its own context, also when no other command follows its START
-      launch(1, frame(40'h01_1000_0000, 64, 768, 0, 128, 66, PACK_RAW12, 32'd1_000_000));
+      launch(1, frame(40'h01_1000_0000, 66, 768, 0, 128, 66, PACK_RAW12, 32'd1_000_000));
       wait_quiet(20000, "second size on one context");
 
       // a WRITE racing a job's end is refused with nothing changed, or taken; the START's phase
@@ -737,6 +749,376 @@ package rds_tb_tests;
       end
     endtask
 
+    // ring rules at START
+
+    function job_config_t ring_config(logic [39:0] ring_base, logic [39:0] ring_size, int stride,
+                                      logic [39:0] frame_addr, int width, int height, logic [1:0] format);
+      job_config_t cfg;
+      cfg.ring_base = ring_base;
+      cfg.ring_size = ring_size;
+      cfg.stride = 24'(stride);
+      cfg.frame_addr = frame_addr;
+      cfg.width = 16'(width);
+      cfg.height = 16'(height);
+      cfg.format = format;
+      cfg.budget = 32'd1_000_000;
+      return cfg;
+    endfunction
+
+    // the reason is the one that the rules give, and the model must agree
+    task start_case(int c, job_config_t cfg, logic [3:0] reason, string what);
+      logic [3:0] predicted;
+      predicted = start_refusal(cfg);
+      if (predicted != reason)
+        fail($sformatf("%s: the model gives reason %0d, the rules give %0d", what, predicted, reason));
+      if (jobs[c] != null)
+        wait_job_end(c, 40000);
+      post_configure(c, cfg);
+      command(op_word(OP_START, c));
+      if (reason == 0 && jobs[c] == null)
+        fail($sformatf("%s: the job was expected to start", what));
+      $display("%s: %0s", what, reason == 0 ? "started" : $sformatf("refused with %0d", reason));
+    endtask
+
+    task run_ring_defect();
+      job_config_t cfg;
+      cfg = ring_config(40'd0, 40'd16384, 256, 40'd32, 128, 64, PACK_RAW16);
+      if (ring_rules_unchecked) begin
+        launch(0, cfg);
+        wait_quiet(20000, "defect taken");
+      end else begin
+        start_case(0, cfg, WHY_RING, "defect");
+        wait_cycles(3000);
+        wait_quiet(20000, "defect");
+      end
+    endtask
+
+    task ring_refusals(int c);
+      logic [39:0] top;
+      logic [39:0] base;
+      int largest_stride;
+      top = 40'hff_ffff_ffe0;
+      base = 40'h00_0100_0000;
+      largest_stride = 24'hff_ffe0;
+
+      // each rule broken alone
+      start_case(c, ring_config(40'hff_ffff_c020, 40'd16384, 256, 40'hff_ffff_c020, 128, 64, PACK_RAW16), WHY_RING,
+                 "ring end 32 past 2^40");
+      start_case(c, ring_config(base, 40'd16384 + 40'd32, 256, base, 128, 64, PACK_RAW16), WHY_RING,
+                 "ring size not a multiple of the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd320 + 40'd160, 320, base + 40'd640, 128, 64, PACK_RAW16), WHY_RING,
+                 "ring size half a stride over");
+      start_case(c, ring_config(base, 40'd63 * 40'd256, 256, base, 128, 64, PACK_RAW16), WHY_RING,
+                 "ring one stride short of the height");
+      start_case(c, ring_config(base, 40'd65 * 40'd384, 384, base, 128, 66, PACK_RAW12), WHY_RING,
+                 "ring one stride short of height 66");
+      start_case(c, ring_config(base, 40'd64 * 40'd256, 256, base + 40'd32, 192, 64, PACK_RAW10), WHY_RING,
+                 "line past the stride");
+
+      // the other side of each boundary
+      start_case(c, ring_config(base, 40'd64 * 40'd288, 288, base + 40'd5 * 40'd288 + 40'd64, 128, 64, PACK_RAW16),
+                 WHY_RING, "line 32 past the stride, RAW16");
+      start_case(c, ring_config(base, 40'd64 * 40'd192, 192, base + 40'd64, 128, 64, PACK_RAW10), WHY_RING,
+                 "line 32 past the stride, RAW10");
+      start_case(c, ring_config(base, 40'd64 * 40'd224, 224, base + 40'd64, 128, 64, PACK_RAW12), WHY_RING,
+                 "line 32 past the stride, RAW12");
+      start_case(c, ring_config(40'd0 - 40'd64 * 40'd320 + 40'd32, 40'd64 * 40'd320, 320, 40'd0 - 40'd64 * 40'd320 + 40'd32,
+                                128, 64, PACK_RAW10), WHY_RING, "ring end 32 past 2^40, RAW10");
+
+      // lines that end 2, 4, 8, 16 and 22 bytes past the stride
+      start_case(c, ring_config(base, 40'd64 * 40'd320, 320, base + 40'd32, 232, 64, PACK_RAW10), WHY_RING,
+                 "290-byte line 2 past the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd288, 288, base + 40'd32, 208, 64, PACK_RAW10), WHY_RING,
+                 "260-byte line 4 past the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd256, 256, base + 40'd32, 152, 64, PACK_RAW12), WHY_RING,
+                 "228-byte line 4 past the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd224, 224, base + 40'd32, 160, 64, PACK_RAW10), WHY_RING,
+                 "200-byte line 8 past the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd288, 288, base + 40'd32, 176, 64, PACK_RAW12), WHY_RING,
+                 "264-byte line 8 past the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd131072, 131072, base + 40'd32, 65528, 64, PACK_RAW16), WHY_RING,
+                 "widest RAW16 line 16 past the stride");
+      start_case(c, ring_config(base, 40'd64 * 40'd81920, 81920, base + 40'd32, 65528, 64, PACK_RAW10), WHY_RING,
+                 "widest RAW10 line 22 past the stride");
+
+      // largest values
+      start_case(c, ring_config(40'd0, top, 1024, 40'd0, 128, 64, PACK_RAW16), WHY_RING,
+                 "largest ring size, not a multiple of the stride");
+      start_case(c, ring_config(40'd64, top, 992, 40'd64, 128, 64, PACK_RAW16), WHY_RING,
+                 "largest ring size, end 32 past 2^40");
+      start_case(c, ring_config(40'd0, 40'd63 * 40'(largest_stride), largest_stride, 40'd0, 128, 64, PACK_RAW16), WHY_RING,
+                 "largest stride, ring one stride short");
+      start_case(c, ring_config(40'd0, 40'd64 * 40'(largest_stride), largest_stride, 40'(largest_stride) - 40'd224, 128, 64,
+                                PACK_RAW16), WHY_RING, "largest stride, line 32 past it");
+      start_case(c, ring_config(40'd0, 40'd65533 * 40'd256, 256, 40'd0, 128, 65534, PACK_RAW16), WHY_RING,
+                 "largest height, ring one stride short");
+      start_case(c, ring_config(40'd0, 40'd16384, 256, 40'd16384 - 40'd32, 128, 64, PACK_RAW16), WHY_RING,
+                 "frame in the ring's last bytes");
+      wait_quiet(2000, "ring refusals");
+    endtask
+
+    task ring_accepted_case(job_config_t cfg, string what);
+      start_case(accepted_cases % CONTEXTS, cfg, 4'd0, what);
+      accepted_cases++;
+      wait_quiet(40000, what);
+    endtask
+
+    task ring_boundaries();
+      logic [39:0] top;
+      logic [39:0] base;
+      int largest_stride;
+      top = 40'hff_ffff_ffe0;
+      base = 40'h00_0100_0000;
+      largest_stride = 24'hff_ffe0;
+
+      ring_accepted_case(ring_config(base, 40'd64 * 40'd256, 256, base + 40'd10 * 40'd256, 128, 64, PACK_RAW16),
+                         "ring of exactly height lines");
+      ring_accepted_case(ring_config(base, 40'd66 * 40'd384, 384, base + 40'd65 * 40'd384, 128, 66, PACK_RAW12),
+                         "ring of exactly height 66 lines");
+      ring_accepted_case(ring_config(40'd0 - 40'd64 * 40'd256, 40'd64 * 40'd256, 256, 40'd0 - 40'd256, 128, 64, PACK_RAW16),
+                         "ring ending at 2^40");
+      ring_accepted_case(ring_config(40'd0 - 40'd64 * 40'd320, 40'd64 * 40'd320, 320, 40'd0 - 40'd3 * 40'd320 + 40'd32, 128, 64,
+                                     PACK_RAW10), "ring ending at 2^40, RAW10");
+      ring_accepted_case(ring_config(base, 40'd64 * 40'd288, 288, base + 40'd5 * 40'd288 + 40'd32, 128, 64, PACK_RAW16),
+                         "line ending at the stride, RAW16");
+      ring_accepted_case(ring_config(base, 40'd64 * 40'd192, 192, base + 40'd63 * 40'd192 + 40'd32, 128, 64, PACK_RAW10),
+                         "line ending at the stride, RAW10");
+      ring_accepted_case(ring_config(base, 40'd70 * 40'd224, 224, base + 40'd32, 128, 64, PACK_RAW12),
+                         "line ending at the stride, RAW12");
+
+      // largest values
+      ring_accepted_case(ring_config(40'd0, 40'd64 * 40'(largest_stride), largest_stride,
+                                     40'd63 * 40'(largest_stride) + 40'(largest_stride) - 40'd256, 128, 64, PACK_RAW16),
+                         "largest stride, height lines, line ending at the stride");
+      ring_accepted_case(ring_config(40'd0, 40'd65536 * 40'(largest_stride), largest_stride, 40'd65535 * 40'(largest_stride),
+                                     128, 64, PACK_RAW16), "largest stride, 65,536 lines");
+      ring_accepted_case(ring_config(40'd0, top, 992, top - 40'd992 + 40'd736, 128, 64, PACK_RAW16),
+                         "largest ring size");
+      ring_accepted_case(ring_config(40'd32, top, 992, 40'd32 + top - 40'd992, 256, 64, PACK_RAW12),
+                         "largest ring size ending at 2^40");
+      ring_accepted_case(ring_config(base, 40'd65568 * 40'd256, 256, base + 40'd65567 * 40'd256, 128, 64, PACK_RAW16),
+                         "65,568 lines for height 64");
+
+      // largest height, aborted in its first tile
+      start_case(0, ring_config(40'd0, 40'd65534 * 40'd256, 256, 40'd0, 128, 65534, PACK_RAW16), 4'd0, "largest height");
+      wait_cycles(200);
+      command(op_word(OP_ABORT, 0));
+      wait_quiet(20000, "largest height");
+
+      // frames after a line header, in each packing
+      ring_accepted_case(ring_config(40'd0, 40'd32768, 512, 40'd32, 128, 64, PACK_RAW16), "header offset, RAW16");
+      ring_accepted_case(ring_config(base, 40'd70 * 40'd512, 512, base + 40'd3 * 40'd512 + 40'd160, 264, 64, PACK_RAW10),
+                         "header offset, RAW10");
+      ring_accepted_case(ring_config(base, 40'd66 * 40'd416, 416, base + 40'd96, 200, 66, PACK_RAW12),
+                         "header offset, RAW12");
+    endtask
+
+    // a legal job in context c's own quarter of the address space, or one with a single rule broken
+    function job_config_t random_ring_job(int c, int broken);
+      job_config_t cfg;
+      logic [39:0] region;
+      longint line;
+      longint stride;
+      longint lines;
+      longint room;
+      longint offset;
+      longint first_line;
+      int width;
+      int height;
+      // at most two tiles, since the ISP port sends one tile at a time whatever the contexts
+      cfg.format = 2'($urandom_range(2));
+      width = 128 + 8 * $urandom_range(16);
+      height = width == 128 ? 64 + 2 * $urandom_range(8) : 64;
+      line = byte_position(cfg.format, longint'(width));
+      stride = (line + 31) / 32 * 32 + 32 * longint'($urandom_range(6));
+      lines = longint'(height) + longint'($urandom_range(6));
+      case ($urandom_range(7))
+        0: stride = 32 * longint'($urandom_range(24'h7_ffff, 24'h1_0000));
+        1: lines = longint'(height) + longint'($urandom_range(200000));
+        default: ;
+      endcase
+      room = (stride - line) / 32;
+      offset = 32 * ($urandom_range(1) == 0 ? room : longint'($urandom_range(int'(room))));
+      first_line = longint'($urandom_range(int'(lines - 1)));
+      case (broken)
+        1: lines = longint'(height) - 1 - longint'($urandom_range(3));
+        2: offset = 32 * ((stride - line) / 32 + 1 + longint'($urandom_range(1) * $urandom_range(3)));
+        default: ;
+      endcase
+      if (first_line >= lines)
+        first_line = lines - 1;
+      region = 40'(c % 4) << 38;
+      cfg.ring_size = 40'(lines * stride);
+      if (broken == 3)
+        cfg.ring_size = cfg.ring_size + 40'(32 * (1 + $urandom_range(int'(stride / 32) - 2)));
+      case ($urandom_range(3))
+        0: cfg.ring_base = region + (40'h40_0000_0000 - cfg.ring_size);
+        1: cfg.ring_base = region;
+        default: cfg.ring_base = region + 40'(32 * longint'($urandom_range(32'h3fff_ffff)));
+      endcase
+      if (broken == 4)
+        cfg.ring_base = 40'hff_ffff_ffe0 - cfg.ring_size + 40'(64 + 32 * $urandom_range(100));
+      cfg.stride = 24'(stride);
+      cfg.frame_addr = cfg.ring_base + 40'(first_line * stride + offset);
+      cfg.width = 16'(width);
+      cfg.height = 16'(height);
+      cfg.budget = 32'd1_000_000;
+      return cfg;
+    endfunction
+
+    task ring_random(int count);
+      job_config_t cfg;
+      int broken;
+      int started;
+      started = 0;
+      arready_percent = 80;
+      rvalid_gap_percent = 10;
+      isp_ready_percent = 90;
+      for (int i = 0; i < count; i++) begin
+        int c;
+        c = i % CONTEXTS;
+        broken = $urandom_range(3) == 0 ? 1 + $urandom_range(3) : 0;
+        cfg = random_ring_job(c, broken);
+        if (jobs[c] != null)
+          wait_job_end(c, 40000);
+        start_case(c, cfg, broken == 0 ? 4'd0 : WHY_RING, $sformatf("random %0d", i));
+        if (jobs[c] != null)
+          started++;
+      end
+      wait_quiet(60000, "random rings");
+      $display("random rings: %0d of %0d started", started, count);
+      arready_percent = 100;
+      rvalid_gap_percent = 0;
+      isp_ready_percent = 100;
+    endtask
+
+    // commands offered while a START is checked wait for its answer
+    task ring_commands();
+      job_config_t good;
+      job_config_t refused;
+      logic [39:0] base;
+      base = 40'h00_0200_0000;
+      good = ring_config(base, 40'd64 * 40'd320, 320, base + 40'd32, 128, 64, PACK_RAW10);
+      refused = good;
+      refused.frame_addr = base + 40'd192;
+
+      // STATUS and START to other contexts
+      post_configure(0, good);
+      post_configure(1, ring_config(base + 40'h10_0000, 40'd64 * 40'd256, 256, base + 40'h10_0000, 128, 64, PACK_RAW16));
+      post(op_word(OP_START, 0));
+      post(op_word(OP_STATUS, 1));
+      post(op_word(OP_START, 1));
+      post(op_word(OP_STATUS, 0));
+      command(op_word(OP_STATUS, 1));
+      wait_quiet(20000, "STATUS and START behind an accepted START");
+      post_configure(0, refused);
+      post(op_word(OP_START, 0));
+      post(op_word(OP_STATUS, 1));
+      command(op_word(OP_START, 1));
+      wait_quiet(20000, "STATUS and START behind a refused START");
+
+      // WRITE and ABORT to the context being checked
+      post_configure(0, good);
+      post(op_word(OP_START, 0));
+      post(write_word(0, REG_FRAME_ADDR, {8'd0, refused.frame_addr}));
+      command(op_word(OP_ABORT, 0));
+      wait_quiet(20000, "WRITE and ABORT behind an accepted START");
+      post_configure(0, refused);
+      post(op_word(OP_START, 0));
+      post(write_word(0, REG_FRAME_ADDR, {8'd0, good.frame_addr}));
+      post(op_word(OP_ABORT, 0));
+      command(op_word(OP_START, 0));
+      wait_quiet(20000, "WRITE and ABORT behind a refused START");
+
+      // register and value fields of other commands are ignored; each context also gets a read
+      // error and an ABORT with STATUS while it aborts
+      for (int c = 0; c < CONTEXTS; c++)
+        configure(c, ring_config(base + 40'(c) * 40'h10_0000, 40'd64 * 40'd320, 320, base + 40'(c) * 40'h10_0000 + 40'd32,
+                                 128, 64, 2'(c % 3)));
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int k = 0; k < 6; k++)
+          post({OP_STATUS, 4'(c), 8'(k), 48'hffff_ffff_ffff});
+        error_context = c;
+        command({OP_START, 4'(c), 8'(c + 2), 48'hffff_ffff_ffff});
+        if (jobs[c] == null)
+          fail($sformatf("context %0d: the job was expected to start", c));
+        wait_cycles(START_ACCEPTED_CYCLES + 200);
+        post({OP_ABORT, 4'(c), 8'(5 - c), 48'hffff_ffff_ffff});
+        command({OP_STATUS, 4'(c), 8'(c), 48'hffff_ffff_ffff});
+        wait_quiet(20000, "commands with their unused fields set");
+      end
+
+      // core reset in the middle of the check, and a START in the first cycle after it
+      for (int i = 0; i < 10; i++) begin
+        int delay;
+        delay = i < 4 ? i : i == 4 ? START_ACCEPTED_CYCLES / 2 : START_ACCEPTED_CYCLES - 8 + i;
+        configure(1, i % 2 == 0 ? good : refused);
+        command(op_word(OP_START, 1));
+        wait_cycles(delay);
+        #(0.3);
+        reset_pulse(1'b1, 1'b0, 0.0);
+        command(op_word(OP_START, 1));
+        wait_quiet(200, "START after a reset in the check");
+        start_case(1, good, 4'd0, $sformatf("START after a reset %0d cycles into the check", delay));
+        wait_quiet(20000, "job after a reset in the check");
+      end
+    endtask
+
+    // cmd_tready after each kind of START
+    task ring_timing();
+      job_config_t good;
+      job_config_t cfg;
+      logic [39:0] base;
+      base = 40'h00_0300_0000;
+      good = ring_config(base, 40'd64 * 40'd256, 256, base, 128, 64, PACK_RAW16);
+      wait_cycles(40);
+      for (int i = 0; i < 9; i++) begin
+        cfg = good;
+        case (i)
+          0: cfg.format = 2'd3;
+          1: cfg.width = 16'd120;
+          2: cfg.stride = 24'd224;
+          3: cfg.frame_addr = base + cfg.ring_size;
+          4: cfg.ring_size = 40'd63 * 40'd256;
+          5: cfg.frame_addr = base + 40'd32;
+          6: cfg.ring_size = cfg.ring_size + 40'd32;
+          7: begin
+            cfg.ring_base = 40'hff_ffff_c000 + 40'd32;
+            cfg.frame_addr = cfg.ring_base;
+          end
+          default: ;
+        endcase
+        configure(1, cfg);
+        wait_cycles(30);
+        post(op_word(OP_START, 1));
+        command(op_word(OP_STATUS, 2));
+        wait_quiet(i == 8 ? 20000 : 400, "START timing");
+      end
+      launch(1, good);
+      wait_cycles(30);
+      post(op_word(OP_START, 1));
+      command(op_word(OP_STATUS, 2));
+      wait_quiet(20000, "START timing while busy");
+      foreach (start_cycles_high[kind]) begin
+        $display("START %0s: next word taken after %0d to %0d cycles", kind, start_cycles_low[kind], start_cycles_high[kind]);
+        $display("FIGURE start_%0s_cycles %0d", kind, start_cycles_high[kind]);
+      end
+      $display("FIGURE cmd_tready_low_cycles %0d", command_stall_largest);
+    endtask
+
+    task run_ring_rules();
+      start_timing_check = 1;
+      run_ring_defect();
+      for (int c = 0; c < CONTEXTS; c++)
+        ring_refusals(c);
+      ring_boundaries();
+      ring_commands();
+      ring_random(40);
+      ring_timing();
+      if (ring_bursts_checked == 0)
+        fail("no burst was checked against its ring");
+    endtask
+
     task run(string test);
       case (test)
         "workload": run_workload();
@@ -750,6 +1132,8 @@ package rds_tb_tests;
         "reset_core": run_resets(1'b1, 1'b0);
         "reset_cam": run_resets(1'b0, 1'b1);
         "reset_both": run_resets(1'b1, 1'b1);
+        "ring_rules": run_ring_rules();
+        "ring_defect": run_ring_defect();
         default: fail($sformatf("unknown test %s", test));
       endcase
       wait_quiet(20000, "end of run");

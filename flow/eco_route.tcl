@@ -2,14 +2,14 @@ source flow/backend_settings.tcl
 set_thread_count $thread_count
 file mkdir $report_dir $backend_dir
 
-open_stage $result_dir/eco1_place.odb 1
+open_stage $result_dir/eco_place.odb 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file delete $report_dir/route_drc.rpt $report_dir/route_antenna.rpt
 
 # the wires of the touched nets go, the rest stay
 global_route -start_incremental
-set channel [open $result_dir/eco1_touched.txt]
+set channel [open $result_dir/eco_touched.txt]
 set touched [split [string trim [read $channel]] \n]
 close $channel
 set destroyed 0

@@ -2,8 +2,10 @@ source flow/backend_settings.tcl
 set_thread_count $thread_count
 file mkdir $report_dir $backend_dir
 
-# the routed 1.0 database without its fill
+# the released routed database without its fill
 set start_db $::env(ECO_START)
+# new cells and nets take the ECO's name as a prefix
+set eco_name $::env(ECO_NAME)
 open_stage $start_db 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -216,16 +218,26 @@ foreach inst [$block getInsts] {
 }
 global_placement -incremental -density $place_density
 
-# the walker's operands reach the new logic through a buffer beside their driver
-# The patch takes STRIDE and RING_SIZE from the registers' outputs and from the inverters and
-# buffers that 1.0 has behind them, so each of those nets gets one buffer for its new loads.
-set tapped_registers {*u_context.stride* *u_context.ring_size*}
+# operands that the new logic shares with old loads reach it through a buffer beside their driver
+# ECO 1.1 took STRIDE and RING_SIZE (*u_context.stride* *u_context.ring_size*) from the registers'
+# outputs and from the inverters and buffers behind them, so each of those nets got one buffer for
+# its new loads. ECO_TAPPED_REGISTERS lists such registers by pattern, and may be empty.
+set tapped_registers {}
+if {[info exists ::env(ECO_TAPPED_REGISTERS)]} {
+    set tapped_registers $::env(ECO_TAPPED_REGISTERS)
+}
 set tap_master [master_of BUFx2_ASAP7_75t_R]
 set taps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    if {![string match [lindex $tapped_registers 0] $name] && ![string match [lindex $tapped_registers 1] $name]} continue
+    set tapped 0
+    foreach pattern $tapped_registers {
+        if {[string match $pattern $name]} {
+            set tapped 1
+        }
+    }
+    if {!$tapped} continue
     set nets [list [[$inst findITerm QN] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -246,8 +258,8 @@ foreach inst [$block getInsts] {
         if {![llength $loads]} continue
         incr taps
         set driver [[driver_of $net] getInst]
-        set buffer [odb::dbInst_create $block $tap_master "eco1_tap$taps"]
-        set output [odb::dbNet_create $block "eco1_tapnet$taps"]
+        set buffer [odb::dbInst_create $block $tap_master "${eco_name}_tap$taps"]
+        set output [odb::dbNet_create $block "${eco_name}_tapnet$taps"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         foreach iterm $loads {
@@ -332,13 +344,13 @@ detailed_placement
 
 # the new logic sized and buffered ahead of routing, with 1.0's cells left as they are
 # 1.0's repair rounds repair only to a margin of zero, which left the divider's paths at +2 ps.
-set eco1_setup_margin 50.0
+set eco_setup_margin 50.0
 foreach inst $locked {
     $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $eco1_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 foreach inst $locked {
     $inst setDoNotTouch 0
 }
@@ -346,7 +358,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file $report_dir/eco1_placement.rpt
+check_placement -verbose -report_file $report_dir/eco_placement.rpt
 
 # scan: each new flop goes into the chain of its clock behind the nearest scan flop
 proc scan_successor {net} {
@@ -444,7 +456,7 @@ foreach inst $new_registers {
     dict lappend anchors [$nearest getName] $inst
 }
 
-set scan_report [open $report_dir/eco1_scan.txt w]
+set scan_report [open $report_dir/eco_scan.txt w]
 dict for {anchor_name flops} $anchors {
     set anchor [find_inst $anchor_name]
     set successor [scan_successor [[$anchor findITerm QN] getNet]]
@@ -518,7 +530,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # nets whose pins changed or moved, for the router
-set touched [open $result_dir/eco1_touched.txt w]
+set touched [open $result_dir/eco_touched.txt w]
 set count 0
 foreach name [dict keys $signatures] {
     set net [$block findNet $name]
@@ -552,7 +564,7 @@ foreach inst [$block getInsts] {
     }
 }
 set removed [expr {[dict size $start_insts] - [dict size $kept]}]
-set summary [open $report_dir/eco1_cells.txt w]
+set summary [open $report_dir/eco_cells.txt w]
 puts $summary "cells added    $added"
 puts $summary "cells removed  $removed"
 puts $summary "cells resized  $resized"
@@ -561,4 +573,4 @@ puts $summary "nets touched   $count"
 close $summary
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
 
-save_stage eco1_place
+save_stage eco_place

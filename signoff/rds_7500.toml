@@ -1,16 +1,18 @@
-# ECO 1.1 on the routed 1.0 database: the same limits, the patched design, and what the ECO left alone
-name = "rds-eco1"
-include = ["signoff/rds.limits.toml", "signoff/power_sources.toml", "signoff/rds_eco1_frozen.toml"]
-design = "eco/design.json"
+include = ["signoff/rds_7500.limits.toml", "signoff/power_sources.toml"]
+name = "rds-7500"
+# the bench takes its clock period from the design file
+design = "design_7500.json"
 
 [files]
-synth = "build/eco1/rds/synth.v"
-def = "build/eco1/rds/final.def"
-gds = "build/eco1/rds/final.gds"
+synth = "build/rds/synth.v"
+def = "build/rds/final.def"
+gds = "build/rds/final.gds"
 
+# one SDC set serves both grades, with the core period in ps as a mode variable
 [[mode]]
 name = "func"
 sdc = ["constraints/rds_func.sdc"]
+vars = { CORE_PERIOD_PS = "1066.6" }
 
 [[mode]]
 name = "shift"
@@ -100,39 +102,3 @@ top_layer = "M7"
 [[retimed]]
 registers = ["u_fetch.ar_queue_*"]
 reason = "queue entries written under a one-hot pointer whose complementary bits synthesis shares"
-
-# the ECO's [frozen] table lists the cells that it removed and the cells that it added to the tree,
-# as the ECO's own layout gives them
-[[rebuilt]]
-committed = "signoff/rds_eco1_frozen.toml"
-built = "build/eco1/rds/frozen.toml"
-
-# targets of the ECO
-# The trial synthesis of the patched RTL gives 2,000 cells for the changed cones and 1,716 old cells
-# that feed nothing but them; the ceilings are twice these. No unchanged cell may move. The router
-# takes up the neighbours of each changed net as well, so nets_rerouted is held to three times the
-# 2,129 nets whose pins the ECO changed.
-[[goal]]
-figure = "cells_added"
-max = 4000
-
-[[goal]]
-figure = "cells_removed"
-max = 3432
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 6387
-
-# setup and hold against release 1.0's 45.0 ps and 18.2 ps
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.035
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.012

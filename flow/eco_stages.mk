@@ -1,10 +1,16 @@
-# ECO 1.1: the ring rules checked at START
-# The released RTL, bench and model stay as they are. The patches in eco/ apply to a copy of them.
-ECO_DIR := build/eco1
+# a functional ECO on a released routed database
+# The released RTL, bench and model stay as they are. The ECO's patches apply to a copy of them,
+# and its design file names the patched copies. ECO 1.1 on release 1.0 ran these stages with
+# ECO_NAME=eco1 and ECO_TAPPED_REGISTERS='*u_context.stride* *u_context.ring_size*'.
+ECO_NAME ?= eco2
+ECO_BASE ?= build/rds
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_DESIGN ?= eco/design.json
+ECO_TAPPED_REGISTERS ?=
+ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := eco/design.json
 ECO_BENCH := $(ECO_DIR)/bench
+export ECO_NAME ECO_TAPPED_REGISTERS
 
 .PHONY: eco-src eco-test
 
@@ -51,8 +57,8 @@ eco-test: $(ECO_BENCH)/obj/Vrds_tb
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))'); \
 	exit $$failed
 
-# the ECO's layout: synthesis of the patched RTL, its cones in 1.0's routed database, then 1.0's
-# repair rounds, fill and GDS in build/eco1/rds
+# the ECO's layout: synthesis of the patched RTL, its cones in the released routed database, then
+# the release's repair rounds, fill and GDS in $(ECO_DIR)/rds
 ECO_RESULTS := $(ECO_DIR)/rds
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_REPORTS := $(ECO_RESULTS)/reports
@@ -73,24 +79,24 @@ $(ECO_RESULTS)/synth.v: $(ECO_SRC)/applied $(ECO_DESIGN) tools/synth.tcl flow/se
 	    tail -n 30 $(ECO_LOGS)/synth.log; echo "synthesis failed, see $(ECO_LOGS)/synth.log"; exit 1; \
 	fi
 
-# the cones of the changed registers, as edits of the routed 1.0 netlist
+# the cones of the changed registers, as edits of the released routed netlist
 eco-patch: $(ECO_RESULTS)/patch.tcl
 
-$(ECO_RESULTS)/patch.tcl: flow/eco_patch.py build/rds/synth.v $(ECO_RESULTS)/synth.v build/rds/final.v
+$(ECO_RESULTS)/patch.tcl: flow/eco_patch.py $(ECO_BASE)/synth.v $(ECO_RESULTS)/synth.v $(ECO_BASE)/final.v
 	@mkdir -p $(ECO_LOGS)
-	THREADS=$(THREADS) python3 flow/eco_patch.py build/rds/synth.v $(ECO_RESULTS)/synth.v build/rds/final.v \
+	THREADS=$(THREADS) python3 flow/eco_patch.py $(ECO_BASE)/synth.v $(ECO_RESULTS)/synth.v $(ECO_BASE)/final.v \
 	    $@.tmp $(ECO_REPORTS)/patch.txt $(ECO_VIEWS) > $(ECO_LOGS)/patch.log 2>&1 \
 	    || { tail -n 20 $(ECO_LOGS)/patch.log; exit 1; }
 	@cat $(ECO_LOGS)/patch.log
 	@mv $@.tmp $@
 
-# stages on the database, in build/eco1/rds
+# stages on the database
 ECO_COMMON := $(BACKEND_HOOKS) flow/backend_settings.tcl flow/settings.tcl constraints/rds_func.sdc build/platform/tech.lef
 
 define run_eco_stage
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	@start=$$(date +%s); \
-	if RESULT_DIR=$(ECO_RESULTS) ECO_START=build/rds/final.odb ECO_PATCH=$(ECO_RESULTS)/patch.tcl \
+	if RESULT_DIR=$(ECO_RESULTS) ECO_START=$(ECO_BASE)/final.odb ECO_PATCH=$(ECO_RESULTS)/patch.tcl \
 	        $(PNR) flow/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1; then \
 	    echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(ECO_REPORTS)/$(1).time; \
 	else \
@@ -98,17 +104,17 @@ define run_eco_stage
 	fi
 endef
 
-eco-place: $(ECO_RESULTS)/eco1_place.odb
+eco-place: $(ECO_RESULTS)/eco_place.odb
 eco-route: $(ECO_RESULTS)/route.odb
 
-$(ECO_RESULTS)/eco1_place.odb: flow/eco1_place.tcl $(ECO_RESULTS)/patch.tcl build/rds/final.odb $(ECO_COMMON)
-	$(call run_eco_stage,eco1_place)
+$(ECO_RESULTS)/eco_place.odb: flow/eco_place.tcl $(ECO_RESULTS)/patch.tcl $(ECO_BASE)/final.odb $(ECO_COMMON)
+	$(call run_eco_stage,eco_place)
 
-$(ECO_RESULTS)/route.odb: flow/eco1_route.tcl $(ECO_RESULTS)/eco1_place.odb $(ECO_COMMON)
-	$(call run_eco_stage,eco1_route)
+$(ECO_RESULTS)/route.odb: flow/eco_route.tcl $(ECO_RESULTS)/eco_place.odb $(ECO_COMMON)
+	$(call run_eco_stage,eco_route)
 
-# 1.0's repair rounds, fill and GDS on the ECO's routed database; the stages before the route are
-# the ECO's own, so make takes 1.0's global route as done
+# the release's repair rounds, fill and GDS on the ECO's routed database; the stages before the route
+# are the ECO's own, so make takes the global route as done
 ECO_BACKEND = $(MAKE) --no-print-directory BACKEND_RESULTS=$(ECO_RESULTS) BACKEND_REPORTS=$(ECO_REPORTS) \
 	BACKEND_LOGS=$(ECO_LOGS) BACKEND_SCRATCH=$(ECO_RESULTS)/scratch RESULT_DIR=$(ECO_RESULTS) \
 	-o $(ECO_RESULTS)/global_route.odb
@@ -119,23 +125,32 @@ eco-final: $(ECO_RESULTS)/route.odb
 
 # the [frozen] table of the ECO's sign-off configuration, which [[rebuilt]] compares with the
 # committed copy
-$(ECO_RESULTS)/frozen.toml: flow/eco1_frozen.py build/rds/final.def $(ECO_RESULTS)/final.def
-	python3 flow/eco1_frozen.py build/rds/final.def $(ECO_RESULTS)/final.def $@
+$(ECO_RESULTS)/frozen.toml: flow/eco_frozen.py $(ECO_BASE)/final.def $(ECO_RESULTS)/final.def
+	python3 flow/eco_frozen.py $(ECO_BASE)/final.def $(ECO_RESULTS)/final.def $@
 
-# hand-off views of 1.1 and their read-back, from the ECO's database
-.PHONY: eco-views eco-signoff-checks eco-signoff
+# hand-off views and their read-back, from the ECO's database
+.PHONY: eco-views eco-signoff-checks eco-picture
 eco-views: eco-final
 	+$(ECO_BACKEND) views views-readback
 
 # the project's own checks on the ECO's layout and netlist
-ECO_CHECKS := build/checks/eco1
+ECO_CHECKS := build/checks/$(ECO_NAME)
 eco-signoff-checks: eco-final
 	+$(ECO_BACKEND) backend-checks
 	+$(MAKE) --no-print-directory check-scan check-x CHECK_NETLIST=$(ECO_RESULTS)/final.v \
 	    CHECK_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt SCAN_DIR=$(ECO_CHECKS)/scan X_DIR=$(ECO_CHECKS)/xcheck
 
-eco-signoff: eco-views eco-signoff-checks
-	signoff run signoff/rds_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# the new cells in a picture of the layout, drawn from the DEF
+ECO_PICTURE := $(ECO_REPORTS)/eco_region.png
+ECO_PICTURE_RESOLUTION ?= 0.1
 
-# the formal proofs on the patched RTL, and the picture of the ECO's cells
-include eco/formal.mk eco/picture.mk eco/ring_fault.mk
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): flow/picture_eco.tcl flow/settings.tcl $(ECO_RESULTS)/final.def $(ECO_BASE)/final.def build/platform/tech.lef
+	@mkdir -p $(ECO_LOGS) $(@D)
+	@rm -f $@
+	RESULT_DIR=$(ECO_RESULTS) PICTURE_RELEASED_DEF=$(ECO_BASE)/final.def PICTURE_FILE=$@ \
+	    PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture_eco.tcl \
+	    > $(ECO_LOGS)/picture_eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/picture_eco.log; exit 1; }
+	@sed -n '/^kind /,/^picture /{/^\[/!p;}' $(ECO_LOGS)/picture_eco.log | tee $(ECO_REPORTS)/eco_region.txt
