@@ -6,22 +6,23 @@ FF for hold, in ps, from the sign-off command where the run had one and from the
 reports otherwise. Cells exclude fill and taps, and Area is their area in um2 (n/r where the run
 did not record it).
 
-===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
-Run  Commit   Stage reached            WNS    TNS  Hold   Overflow  DRC  Cells   Area   Utilization
-===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
-01   5185626  synthesis, N = 3 to 6    met    0    n/a    n/a       n/a  40,172  n/a    n/a
-02   9708eb1  detailed placement       +42.8  0    -3.9   n/a       n/a  46,895  n/r    56.9 %
-03   9708eb1  whole sign-off           +47.2  0    -43.2  0         218  52,436  7,953  59.9 %
-04   6bfb008  partial sign-off         +36.3  0    +13.0  0         0    51,257  n/r    59.1 %
-05   9e0f58a  whole sign-off           +35.0  0    +13.7  0         0    50,596  7,774  59.1 %
-06   6b70837  whole sign-off, PASS     +38.9  0    +13.3  0         0    51,838  7,832  59.3 %
-07   49e6ac1  whole sign-off, PASS     +38.9  0    +13.3  0         0    51,838  7,832  59.3 %
-08   b22d2ef  whole sign-off, PASS     +44.9  0    +2.9   0         0    51,436  7,818  59.3 %
-09   b0bcb45  whole sign-off, FAIL     +44.9  0    +18.2  0         0    52,347  7,864  59.5 %
-10   27c3dd4  whole and release, PASS  +45.0  0    +18.2  0         0    52,351  7,864  59.5 %
-11   3235fea  ECO layouts, partial     +49.8  0    +14.8  n/a       n/r  n/r     n/r    n/r
-12   3235fea  whole and release, PASS  +61.1  0    +14.0  0         0    54,179  8,060  60.4 %
-===  =======  =======================  =====  ===  =====  ========  ===  ======  =====  ===========
+===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
+Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Cells   Area   Utilization
+===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
+01   5185626  synthesis, N = 3 to 6    met     0        n/a    n/a       n/a  40,172  n/a    n/a
+02   9708eb1  detailed placement       +42.8   0        -3.9   n/a       n/a  46,895  n/r    56.9 %
+03   9708eb1  whole sign-off           +47.2   0        -43.2  0         218  52,436  7,953  59.9 %
+04   6bfb008  partial sign-off         +36.3   0        +13.0  0         0    51,257  n/r    59.1 %
+05   9e0f58a  whole sign-off           +35.0   0        +13.7  0         0    50,596  7,774  59.1 %
+06   6b70837  whole sign-off, PASS     +38.9   0        +13.3  0         0    51,838  7,832  59.3 %
+07   49e6ac1  whole sign-off, PASS     +38.9   0        +13.3  0         0    51,838  7,832  59.3 %
+08   b22d2ef  whole sign-off, PASS     +44.9   0        +2.9   0         0    51,436  7,818  59.3 %
+09   b0bcb45  whole sign-off, FAIL     +44.9   0        +18.2  0         0    52,347  7,864  59.5 %
+10   27c3dd4  whole and release, PASS  +45.0   0        +18.2  0         0    52,351  7,864  59.5 %
+11   3235fea  ECO layouts, partial     +49.8   0        +14.8  n/a       n/r  n/r     n/r    n/r
+12   3235fea  whole and release, PASS  +61.1   0        +14.0  0         0    54,179  8,060  60.4 %
+13   3235fea  timing at 937.5 MHz      -116.8  -16,730  +14.0  n/a       n/a  54,179  8,060  60.4 %
+===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
 clocks. Run 03 was built from a working copy of the back-end scripts that commit 6bfb008 later
@@ -32,4 +33,5 @@ check after the first hold round at the fast corner alone. Run 10 is release 1.0
 ``runs/signoff.csv`` holds its figures. Runs 11 and 12 are ECO 1.1 on run 10's database: run 11
 collects the ECO layouts that decided its stages, from the flow's reports (its last layout
 shown), and run 12 is release 1.1, whose ``rds-eco1`` figures ``runs/signoff.csv`` holds beside
-1.0's.
+1.0's. Run 13 times release 1.1's layout against the 937.5 MHz limits before any RTL change of
+release 2.0; its TNS is in ps.

@@ -54,3 +54,30 @@ exception-report-fault: scripts/exception_report.tcl $(REPORT_SESSION) tests/cas
 	grep -Eq '^ +tests/cases/exception_fault.sdc:[0-9]+ set_false_path covers .*stride\[0\].* to .*backward_wrap\[39\].* within core_clk' \
 	    $(REPORT_DIR)/exceptions_fault.log || { echo "exception-report-fault: the fault line was not named"; exit 1; }; \
 	echo "exception-report-fault: the false path within core_clk was refused as expected"
+
+# what-if timing: a released layout against another configuration's limits, and its failing
+# endpoints grouped by unit, long-path class and register
+# WHATIF_LAYOUT holds the release's synth.v, final.def and final.gds, rebuilt from its commit
+WHATIF_CONFIG ?= signoff/rds_7500.toml
+WHATIF_LAYOUT ?= build/whatif/layout
+WHATIF_ENDPOINTS ?= 2500
+WHATIF_DIR := build/whatif
+WHATIF_SIGNOFF := $(WHATIF_DIR)/signoff
+
+.PHONY: whatif-timing
+
+whatif-timing: scripts/path_report.tcl scripts/endpoint_groups.py $(WHATIF_CONFIG)
+	@mkdir -p $(WHATIF_DIR)
+	@for file in synth.v final.def final.gds; do \
+	    test -s $(WHATIF_LAYOUT)/$$file || { echo "whatif-timing: no $(WHATIF_LAYOUT)/$$file"; exit 1; }; \
+	done
+	sed -e 's/^name = .*/name = "whatif"/' -e 's,"build/rds/,"$(WHATIF_LAYOUT)/,' $(WHATIF_CONFIG) > $(WHATIF_DIR)/whatif.toml
+	-env -u CORE_PERIOD_PS signoff run $(WHATIF_DIR)/whatif.toml --only timing --out $(WHATIF_SIGNOFF) -j $(REPORT_THREADS) \
+	    > $(WHATIF_DIR)/signoff.log 2>&1
+	grep -E '^(PASS|FAIL) |^ +fail ' $(WHATIF_DIR)/signoff.log
+	period=$$(sed -n 's/.*CORE_PERIOD_PS = "\([0-9.]*\)".*/\1/p' $(WHATIF_CONFIG)); \
+	CORE_PERIOD_PS=$$period SIGNOFF_DIR=$(WHATIF_SIGNOFF) MODE=func CORNER=SS CHECK=setup COUNT=$(WHATIF_ENDPOINTS) \
+	    SDC=constraints/rds_func.sdc OUT=$(WHATIF_DIR)/func_SS_setup.tsv \
+	    $(REPORT_TIMER) scripts/path_report.tcl > $(WHATIF_DIR)/path_report.log 2>&1 \
+	    || { tail -n 20 $(WHATIF_DIR)/path_report.log; exit 1; }
+	python3 scripts/endpoint_groups.py $(WHATIF_DIR)/func_SS_setup.tsv | tee $(WHATIF_DIR)/endpoint_groups.txt
