@@ -6,6 +6,7 @@
     "rtl/rds_clock_gate.sv",
     "rtl/rds_cmd.sv",
     "rtl/rds_context.sv",
+    "rtl/rds_deadline_order.sv",
     "rtl/rds_fetch.sv",
     "rtl/rds_isp_out.sv",
     "rtl/rds_live.sv",

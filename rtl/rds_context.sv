@@ -77,14 +77,6 @@ module rds_context
   logic [1:0] format;
   logic [31:0] budget;
 
-  logic [ADDR_WIDTH:0] ring_end;
-  logic [16:0] line_bytes;
-
-  logic [ADDR_WIDTH:0] forward_limit;
-  logic [ADDR_WIDTH-1:0] forward_wrap;
-  logic [ADDR_WIDTH:0] backward_limit;
-  logic [ADDR_WIDTH-1:0] backward_wrap;
-
   logic [15:0] last_x0;
   logic [15:0] last_y0;
   logic [16:0] bottom_row;
@@ -97,6 +89,8 @@ module rds_context
   logic [15:0] next_x0;
   logic [15:0] y0;
   logic [6:0] capture_row;
+  logic at_first_column;
+  logic at_last_column;
   logic last_band;
   logic first_col;
   logic last_col;
@@ -113,7 +107,7 @@ module rds_context
   logic [7:0] rows_in_flight;
 
   logic job_live;
-  logic [TIME_WIDTH-1:0] lateness;
+  logic deadline_due;
   logic miss_now;
 
   // clock gate
@@ -134,9 +128,25 @@ module rds_context
     .gclk(gclk)
   );
 
-  // start checks
+  // job sums
+  // The job registers change only while the context is idle, and never in the cycle of a START.
+  // The sums below are registered every cycle, so they hold the job's values from one clock
+  // cycle after the START, or two for those that read line_bytes or ring_end, before
+  // S_CHECK_RULES and S_SETUP read them.
   logic [16:0] line_bytes_next;
-  logic [3:0] refusal;
+  logic [16:0] line_bytes;
+  logic [ADDR_WIDTH:0] ring_end;
+  logic stride_short;
+  logic frame_below_base;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SUM_WIDTH:0] ring_end_sum;
+  logic [SUM_WIDTH:0] forward_limit_sum;
+  logic [SUM_WIDTH:0] forward_wrap_sum;
+  logic [SUM_WIDTH:0] backward_limit_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [ADDR_WIDTH:0] forward_limit;
+  logic [ADDR_WIDTH-1:0] forward_wrap;
+  logic [ADDR_WIDTH:0] backward_limit;
 
   always_comb begin
     case (format)
@@ -145,6 +155,39 @@ module rds_context
       default:    line_bytes_next = {width, 1'b0};
     endcase
   end
+
+  assign ring_end_sum = fast_sum({1'b0, ring_base}, {1'b0, ring_size}, 1'b0);
+  assign forward_limit_sum = fast_sum(ring_end, ~{17'd0, stride}, 1'b1);
+  assign forward_wrap_sum = fast_sum({17'd0, stride}, ~{1'b0, ring_size}, 1'b1);
+  assign backward_limit_sum = fast_sum({1'b0, ring_base}, {17'd0, stride}, 1'b0);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      line_bytes <= '0;
+      ring_end <= '0;
+      stride_short <= 1'b0;
+      frame_below_base <= 1'b0;
+      forward_limit <= '0;
+      forward_wrap <= '0;
+      backward_limit <= '0;
+    end else begin
+      line_bytes <= line_bytes_next;
+      ring_end <= ring_end_sum[ADDR_WIDTH:0];
+      stride_short <= !fast_at_least({17'd0, stride}, {24'd0, line_bytes});
+      frame_below_base <= !fast_at_least({1'b0, frame_addr}, {1'b0, ring_base});
+      forward_limit <= forward_limit_sum[ADDR_WIDTH:0];
+      forward_wrap <= forward_wrap_sum[ADDR_WIDTH-1:0];
+      backward_limit <= backward_limit_sum[ADDR_WIDTH:0];
+    end
+  end
+
+  // start checks
+  logic frame_beyond_end;
+  logic ring_over;
+  logic [3:0] refusal;
+
+  assign frame_beyond_end = fast_at_least({1'b0, frame_addr}, ring_end);
+  assign ring_over = ring_end[ADDR_WIDTH] && ring_end[ADDR_WIDTH-1:0] != '0;
 
   always_comb begin
     refusal = 4'd0;
@@ -156,10 +199,9 @@ module rds_context
     end else if (ring_base[4:0] != 5'd0 || ring_size[4:0] != 5'd0 || stride[4:0] != 5'd0
                  || frame_addr[4:0] != 5'd0) begin
       refusal = WHY_ALIGN;
-    end else if (stride < {7'd0, line_bytes}) begin
+    end else if (stride_short) begin
       refusal = WHY_STRIDE;
-    end else if (ring_size == '0 || frame_addr < ring_base || {1'b0, frame_addr} >= ring_end
-                 || (ring_end[ADDR_WIDTH] && ring_end[ADDR_WIDTH-1:0] != '0)) begin
+    end else if (ring_size == '0 || frame_below_base || frame_beyond_end || ring_over) begin
       refusal = WHY_RING;
     end
   end
@@ -174,59 +216,71 @@ module rds_context
   assign check_line_bytes = line_bytes;
 
   // line address step with ring wrap
+  // A backward step adds the complements of the stride and the forward wrap with a carry in,
+  // and is wrapped when it falls below backward_limit, so both directions share the adders.
   logic step_backward;
+  logic [SUM_WIDTH-1:0] step_stride;
+  logic [SUM_WIDTH-1:0] step_wrap;
+  logic [SUM_WIDTH-1:0] step_limit;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SUM_WIDTH:0] step_plain;
+  logic [SUM_WIDTH:0] step_wrapped;
+  // verilator lint_on UNUSEDSIGNAL
+  logic step_over;
   logic [ADDR_WIDTH-1:0] step_addr;
 
-  // every candidate is computed in parallel so that one carry chain sets the stage
-  logic [ADDR_WIDTH-1:0] forward_plain;
-  logic [ADDR_WIDTH-1:0] forward_wrapped;
-  logic [ADDR_WIDTH-1:0] backward_plain;
-  logic [ADDR_WIDTH-1:0] backward_wrapped;
-  logic forward_over;
-  logic backward_under;
-
-  assign forward_plain = line_addr + {16'd0, stride};
-  assign forward_wrapped = line_addr + forward_wrap;
-  assign backward_plain = line_addr - {16'd0, stride};
-  assign backward_wrapped = line_addr + backward_wrap;
-  assign forward_over = {1'b0, line_addr} >= forward_limit;
-  assign backward_under = {1'b0, line_addr} < backward_limit;
-
-  always_comb begin
-    if (step_backward) begin
-      step_addr = backward_under ? backward_wrapped : backward_plain;
-    end else begin
-      step_addr = forward_over ? forward_wrapped : forward_plain;
-    end
-  end
+  assign step_stride = step_backward ? ~{17'd0, stride} : {17'd0, stride};
+  assign step_wrap = step_backward ? ~{1'b0, forward_wrap} : {1'b0, forward_wrap};
+  assign step_limit = step_backward ? backward_limit : forward_limit;
+  assign step_plain = fast_sum({1'b0, line_addr}, step_stride, step_backward);
+  assign step_wrapped = fast_sum({1'b0, line_addr}, step_wrap, step_backward);
+  assign step_over = fast_at_least({1'b0, line_addr}, step_limit) != step_backward;
+  assign step_addr = step_over ? step_wrapped[ADDR_WIDTH-1:0] : step_plain[ADDR_WIDTH-1:0];
 
   // mirrored rows above row 0 and below the last row step backwards
-  assign step_backward = (state == S_ROW_WAIT)
-                         && (frame_row < 0 || frame_row >= $signed({1'b0, bottom_row}));
+  logic mirrored_row;
+
+  assign mirrored_row = (frame_row < 0 || frame_row >= $signed({1'b0, bottom_row}));
 
   // first fetched pixel of a column
-  logic [16:0] first_pixel;
-  logic [17:0] first_byte;
+  // The pixel and the column flags are registered when the walker moves to the column, so
+  // that S_COLUMN has a single sum to form.
   logic column_first;
   logic column_last;
+  logic [16:0] halo_offset;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SUM_WIDTH:0] next_first_pixel_sum;
+  logic [SUM_WIDTH:0] first_byte_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [16:0] next_first_pixel;
+  logic [16:0] first_pixel;
+  logic [17:0] fraction;
+  logic [17:0] first_byte;
 
-  assign column_first = (x0 == 16'd0);
-  assign column_last = (x0 == last_x0);
+  assign column_first = at_first_column;
+  assign column_last = at_last_column;
 
   always_comb begin
-    if (column_first) begin
-      first_pixel = {1'b0, x0};
-    end else if (column_last) begin
-      first_pixel = {1'b0, x0} - 17'(HALO);
+    if (next_x0 == last_x0) begin
+      halo_offset = -17'(HALO);
     end else begin
-      first_pixel = {1'b0, x0} + 17'(HALO);
+      halo_offset = 17'(HALO);
+    end
+    if (next_x0 == 16'd0) begin
+      next_first_pixel = '0;
+    end else begin
+      next_first_pixel = next_first_pixel_sum[16:0];
     end
     case (format)
-      PACK_RAW10: first_byte = {1'b0, first_pixel} + {3'b0, first_pixel[16:2]};
-      PACK_RAW12: first_byte = {1'b0, first_pixel} + {2'b0, first_pixel[16:1]};
-      default:    first_byte = {first_pixel, 1'b0};
+      PACK_RAW10: fraction = {3'b0, first_pixel[16:2]};
+      PACK_RAW12: fraction = {2'b0, first_pixel[16:1]};
+      default:    fraction = {1'b0, first_pixel};
     endcase
   end
+
+  assign next_first_pixel_sum = fast_sum({25'd0, next_x0}, {24'd0, halo_offset}, 1'b0);
+  assign first_byte_sum = fast_sum({24'd0, first_pixel}, {23'd0, fraction}, 1'b0);
+  assign first_byte = first_byte_sum[17:0];
 
   // 132 pixels except middle columns and a single column, which fetch 128
   logic narrow_column;
@@ -250,8 +304,25 @@ module rds_context
   assign x0_plus = {1'b0, x0} + 17'(TILE_WIDTH);
 
   // deadline miss
-  assign lateness = time_now - deadline;
-  assign miss_now = job_live && !lateness[TIME_WIDTH-1] && (lateness != '0);
+  // The time count steps by one every cycle, so a job is first late in the cycle after the count
+  // equals its deadline. A registered equality finds that cycle without a 40-bit subtraction.
+  assign miss_now = job_live && deadline_due;
+
+  // deadline, row address and tile count sums
+  logic [TIME_WIDTH-1:0] deadline_next;
+  logic [ADDR_WIDTH-1:0] row_addr;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SUM_WIDTH:0] deadline_sum;
+  logic [SUM_WIDTH:0] row_addr_sum;
+  logic [SUM_WIDTH:0] tiles_sum;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign deadline_sum = fast_sum({1'b0, time_now}, {9'd0, budget}, 1'b0);
+  assign deadline_next = deadline_sum[TIME_WIDTH-1:0];
+  assign row_addr_sum = fast_sum({1'b0, line_addr}, {23'd0, col_offset}, 1'b0);
+  assign row_addr = row_addr_sum[ADDR_WIDTH-1:0];
+  assign tiles_sum = fast_sum({9'd0, tiles_done}, '0, 1'b1);
 
   // walker
   logic desc_taken;
@@ -269,12 +340,7 @@ module rds_context
       height <= '0;
       format <= '0;
       budget <= '0;
-      ring_end <= '0;
-      line_bytes <= '0;
-      forward_limit <= '0;
-      forward_wrap <= '0;
-      backward_limit <= '0;
-      backward_wrap <= '0;
+      step_backward <= 1'b0;
       last_x0 <= '0;
       last_y0 <= '0;
       bottom_row <= '0;
@@ -286,6 +352,9 @@ module rds_context
       next_x0 <= '0;
       y0 <= '0;
       capture_row <= '0;
+      at_first_column <= 1'b0;
+      at_last_column <= 1'b0;
+      first_pixel <= '0;
       last_band <= 1'b0;
       first_col <= 1'b0;
       last_col <= 1'b0;
@@ -300,6 +369,7 @@ module rds_context
       tiles_done <= '0;
       rows_in_flight <= '0;
       job_live <= 1'b0;
+      deadline_due <= 1'b0;
       deadline <= '0;
       desc_valid <= 1'b0;
       desc <= '0;
@@ -367,7 +437,7 @@ module rds_context
         flag_rd_error <= 1'b1;
       end
       if (row_sent && row_sent_tile_end) begin
-        tiles_done <= tiles_done + 32'd1;
+        tiles_done <= tiles_sum[31:0];
       end
       case ({desc_taken, row_sent})
         2'b10:   rows_in_flight <= rows_in_flight + 8'd1;
@@ -375,6 +445,7 @@ module rds_context
         default: rows_in_flight <= rows_in_flight;
       endcase
 
+      deadline_due <= (time_now == deadline);
       if (miss_now && !flag_missed) begin
         flag_missed <= 1'b1;
         miss_req <= 1'b1;
@@ -391,8 +462,6 @@ module rds_context
         end
 
         S_CHECK_SUMS: begin
-          line_bytes <= line_bytes_next;
-          ring_end <= {1'b0, ring_base} + {1'b0, ring_size};
           state <= S_CHECK_RULES;
         end
 
@@ -415,7 +484,8 @@ module rds_context
               ack_reason <= WHY_RING;
               state <= S_IDLE;
             end else begin
-              deadline <= time_now + {8'd0, budget};
+              deadline <= deadline_next;
+              deadline_due <= (budget == '0);
               aborting <= 1'b0;
               flag_aborted <= 1'b0;
               flag_rd_error <= 1'b0;
@@ -428,16 +498,16 @@ module rds_context
         end
 
         S_SETUP: begin
-          forward_limit <= ring_end - {17'd0, stride};
-          forward_wrap <= {16'd0, stride} - ring_size;
-          backward_limit <= {1'b0, ring_base} + {17'd0, stride};
-          backward_wrap <= ring_size - {16'd0, stride};
+          step_backward <= 1'b0;
           last_x0 <= width - 16'(TILE_WIDTH);
           last_y0 <= height - 16'(TILE_HEIGHT);
           bottom_row <= {1'b0, height} - 17'd1;
           line_addr <= frame_addr;
           start_steps <= '0;
           x0 <= '0;
+          at_first_column <= 1'b1;
+          at_last_column <= (width == 16'(TILE_WIDTH));
+          first_pixel <= '0;
           y0 <= '0;
           state <= S_START_STEP;
         end
@@ -479,7 +549,7 @@ module rds_context
             state <= S_DRAIN;
           end else begin
             desc.ctx <= 3'(CTX_ID);
-            desc.addr <= line_addr + {22'd0, col_offset};
+            desc.addr <= row_addr;
             desc.bytes <= col_bytes;
             desc.packing <= format;
             desc.first_col <= first_col;
@@ -488,6 +558,7 @@ module rds_context
             desc.tile_start <= (row == 7'd0);
             desc.tile_end <= (row == 7'(TILE_ROWS - 1));
             desc_valid <= 1'b1;
+            step_backward <= mirrored_row;
             if (first_col && row == capture_row) begin
               next_band_addr <= line_addr;
             end
@@ -507,11 +578,17 @@ module rds_context
                 state <= S_DRAIN;
               end else if (last_col) begin
                 x0 <= '0;
+                at_first_column <= 1'b1;
+                at_last_column <= (last_x0 == 16'd0);
+                first_pixel <= '0;
                 y0 <= (y0_plus > {1'b0, last_y0}) ? last_y0 : y0_plus[15:0];
                 band_addr <= next_band_addr;
                 state <= S_BAND;
               end else begin
                 x0 <= next_x0;
+                at_first_column <= (next_x0 == 16'd0);
+                at_last_column <= (next_x0 == last_x0);
+                first_pixel <= next_first_pixel;
                 state <= S_COLUMN;
               end
             end

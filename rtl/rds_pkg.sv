@@ -68,6 +68,46 @@ package rds_pkg;
     logic tile_end;
   } row_desc_t;
 
+  // sums and compares of the walker and the deadlines
+  // The carries are written as a parallel prefix (Sklansky) of six levels, because synthesis maps
+  // a plain + to a ripple chain, and 40 bits of ripple do not fit in one cycle. The carry out
+  // stands above the sum, and a compare reads the carry out alone.
+  localparam int SUM_WIDTH = ADDR_WIDTH + 1;
+
+  function automatic logic [SUM_WIDTH:0] fast_sum(logic [SUM_WIDTH-1:0] a, logic [SUM_WIDTH-1:0] b,
+                                                  logic carry_in);
+    logic [SUM_WIDTH-1:0] generate_bits;
+    logic [SUM_WIDTH-1:0] propagate_bits;
+    logic [SUM_WIDTH-1:0] group_generate;
+    logic [SUM_WIDTH-1:0] group_propagate;
+    logic [SUM_WIDTH-1:0] sum;
+    int lower;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; (1 << level) < SUM_WIDTH; level++) begin
+      for (int i = 0; i < SUM_WIDTH; i++) begin
+        if ((i >> level) % 2 == 1) begin
+          lower = ((i >> level) << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[lower]);
+          group_propagate[i] = group_propagate[i] & group_propagate[lower];
+        end
+      end
+    end
+    sum = propagate_bits ^ {group_generate[SUM_WIDTH-2:0], carry_in};
+    return {group_generate[SUM_WIDTH-1], sum};
+  endfunction
+
+  function automatic logic fast_at_least(logic [SUM_WIDTH-1:0] a, logic [SUM_WIDTH-1:0] b);
+    // verilator lint_off UNUSEDSIGNAL
+    logic [SUM_WIDTH:0] difference;
+    // verilator lint_on UNUSEDSIGNAL
+    difference = fast_sum(a, ~b, 1'b1);
+    return difference[SUM_WIDTH];
+  endfunction
+
   // tile geometry
   localparam int TILE_WIDTH = 128;
   localparam int TILE_HEIGHT = 64;

@@ -19,38 +19,31 @@ module rds_sched
 );
 
   // time count
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SUM_WIDTH:0] time_sum;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign time_sum = fast_sum({1'b0, time_now}, '0, 1'b1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_now <= '0;
     end else begin
-      time_now <= time_now + 1'b1;
+      time_now <= time_sum[TIME_WIDTH-1:0];
     end
   end
 
   // order matrix: later[i][j] is set when j has the strictly earlier deadline
   logic [NUM_CONTEXTS-1:0][NUM_CONTEXTS-1:0] later;
-  logic [NUM_CONTEXTS-1:0][NUM_CONTEXTS-1:0][TIME_WIDTH-1:0] difference;
 
-  always_comb begin
-    difference = '0;
-    for (int i = 0; i < NUM_CONTEXTS; i++) begin
-      for (int j = i + 1; j < NUM_CONTEXTS; j++) begin
-        difference[i][j] = deadline[j] - deadline[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      later <= '0;
-    end else begin
-      for (int i = 0; i < NUM_CONTEXTS; i++) begin
-        for (int j = i + 1; j < NUM_CONTEXTS; j++) begin
-          later[i][j] <= difference[i][j][TIME_WIDTH-1];
-        end
-      end
-    end
-  end
+  rds_deadline_order #(
+    .NUM_CONTEXTS(NUM_CONTEXTS)
+  ) u_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .deadline(deadline),
+    .later(later)
+  );
 
   // grant, ties to the lower context number
   logic [1:0] queue_count;

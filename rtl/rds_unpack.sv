@@ -211,18 +211,20 @@ module rds_unpack
   end
 
   // coarse shift by whole 8-byte words
-  logic [191:0] coarse;
+  // The fine shift starts at most 7 bytes into the word and a RAW12 row starts on an even byte,
+  // so no legal row reads above bit 143 and the 48 bits above it are not kept.
+  logic [143:0] coarse;
 
   always_comb begin
     case (ptr[4:3])
-      2'd0: coarse = low_data[191:0];
-      2'd1: coarse = low_data[255:64];
-      2'd2: coarse = {high_data[63:0], low_data[255:128]};
-      default: coarse = {high_data[127:0], low_data[255:192]};
+      2'd0: coarse = low_data[143:0];
+      2'd1: coarse = low_data[207:64];
+      2'd2: coarse = {high_data[15:0], low_data[255:128]};
+      default: coarse = {high_data[79:0], low_data[255:192]};
     endcase
   end
 
-  logic [191:0] shift_bytes;
+  logic [143:0] shift_bytes;
   logic [2:0]   shift_fine;
   row_tag_t     shift_tag;
   logic         shift_first;
@@ -252,11 +254,13 @@ module rds_unpack
   end
 
   // fine shift and pixel decode
+  logic [191:0] shift_window;
   logic [127:0] fine;
   logic [15:0]  pixel [8];
   logic [127:0] unpacked;
 
-  assign fine = shift_bytes[{2'b00, shift_fine, 3'b000} +: 128];
+  assign shift_window = {48'd0, shift_bytes};
+  assign fine = shift_window[{2'b00, shift_fine, 3'b000} +: 128];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
