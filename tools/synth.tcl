@@ -29,7 +29,8 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $stage_dir
+# the adders of the walker and the deadlines are mapped for speed, not area
+synthesize -goal speed -stages $stage_dir
 write_netlist $netlist
 write_hints $stage_dir/hints
 
