@@ -1,6 +1,5 @@
 source flow/settings.tcl
 
-set view_dir $::env(VIEW_DIR)
 set abstract $::env(READBACK_LEF)
 set readback_dir $::env(READBACK_DIR)
 file mkdir $readback_dir
@@ -41,7 +40,8 @@ foreach lef [lrange $lef_files 1 end] {
     read_lef $lef
 }
 read_lef $abstract
-read_liberty $view_dir/rds_SS.lib
+set model $::env(READBACK_LIBERTY)
+read_liberty $model
 read_verilog $::env(READBACK_WRAPPER)
 link_design rds_parent
 
@@ -58,7 +58,7 @@ foreach mterm [$master getMTerms] {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
 }
 set lib_pins {}
-foreach pin [get_lib_pins rds_SS/rds/*] {
+foreach pin [get_lib_pins [file rootname [file tail $model]]/rds/*] {
     dict set lib_pins [get_full_name $pin] [get_property $pin direction]
 }
 foreach name [lsort [dict keys $lef_pins]] {

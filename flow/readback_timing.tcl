@@ -3,12 +3,13 @@ source flow/settings.tcl
 set corner $::env(READBACK_CORNER)
 set mode $::env(READBACK_MODE)
 set view $::env(READBACK_VIEW)
+set grade $::env(READBACK_GRADE)
 set budget $::env(READBACK_BUDGET)
 set view_dir $::env(VIEW_DIR)
 set result_file $::env(READBACK_RESULT)
 
-# the view SDC must stand alone, since a parent has no helper to source
-set sdc_file $view_dir/rds_${mode}_$corner.sdc
+# the view SDC must stand alone, since a parent has neither the helper nor the sign-off settings
+set sdc_file $view_dir/rds_${mode}_${corner}_$grade.sdc
 if {[info exists ::env(READBACK_SDC)]} {
     set sdc_file $::env(READBACK_SDC)
 }
@@ -28,15 +29,20 @@ foreach line [split $sdc_text \n] {
         puts "MISS $sdc_file line $number calls $call"
         incr misses
     }
+    foreach variable [regexp -all -inline {\menv\(\w+\)} $line] {
+        puts "MISS $sdc_file line $number reads $variable"
+        incr misses
+    }
 }
 if {$misses} {
     puts "FAIL $sdc_file does not stand alone: $misses misses"
     exit 1
 }
 
-# libraries of the corner, the macros' typical views in each
+# libraries of the corner, the sequential ones as the sign-off timer reads them, and the macros'
+# typical views in each
 foreach vt $vt_order {
-    read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $::env(VIEW_LIBERTY_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
@@ -49,31 +55,13 @@ foreach lef $lef_files {
     read_lef $lef
 }
 
-# the block's netlist and parasitics, or its timing model alone in an empty parent
+# the block's netlist, or its timing model alone in an empty parent
 if {$view eq "block"} {
     read_verilog $view_dir/rds.v
     link_design rds
-    read_spef $view_dir/rds_$corner.spef
-
-    # parasitics on every net with a load; outputs that drive nothing have none
-    with_output_to_variable annotation {
-        report_parasitic_annotation -report_unannotated
-    }
-    set unannotated 0
-    foreach line [split $annotation \n] {
-        if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
-            incr unannotated
-            puts "ERROR: no parasitics for $name"
-        }
-    }
-    if {$unannotated} {
-        exit 1
-    }
 } else {
     read_lef $view_dir/rds.lef
-    read_liberty $view_dir/rds_$corner.lib
+    read_liberty $view_dir/rds_${corner}_$grade.lib
     read_verilog $::env(READBACK_WRAPPER)
     link_design rds_parent
 }
@@ -103,6 +91,49 @@ if {$budget eq "registers"} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# parasitics after the SDC, as sign-off reads them, on every net with a load; outputs that drive
+# nothing have none
+if {$view eq "block"} {
+    read_spef $view_dir/rds.spef
+    with_output_to_variable annotation {
+        report_parasitic_annotation -report_unannotated
+    }
+    set unannotated 0
+    set listed 0
+    set found 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (?:partially )?unannotated drivers} $line -> count]} {
+            incr found $count
+        }
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        incr listed
+        if {[string first / $name] < 0} {
+            set driver [get_ports -quiet $name]
+            set net [get_nets -quiet $name]
+        } else {
+            set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+        }
+        # the netlist names a net that reaches an output port after the port
+        set loads 0
+        if {$net ne ""} {
+            incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            incr loads [llength [get_ports -quiet -filter "direction == output" [get_full_name $net]]]
+        }
+        if {$driver eq "" || $loads} {
+            incr unannotated
+            puts "ERROR: no parasitics for $name"
+        }
+    }
+    if {$listed != $found} {
+        puts "ERROR: the annotation report lists $listed drivers of $found"
+        exit 1
+    }
+    if {$unannotated} {
+        exit 1
+    }
+}
+
 set results {}
 
 proc worst {delay args} {
@@ -127,8 +158,32 @@ if {$view eq "block" && $budget eq "registers"} {
         foreach path $failing {
             set total [expr {$total + [get_property $path slack]}]
         }
-        lappend results [format "slack  %-5s  %-6s  %-5s  %8.1f  %8.1f  %7d  %s" \
-                             $mode $corner $check $slack $total [llength $failing] $endpoint]
+        lappend results [format "slack  %-4s  %-5s  %-6s  %-5s  %8.1f  %8.1f  %7d  %s" \
+                             $grade $mode $corner $check $slack $total [llength $failing] $endpoint]
+    }
+}
+
+# clock insertion at the registers and the macros, the midpoint of early and late arrival from
+# which the port budgets count
+if {$view eq "block" && $budget eq "registers" && $mode eq "func"} {
+    foreach clock {core_clk cam_clk} {
+        set registers {}
+        set macros {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+            if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+                lappend macros $arrival
+            } else {
+                lappend registers $arrival
+            }
+        }
+        set line [format "clock  %-4s  %-6s  %-7s  %9d  %6.1f  %6.1f  %6.1f" $grade $corner $clock [llength $registers] \
+                      [tcl::mathfunc::min {*}$registers] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+                      [tcl::mathfunc::max {*}$registers]]
+        if {[llength $macros]} {
+            append line [format "  %6.1f  %6.1f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+        }
+        lappend results $line
     }
 }
 
@@ -181,7 +236,7 @@ if {$view eq "model"} {
                 }
                 lappend row [dict get $slacks $group $check $key]
             }
-            lappend results [format "arc  %-6s  %-10s  %-5s  %8.1f  %8.1f  %8.1f  %8.1f  %11.1f" $corner $group $check {*}$row \
+            lappend results [format "arc  %-4s  %-6s  %-10s  %-5s  %8.1f  %8.1f  %8.1f  %8.1f  %11.1f" $grade $corner $group $check {*}$row \
                                  [expr {[lindex $row 2] - [lindex $row 1]}]]
         }
     }

@@ -1,5 +1,5 @@
-# a view SDC that still leaves its port budgets to the sign-off command's helper
-create_clock -name core_clk -period 1250.0 [get_ports core_clk]
+# a view SDC that still takes its period from the environment and its port budgets from the sign-off command's helper
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
 create_clock -name cam_clk -period 1876.0 [get_ports cam_clk]
 
 source /opt/signoff/sdc.tcl
