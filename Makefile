@@ -17,6 +17,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include tests/formal/formal.mk
+-include tests/verification.mk
 -include flow/eco_stages.mk
 
 PLATFORM := build/platform

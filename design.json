@@ -45,7 +45,7 @@
     }
   ],
   "bench": {
-    "top": "rds_tb",
+    "top": "rds_bench",
     "files": [
       "model/fakeregfile_128x64.sv",
       "model/fakeram_256x128.sv",
@@ -54,7 +54,9 @@
       "tb/rds_tb_memory.sv",
       "tb/rds_tb_live.sv",
       "tb/rds_tb_tests.sv",
-      "tb/rds_tb.sv"
+      "tb/rds_tb.sv",
+      "tests/bench/rds_reset_outputs.sv",
+      "tests/bench/rds_bench.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",

@@ -2,13 +2,16 @@ FORMAL_DIR ?= build/formal
 FORMAL_TIMEOUT ?= 900
 SBY ?= sby
 
-UNPACK_PROOF := tests/formal/unpack_bit159
 GATE_PROOF := tests/formal/context_gate
-UNPACK_SBY = $(UNPACK_PROOF)/unpack_bit159.sby
+RING_PHASE_PROOF := tests/formal/ring_check_phase
+ORDER_PROOF := tests/formal/deadline_order
+SUM_PROOF := tests/formal/fast_sum
 GATE_SBY = $(GATE_PROOF)/context_gate.sby
-GATE_FAULT_PATTERN = st_tiles
+RING_PHASE_SBY = $(RING_PHASE_PROOF)/ring_check_phase.sby
+ORDER_SBY = $(ORDER_PROOF)/deadline_order.sby
+SUM_SBY = $(SUM_PROOF)/fast_sum.sby
 
-.PHONY: check-formal check-formal-fault
+.PHONY: check-formal check-formal-fault check-formal-long
 
 # copies of the RTL edited by a sed script, in which every line of the script changes exactly one line
 # $(call edited_copy,SED_SCRIPT,SOURCES,OUTPUT)
@@ -20,30 +23,48 @@ define edited_copy
 	@mv $(3).tmp $(3)
 endef
 
-# the edited copies that the proofs and fault cases read, made in FOLDER from the RTL in RTL_FOLDER
-# $(call formal_copies,FOLDER,RTL_FOLDER)
-define formal_copies
-$(1)/rds_unpack_bit159.sv: $(UNPACK_PROOF)/mutant.sed $(2)/rds_unpack.sv
-	$$(call edited_copy,$$<,$(2)/rds_unpack.sv,$$@)
+# surviving mutants
+$(FORMAL_DIR)/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed rtl/rds_context.sv rtl/rds_clock_gate.sv
+	$(call edited_copy,$<,rtl/rds_context.sv rtl/rds_clock_gate.sv,$@)
 
-$(1)/align_fault/rds_context.sv: $(UNPACK_PROOF)/align_fault.sed $(2)/rds_context.sv
-	$$(call edited_copy,$$<,$(2)/rds_context.sv,$$@)
+$(FORMAL_DIR)/rds_context_line_reset.sv: $(GATE_PROOF)/line_reset.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
 
-$(1)/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed $(2)/rds_context.sv $(2)/rds_clock_gate.sv
-	$$(call edited_copy,$$<,$(2)/rds_context.sv $(2)/rds_clock_gate.sv,$$@)
+$(FORMAL_DIR)/rds_ring_check_phase.sv: $(RING_PHASE_PROOF)/mutant.sed rtl/rds_ring_check.sv
+	$(call edited_copy,$<,rtl/rds_ring_check.sv,$@)
 
-$(1)/enable_fault/rds_context.sv: $(GATE_PROOF)/enable_fault.sed $(2)/rds_context.sv
-	$$(call edited_copy,$$<,$(2)/rds_context.sv,$$@)
+# fault cases
+$(FORMAL_DIR)/enable_fault/rds_context.sv: $(GATE_PROOF)/enable_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
 
-$(1)/enable_fault/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed $(1)/enable_fault/rds_context.sv $(2)/rds_clock_gate.sv
-	$$(call edited_copy,$$<,$(1)/enable_fault/rds_context.sv $(2)/rds_clock_gate.sv,$$@)
-endef
+$(FORMAL_DIR)/enable_fault/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed \
+		$(FORMAL_DIR)/enable_fault/rds_context.sv rtl/rds_clock_gate.sv
+	$(call edited_copy,$<,$(FORMAL_DIR)/enable_fault/rds_context.sv rtl/rds_clock_gate.sv,$@)
 
-formal_copy_files = $(addprefix $(1)/,rds_unpack_bit159.sv align_fault/rds_context.sv rds_context_se_inverted.sv \
-    enable_fault/rds_context.sv enable_fault/rds_context_se_inverted.sv)
+# a context whose gate is off while it waits for the ring checker
+$(FORMAL_DIR)/check_ring_fault/rds_context.sv: $(GATE_PROOF)/check_ring_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
 
-$(eval $(call formal_copies,$(FORMAL_DIR),rtl))
-FORMAL_COPIES := $(call formal_copy_files,$(FORMAL_DIR))
+$(FORMAL_DIR)/check_ring_fault/rds_context_se_inverted.sv: $(GATE_PROOF)/se_inverted.sed \
+		$(FORMAL_DIR)/check_ring_fault/rds_context.sv rtl/rds_clock_gate.sv
+	$(call edited_copy,$<,$(FORMAL_DIR)/check_ring_fault/rds_context.sv rtl/rds_clock_gate.sv,$@)
+
+# a ring checker that keeps chosen_base from one check into the next
+$(FORMAL_DIR)/stale_base_fault/rds_ring_check_phase.sv: $(RING_PHASE_PROOF)/stale_base_fault.sed rtl/rds_ring_check.sv
+	$(call edited_copy,$<,rtl/rds_ring_check.sv,$@)
+
+# a deadline compare narrowed to 33 bits
+$(FORMAL_DIR)/narrow_compare/rds_deadline_order.sv: $(ORDER_PROOF)/narrow_compare.sed rtl/rds_deadline_order.sv
+	$(call edited_copy,$<,rtl/rds_deadline_order.sv,$@)
+
+# prefix sums with a propagate term dropped at one level
+$(FORMAL_DIR)/prefix_fault/rds_pkg.sv: $(SUM_PROOF)/prefix_fault.sed rtl/rds_pkg.sv
+	$(call edited_copy,$<,rtl/rds_pkg.sv,$@)
+
+FORMAL_COPIES := $(addprefix $(FORMAL_DIR)/,rds_context_se_inverted.sv rds_context_line_reset.sv rds_ring_check_phase.sv \
+    enable_fault/rds_context.sv enable_fault/rds_context_se_inverted.sv \
+    check_ring_fault/rds_context.sv check_ring_fault/rds_context_se_inverted.sv \
+    stale_base_fault/rds_ring_check_phase.sv narrow_compare/rds_deadline_order.sv prefix_fault/rds_pkg.sv)
 
 # one task of a proof, run from the repository root, which the sby files' paths start from
 # $(call sby_task,SBY_FILE,TASK,RUN_NAME)
@@ -83,17 +104,28 @@ define counterexample
 	echo "$(3): refused as expected"
 endef
 
-# each proof must also give the counterexample that a faulty input leads to
-define formal_faults
-	$(call counterexample,$(UNPACK_SBY),walker_fault,walker_start_fault,$(UNPACK_PROOF)/walker_start_harness.sv,frame_addr)
-	$(call counterexample,$(UNPACK_SBY),fault,unpack_bit159_fault,$(UNPACK_PROOF)/unpack_bit159_harness.sv,pix_data)
-	$(call counterexample,$(GATE_SBY),fault,context_gate_fault,$(GATE_PROOF)/context_gate_harness.sv,$(GATE_FAULT_PATTERN))
+# CI runs the short proofs, each with the counterexample that its faulty input leads to
+define formal_proofs
+	$(call proof,$(GATE_SBY),prove,context_gate)
+	$(call proof,$(GATE_SBY),line_reset,context_line_reset)
+	$(call proof,$(RING_PHASE_SBY),prove,ring_check_phase)
+	$(call proof,$(ORDER_SBY),prove,deadline_order)
+	$(call proof,$(ORDER_SBY),hold,deadline_hold)
+	$(call proof,$(SUM_SBY),prove,fast_sum)
 endef
 
-define formal_proofs
-	$(call proof,$(UNPACK_SBY),walker,walker_start)
-	$(call proof,$(UNPACK_SBY),prove,unpack_bit159)
-	$(call proof,$(GATE_SBY),prove,context_gate)
+define formal_faults
+	$(call counterexample,$(GATE_SBY),fault,context_gate_fault,$(GATE_PROOF)/context_gate_harness.sv,st_tiles|tiles_done|rows_in_flight)
+	$(call counterexample,$(ORDER_SBY),fault,deadline_order_fault,$(ORDER_PROOF)/deadline_order_harness.sv,desc_ready\[[01]\])
+	$(call counterexample,$(ORDER_SBY),stale,deadline_order_stale,$(ORDER_PROOF)/deadline_order_harness.sv,desc_ready ==)
+	$(call counterexample,$(ORDER_SBY),hold_fault,deadline_hold_fault,$(ORDER_PROOF)/deadline_hold_harness.sv,settled ==)
+	$(call counterexample,$(SUM_SBY),fault,fast_sum_fault,$(SUM_PROOF)/fast_sum_harness.sv,sum == expected)
+	$(call counterexample,$(RING_PHASE_SBY),fault,ring_check_phase_fault,$(RING_PHASE_PROOF)/ring_check_phase_harness.sv,pass)
+endef
+
+# fault cases of more than a few minutes, which make signoff runs
+define formal_long_faults
+	$(call counterexample,$(GATE_SBY),ring_fault,context_gate_ring_fault,$(GATE_PROOF)/context_gate_harness.sv,ack_valid)
 endef
 
 check-formal: $(FORMAL_COPIES)
@@ -102,3 +134,6 @@ check-formal: $(FORMAL_COPIES)
 
 check-formal-fault: $(FORMAL_COPIES)
 	$(formal_faults)
+
+check-formal-long: $(FORMAL_COPIES)
+	$(formal_long_faults)

@@ -13,17 +13,14 @@ module context_gate_harness
   input  logic                  row_sent,
   input  logic                  row_sent_tile_end,
   input  logic                  rd_error,
-  // answer of the ring checker that release 1.1 adds, free here
-`ifdef RING_CHECK
+  // answer of the shared ring checker, free here
   input  logic                  check_done,
   input  logic                  check_pass,
-`endif
   input  logic                  end_ack,
   input  logic                  miss_ack
 );
 
-  // context 0 behind its own clock gate and behind the gate with SE inverted
-  // scan_en is held at 0 in functional mode, so the second gate always passes the clock
+  // context 0 and an edited copy of it, both with scan_en at 0
   logic                  ack_valid [2];
   logic                  ack_refused [2];
   logic [3:0]            ack_reason [2];
@@ -37,7 +34,6 @@ module context_gate_harness
   logic [2:0]            end_flags [2];
   logic [31:0]           end_tiles [2];
   logic                  miss_req [2];
-`ifdef RING_CHECK
   logic                  check_request [2];
   logic [ADDR_WIDTH-1:0] check_ring_base [2];
   logic [ADDR_WIDTH-1:0] check_ring_size [2];
@@ -45,7 +41,6 @@ module context_gate_harness
   logic [ADDR_WIDTH-1:0] check_frame_addr [2];
   logic [15:0]           check_height [2];
   logic [16:0]           check_line_bytes [2];
-`endif
 
   rds_context #(.CTX_ID(0)) gold (
     .clk               (clk),
@@ -70,7 +65,6 @@ module context_gate_harness
     .row_sent          (row_sent),
     .row_sent_tile_end (row_sent_tile_end),
     .rd_error          (rd_error),
-`ifdef RING_CHECK
     .check_request     (check_request[0]),
     .check_ring_base   (check_ring_base[0]),
     .check_ring_size   (check_ring_size[0]),
@@ -80,7 +74,6 @@ module context_gate_harness
     .check_line_bytes  (check_line_bytes[0]),
     .check_done        (check_done),
     .check_pass        (check_pass),
-`endif
     .end_req           (end_req[0]),
     .end_flags         (end_flags[0]),
     .end_tiles         (end_tiles[0]),
@@ -89,7 +82,7 @@ module context_gate_harness
     .miss_ack          (miss_ack)
   );
 
-  rds_context_se_inverted #(.CTX_ID(0)) inverted (
+  rds_context_copy #(.CTX_ID(0)) copy (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -112,7 +105,6 @@ module context_gate_harness
     .row_sent          (row_sent),
     .row_sent_tile_end (row_sent_tile_end),
     .rd_error          (rd_error),
-`ifdef RING_CHECK
     .check_request     (check_request[1]),
     .check_ring_base   (check_ring_base[1]),
     .check_ring_size   (check_ring_size[1]),
@@ -122,7 +114,6 @@ module context_gate_harness
     .check_line_bytes  (check_line_bytes[1]),
     .check_done        (check_done),
     .check_pass        (check_pass),
-`endif
     .end_req           (end_req[1]),
     .end_flags         (end_flags[1]),
     .end_tiles         (end_tiles[1]),
@@ -154,20 +145,23 @@ module context_gate_harness
       assert (end_flags[0] == end_flags[1]);
       assert (end_tiles[0] == end_tiles[1]);
       assert (miss_req[0] == miss_req[1]);
-`ifdef RING_CHECK
       assert (check_request[0] == check_request[1]);
-      assert (check_ring_base[0] == check_ring_base[1]);
-      assert (check_ring_size[0] == check_ring_size[1]);
-      assert (check_stride[0] == check_stride[1]);
-      assert (check_frame_addr[0] == check_frame_addr[1]);
-      assert (check_height[0] == check_height[1]);
-      assert (check_line_bytes[0] == check_line_bytes[1]);
-`endif
+      // the checker reads a context's job only while it requests
+      if (check_request[0]) begin
+        assert (check_ring_base[0] == check_ring_base[1]);
+        assert (check_ring_size[0] == check_ring_size[1]);
+        assert (check_stride[0] == check_stride[1]);
+        assert (check_frame_addr[0] == check_frame_addr[1]);
+        assert (check_height[0] == check_height[1]);
+        assert (check_line_bytes[0] == check_line_bytes[1]);
+      end
     end
   end
 
   // induction strengthening
   // state codes in the order of the walker's declaration
+  localparam logic [3:0] IDLE = 4'd0;
+  localparam logic [3:0] CHECK_SUMS = 4'd1;
   localparam logic [3:0] SETUP = 4'd3;
   localparam logic [3:0] ROW_WAIT = 4'd8;
   localparam logic [3:0] DRAIN = 4'd9;
@@ -177,46 +171,60 @@ module context_gate_harness
   // answer fields are clear, no descriptor is offered and no job is live.
   always_comb begin
     if (reset_done) begin
-      assert (gold.state == inverted.state);
-      assert (gold.ring_base == inverted.ring_base);
-      assert (gold.ring_size == inverted.ring_size);
-      assert (gold.stride == inverted.stride);
-      assert (gold.frame_addr == inverted.frame_addr);
-      assert (gold.width == inverted.width);
-      assert (gold.height == inverted.height);
-      assert (gold.format == inverted.format);
-      assert (gold.budget == inverted.budget);
-      assert (gold.ring_end == inverted.ring_end);
-      assert (gold.line_bytes == inverted.line_bytes);
-      assert (gold.forward_limit == inverted.forward_limit);
-      assert (gold.forward_wrap == inverted.forward_wrap);
-      assert (gold.backward_limit == inverted.backward_limit);
-      assert (gold.backward_wrap == inverted.backward_wrap);
-      assert (gold.last_x0 == inverted.last_x0);
-      assert (gold.last_y0 == inverted.last_y0);
-      assert (gold.bottom_row == inverted.bottom_row);
-      assert (gold.line_addr == inverted.line_addr);
-      assert (gold.band_addr == inverted.band_addr);
-      assert (gold.next_band_addr == inverted.next_band_addr);
-      assert (gold.start_steps == inverted.start_steps);
-      assert (gold.x0 == inverted.x0);
-      assert (gold.next_x0 == inverted.next_x0);
-      assert (gold.y0 == inverted.y0);
-      assert (gold.capture_row == inverted.capture_row);
-      assert (gold.last_band == inverted.last_band);
-      assert (gold.first_col == inverted.first_col);
-      assert (gold.last_col == inverted.last_col);
-      assert (gold.col_offset == inverted.col_offset);
-      assert (gold.col_bytes == inverted.col_bytes);
-      assert (gold.frame_row == inverted.frame_row);
-      assert (gold.row == inverted.row);
-      assert (gold.aborting == inverted.aborting);
-      assert (gold.flag_aborted == inverted.flag_aborted);
-      assert (gold.flag_rd_error == inverted.flag_rd_error);
-      assert (gold.flag_missed == inverted.flag_missed);
-      assert (gold.tiles_done == inverted.tiles_done);
-      assert (gold.rows_in_flight == inverted.rows_in_flight);
-      assert (gold.job_live == inverted.job_live);
+      assert (gold.state == copy.state);
+      assert (gold.ring_base == copy.ring_base);
+      assert (gold.ring_size == copy.ring_size);
+      assert (gold.stride == copy.stride);
+      assert (gold.frame_addr == copy.frame_addr);
+      assert (gold.width == copy.width);
+      assert (gold.height == copy.height);
+      assert (gold.format == copy.format);
+      assert (gold.budget == copy.budget);
+      assert (gold.step_backward == copy.step_backward);
+      assert (gold.last_x0 == copy.last_x0);
+      assert (gold.last_y0 == copy.last_y0);
+      assert (gold.bottom_row == copy.bottom_row);
+      assert (gold.line_addr == copy.line_addr);
+      assert (gold.band_addr == copy.band_addr);
+      assert (gold.next_band_addr == copy.next_band_addr);
+      assert (gold.start_steps == copy.start_steps);
+      assert (gold.x0 == copy.x0);
+      assert (gold.next_x0 == copy.next_x0);
+      assert (gold.y0 == copy.y0);
+      assert (gold.capture_row == copy.capture_row);
+      assert (gold.at_first_column == copy.at_first_column);
+      assert (gold.at_last_column == copy.at_last_column);
+      assert (gold.first_pixel == copy.first_pixel);
+      assert (gold.last_band == copy.last_band);
+      assert (gold.first_col == copy.first_col);
+      assert (gold.last_col == copy.last_col);
+      assert (gold.col_offset == copy.col_offset);
+      assert (gold.col_bytes == copy.col_bytes);
+      assert (gold.frame_row == copy.frame_row);
+      assert (gold.row == copy.row);
+      assert (gold.aborting == copy.aborting);
+      assert (gold.flag_aborted == copy.flag_aborted);
+      assert (gold.flag_rd_error == copy.flag_rd_error);
+      assert (gold.flag_missed == copy.flag_missed);
+      assert (gold.tiles_done == copy.tiles_done);
+      assert (gold.rows_in_flight == copy.rows_in_flight);
+      assert (gold.job_live == copy.job_live);
+
+      // An idle context registers its job sums and compares the time count
+      // only behind an open gate. START opens it, and the sums agree from the
+      // next cycle on, or a cycle later for those that read another sum.
+      if (gold.state != IDLE) begin
+        assert (gold.deadline_due == copy.deadline_due);
+        assert (gold.line_bytes == copy.line_bytes);
+        assert (gold.ring_end == copy.ring_end);
+        assert (gold.frame_below_base == copy.frame_below_base);
+        assert (gold.forward_wrap == copy.forward_wrap);
+        assert (gold.backward_limit == copy.backward_limit);
+      end
+      if (gold.state != IDLE && gold.state != CHECK_SUMS) begin
+        assert (gold.stride_short == copy.stride_short);
+        assert (gold.forward_limit == copy.forward_limit);
+      end
 
       if (!gold.ack_valid) assert (!gold.ack_refused && gold.ack_reason == 4'd0);
       if (gold.desc_valid) assert (gold.state == ROW_WAIT);

@@ -1,6 +1,9 @@
-module walker_start_harness
+module deadline_hold_harness
   import rds_pkg::*;
-(
+#(
+  parameter int SETTLE_CYCLES = 4,
+  parameter bit STRENGTHEN = 1'b1
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  ctl_valid,
@@ -13,20 +16,17 @@ module walker_start_harness
   input  logic                  row_sent,
   input  logic                  row_sent_tile_end,
   input  logic                  rd_error,
-  // answer of the ring checker that release 1.1 adds, free here
-`ifdef RING_CHECK
   input  logic                  check_done,
   input  logic                  check_pass,
-`endif
   input  logic                  end_ack,
   input  logic                  miss_ack
 );
 
-  // every command sequence, legal or not
+  // every command sequence and checker answer, legal or not
   logic                  desc_valid;
-  row_desc_t             desc;
+  logic [TIME_WIDTH-1:0] deadline;
 
-  rds_context #(.CTX_ID(0)) walker (
+  rds_context #(.CTX_ID(0)) dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -42,14 +42,13 @@ module walker_start_harness
     .st_flags          (),
     .st_tiles          (),
     .time_now          (time_now),
-    .deadline          (),
+    .deadline          (deadline),
     .desc_valid        (desc_valid),
-    .desc              (desc),
+    .desc              (),
     .desc_ready        (desc_ready),
     .row_sent          (row_sent),
     .row_sent_tile_end (row_sent_tile_end),
     .rd_error          (rd_error),
-`ifdef RING_CHECK
     .check_request     (),
     .check_ring_base   (),
     .check_ring_size   (),
@@ -59,7 +58,6 @@ module walker_start_harness
     .check_line_bytes  (),
     .check_done        (check_done),
     .check_pass        (check_pass),
-`endif
     .end_req           (),
     .end_flags         (),
     .end_tiles         (),
@@ -75,60 +73,45 @@ module walker_start_harness
     if (!rst_n) reset_done <= 1'b1;
   end
 
-  // offered rows carry a known packing, and RAW16 rows start on 8 bytes
+  // cycles since the deadline last changed, counted as the order proof counts them
+  logic [TIME_WIDTH-1:0] last_deadline;
+  logic [3:0]            settled;
+
+  always_ff @(posedge clk) begin
+    last_deadline <= deadline;
+    if (!rst_n || deadline != last_deadline) begin
+      settled <= '0;
+    end else if (settled != 4'(SETTLE_CYCLES)) begin
+      settled <= settled + 4'd1;
+    end
+  end
+
+  // an offered row has a deadline that has held for SETTLE_CYCLES
   always_comb begin
     if (reset_done && desc_valid) begin
-      assert (desc.packing != 2'd3);
-      if (desc.packing == PACK_RAW16) assert (desc.addr[2:0] == 3'd0);
+      assert (deadline == last_deadline);
+      assert (settled == 4'(SETTLE_CYCLES));
     end
   end
 
   // induction strengthening
-  // From the first step after the START checks to the end of the job the
-  // registers hold what the checks passed. Line addresses are multiples of
-  // 32 and tile columns multiples of 8 at all times. State codes follow the
-  // order of the walker's declaration.
+  // state codes in the order of the walker's declaration
+  localparam logic [3:0] IDLE = 4'd0;
   localparam logic [3:0] SETUP = 4'd3;
-  localparam logic [3:0] ROW = 4'd7;
+  localparam logic [3:0] START_STEP = 4'd4;
   localparam logic [3:0] ROW_WAIT = 4'd8;
   localparam logic [3:0] END = 4'd10;
 
-  // the ring check state follows END and holds registers that the START checks passed
-`ifdef RING_CHECK
-  localparam logic [3:0] LAST = 4'd11;
-`else
-  localparam logic [3:0] LAST = END;
-`endif
-
-  logic in_job;
-
-  assign in_job = walker.state inside {[SETUP:LAST]};
-
+  // The deadline is loaded on the way into SETUP and the walker then takes
+  // four address steps, so the count has settled by the first band. The
+  // fault case leaves these out, so that its counterexample ends at a row.
   always_comb begin
-    if (reset_done) begin
-      assert (walker.state <= LAST);
-      assert (walker.line_addr[4:0] == 5'd0);
-      assert (walker.band_addr[4:0] == 5'd0);
-      assert (walker.next_band_addr[4:0] == 5'd0);
-      assert (walker.forward_wrap[4:0] == 5'd0);
-      assert (walker.backward_wrap[4:0] == 5'd0);
-      assert (walker.last_x0[2:0] == 3'd0);
-      assert (walker.x0[2:0] == 3'd0);
-      assert (walker.next_x0[2:0] == 3'd0);
-
-      if (in_job) begin
-        assert (walker.format != 2'd3);
-        assert (walker.stride[4:0] == 5'd0);
-        assert (walker.ring_size[4:0] == 5'd0);
-        assert (walker.frame_addr[4:0] == 5'd0);
-        assert (walker.width[2:0] == 3'd0);
-      end
-
-      if (walker.state inside {ROW, ROW_WAIT} && walker.format == PACK_RAW16) begin
-        assert (walker.col_offset[2:0] == 3'd0);
-      end
-
-      if (desc_valid) assert (walker.state == ROW_WAIT && walker.desc.packing == walker.format);
+    if (reset_done && STRENGTHEN) begin
+      assert (settled <= 4'(SETTLE_CYCLES));
+      if (desc_valid) assert (dut.state == ROW_WAIT);
+      if (dut.state != IDLE && dut.state != SETUP) assert (deadline == last_deadline);
+      if (dut.state == START_STEP) assert (settled >= 4'(dut.start_steps));
+      if (dut.state > START_STEP && dut.state <= END) assert (settled == 4'(SETTLE_CYCLES));
     end
   end
 

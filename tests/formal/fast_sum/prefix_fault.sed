@@ -1,0 +1,1 @@
+s/^          group_generate\[i\] = group_generate\[i\] | (group_propagate\[i\] & group_generate\[lower\]);$/          group_generate[i] = group_generate[i] | ((level == 2 ? 1'b0 : group_propagate[i]) \& group_generate[lower]);/

@@ -1,1 +1,0 @@
-s/|| frame_addr\[4:0\] != 5'd0) begin/) begin/

@@ -1,0 +1,107 @@
+VERIFY_DIR ?= build/verify
+VERIFY_PERIOD_NS ?= 1.0666
+VERIFY_RTL := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv,$(sort $(wildcard rtl/rds*.sv)))
+
+.PHONY: check-fetch-rate check-fetch-rate-fault check-ring-fault check-bench-checkers-fault
+
+# fetch engine alone at fixed fabric latencies
+FETCH_BENCH := $(VERIFY_DIR)/fetch
+FETCH_SOURCES := rtl/rds_pkg.sv rtl/rds_fetch.sv rtl/rds_regfile_128x64.sv model/fakeregfile_128x64.sv \
+    tests/fetch/fetch_rate_tb.sv
+FETCH_LATENCIES ?= 117 211 223 258
+
+$(FETCH_BENCH)/obj/Vfetch_rate_tb: $(FETCH_SOURCES)
+	@mkdir -p $(FETCH_BENCH)
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module fetch_rate_tb -j $(BENCH_JOBS) \
+	    --Mdir $(FETCH_BENCH)/obj $(FETCH_SOURCES) > $(FETCH_BENCH)/build.log 2>&1 \
+	    || { tail -n 20 $(FETCH_BENCH)/build.log; exit 1; }
+
+# one run of the fetch bench; passes only when its last line is BENCH PASS
+# $(call fetch_run,PLUSARGS,LOG)
+define fetch_run
+$(FETCH_BENCH)/obj/Vfetch_rate_tb $(1) +period_ns=$(VERIFY_PERIOD_NS) > $(2) 2>&1; \
+code=$$?; \
+last=$$(grep -v -e '^- ' -e '^FIGURE ' $(2) | grep -v '^\s*$$' | tail -n 1); \
+test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2)
+endef
+
+figure = $$(sed -n 's/^FIGURE $(1) //p' $(2))
+
+check-fetch-rate: $(FETCH_BENCH)/obj/Vfetch_rate_tb
+	@failed=0; \
+	table=$(FETCH_BENCH)/rate.txt; \
+	printf '%-8s %-8s %-10s %-8s %-8s %-8s %-8s %s\n' latency ns beats/cyc tile tile_ns cover cover_ns result > $$table; \
+	for latency in $(FETCH_LATENCIES); do \
+	    log=$(FETCH_BENCH)/latency$$latency.log; \
+	    if $(call fetch_run,+latency=$$latency,$$log); then result=PASS; else result="FAIL see $$log"; failed=1; fi; \
+	    printf '%-8s %-8s %-10s %-8s %-8s %-8s %-8s %s\n' $$latency $(call figure,latency_ns,$$log) \
+	        $(call figure,beats_per_cycle,$$log) $(call figure,tile_cycles,$$log) $(call figure,tile_ns,$$log) \
+	        $(call figure,cover_cycles,$$log) $(call figure,cover_ns,$$log) "$$result" >> $$table; \
+	done; \
+	cat $$table; \
+	exit $$failed
+
+# a slave that flips one bit of the 500th beat must fail the run
+check-fetch-rate-fault: $(FETCH_BENCH)/obj/Vfetch_rate_tb
+	@log=$(FETCH_BENCH)/corrupt.log; \
+	if $(call fetch_run,+latency=117 +corrupt_beat=500,$$log); then \
+	    echo "check-fetch-rate-fault: the corrupted beat passed, see $$log"; exit 1; \
+	fi; \
+	grep -m 3 'BENCH FAIL' $$log; \
+	grep -q 'data .*expected' $$log || { echo "check-fetch-rate-fault: no data error, see $$log"; exit 1; }; \
+	echo "check-fetch-rate-fault: the corrupted beat was refused as expected"
+
+# ring assertion fault case: the bench on a copy of the RTL whose START takes a job that reads past
+# its ring end, as release 1.0 did; passes only when the ring assertion fails the run
+RING_FAULT := $(VERIFY_DIR)/ring_fault
+RING_FAULT_RUN := +test=ring_defect +ring_rules_unchecked
+
+$(RING_FAULT)/rds_context.sv: tests/bench/ring_unchecked.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+$(RING_FAULT)/files.f: design.json tb/bench.mk tests/verification.mk
+	@mkdir -p $(RING_FAULT)
+	python3 -c 'import json; print("\n".join("$(filter-out rtl/rds_context.sv,$(VERIFY_RTL)) $(RING_FAULT)/rds_context.sv $(BENCH_CELLS)".split() + json.load(open("design.json"))["bench"]["files"]))' > $@
+
+$(RING_FAULT)/obj/Vrds_tb: $(RING_FAULT)/files.f $(RING_FAULT)/rds_context.sv $(VERIFY_RTL) $(BENCH_SOURCES) $(BENCH_CELLS)
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rds_tb -j $(BENCH_JOBS) \
+	    --Mdir $(RING_FAULT)/obj -f $(RING_FAULT)/files.f > $(RING_FAULT)/build.log 2>&1 \
+	    || { tail -n 20 $(RING_FAULT)/build.log; exit 1; }
+
+check-ring-fault: $(RING_FAULT)/obj/Vrds_tb
+	@log=$(RING_FAULT)/ring_defect.log; \
+	$(RING_FAULT)/obj/Vrds_tb $(RING_FAULT_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	code=$$?; \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	grep -e 'ar_in_ring' -e 'BENCH' $$log | head -n 5; \
+	if [ $$code -ne 0 -o "$$last" != "BENCH PASS" ] && grep -q 'ar_in_ring: burst' $$log; then \
+	    echo "check-ring-fault: the ring assertion fails the copy without ring refusals, see $$log"; \
+	else \
+	    echo "check-ring-fault: no ring assertion on the copy without ring refusals, see $$log"; exit 1; \
+	fi
+
+# bench checkers' fault case: an ISP output register that keeps isp_tlast through a core reset
+CHECKER_FAULT := $(VERIFY_DIR)/checker_fault
+CHECKER_FAULT_RUN := +test=commands
+
+$(CHECKER_FAULT)/rds_isp_out.sv: tests/bench/tlast_reset_fault.sed rtl/rds_isp_out.sv
+	$(call edited_copy,$<,rtl/rds_isp_out.sv,$@)
+
+$(CHECKER_FAULT)/files.f: design.json tb/bench.mk tests/verification.mk
+	@mkdir -p $(CHECKER_FAULT)
+	python3 -c 'import json; print("\n".join("$(filter-out rtl/rds_isp_out.sv,$(VERIFY_RTL)) $(CHECKER_FAULT)/rds_isp_out.sv $(BENCH_CELLS)".split() + json.load(open("design.json"))["bench"]["files"]))' > $@
+
+$(CHECKER_FAULT)/obj/Vrds_bench: $(CHECKER_FAULT)/files.f $(CHECKER_FAULT)/rds_isp_out.sv $(VERIFY_RTL) $(BENCH_SOURCES) $(BENCH_CELLS)
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rds_bench -j $(BENCH_JOBS) \
+	    --Mdir $(CHECKER_FAULT)/obj -f $(CHECKER_FAULT)/files.f > $(CHECKER_FAULT)/build.log 2>&1 \
+	    || { tail -n 20 $(CHECKER_FAULT)/build.log; exit 1; }
+
+check-bench-checkers-fault: $(CHECKER_FAULT)/obj/Vrds_bench
+	@log=$(CHECKER_FAULT)/commands.log; \
+	$(CHECKER_FAULT)/obj/Vrds_bench $(CHECKER_FAULT_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep -m 3 'reset_outputs:' $$log; \
+	if grep -q 'reset_outputs: ISP port' $$log; then \
+	    echo "check-bench-checkers-fault: the reset checker fails the copy that keeps isp_tlast, see $$log"; \
+	else \
+	    echo "check-bench-checkers-fault: no reset checker error on the copy that keeps isp_tlast, see $$log"; exit 1; \
+	fi
