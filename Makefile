@@ -104,7 +104,8 @@ clean:
 
 # whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff signoff-checks
-signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal
+signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal \
+	check-formal-long check-ring-fault check-fetch-rate check-fetch-rate-fault check-bench-checkers-fault
 
 # one layout signed off for both grades; both runs go ahead even if the first fails, and each takes
 # the core period from its own configuration

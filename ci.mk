@@ -1,5 +1,6 @@
 CI_THREADS = 8
-CI_STEPS = ci-function check-formal ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault
+CI_STEPS = ci-function check-formal check-ring-fault check-fetch-rate check-fetch-rate-fault \
+	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
