@@ -18,7 +18,7 @@ Ports
 =================  ====  =====  ========  ============================================================
 Port               Dir   Width  Clock     Meaning
 =================  ====  =====  ========  ============================================================
-core_clk           in    1                800 MHz
+core_clk           in    1                800 MHz (6400 grade) or 937.5 MHz (7500 grade)
 cam_clk            in    1                533 MHz, asynchronous to core_clk
 core_rst_n         in    1                core reset, active low, asynchronous assertion
 cam_rst_n          in    1                camera reset, active low, asynchronous assertion
@@ -362,15 +362,15 @@ The chains invert, because the scan flop has only an inverted output.
 Resets at the ports
 ===================
 
-==================  ============================  ==============================================================
-Port group          In reset                      First transfer after release
-==================  ============================  ==============================================================
-cmd, cmd_rsp        tready and tvalid low         cmd_tready rises on the third or fourth core_clk edge after core_rst_n rises
-Fabric              mem_arvalid, mem_rready low   mem_rready rises with cmd_tready, no burst until a START
-ISP                 isp_tvalid low                next packet that the block has ready
-liveN (cam reset)   liveN_tready low              after the handshake, within 16 cam_clk cycles once the core side has finished its packet
-liveN (core reset)  liveN_tready low              after the handshake, within 16 cam_clk cycles of the later release
-==================  ============================  ==============================================================
+==================  =============================================================  ========================================================================================
+Port group          In reset                                                       First transfer after release
+==================  =============================================================  ========================================================================================
+cmd, cmd_rsp        tready and tvalid low                                          cmd_tready rises on the third or fourth core_clk edge after core_rst_n rises
+Fabric              mem_arvalid, mem_rready low                                    mem_rready rises with cmd_tready, no burst until a START
+ISP                 isp_tvalid low, isp_tdata, isp_tid, isp_tuser and isp_tlast 0  next packet that the block has ready
+liveN (cam reset)   liveN_tready low                                               after the handshake, within 16 cam_clk cycles once the core side has finished its packet
+liveN (core reset)  liveN_tready low                                               after the handshake, within 16 cam_clk cycles of the later release
+==================  =============================================================  ========================================================================================
 
 A core reset ends every job without a response, returns every register to 0
 and clears cmd_irq and the time count. A packet on the ISP port is cut, and the
