@@ -134,7 +134,7 @@ runs in the sign-off target or in CI.
    * - DR-17
      - Two mutants survived run 06: bit 159 of the unpacker's shift_bytes stuck at 0, and the test enable of context 0's clock gate inverted.
      - medium
-     - No test at the ports can tell either apart, and each is proved. The walker offers RAW16 rows only on 8-byte starts, so the bit is never selected, and the unpacker with the bit stuck gives the same ports under that rule. With scan_en low the inverted enable only keeps the gate open, and rds_context gives the same ports. In shift the inverted enable stops context 0's flops, and a netlist with that pin inverted is refused on chains 0 to 4. Both survivors stay listed with these reasons.
+     - No test at the ports can tell either apart, and each is proved. The walker offers RAW16 rows only on 8-byte starts, so the bit is never selected, and the unpacker with the bit stuck gives the same ports under that rule. With scan_en low the inverted enable only keeps the gate open, and rds_context gives the same ports. In shift the inverted enable stops context 0's flops, and a netlist with that pin inverted is refused on chains 0 to 4. Both survivors stay listed with these reasons. In 2.0 the unpacker keeps only bits 0 to 143, so the first survivor and its proof are gone.
      - ``check-formal`` (k-induction proofs, each with a fault case that must fail), ``check-scan-fault-gate``
    * - DR-18
      - 18,506 of 45,656 timed endpoints fall under an exception, and no document said where they come from.
@@ -183,7 +183,7 @@ the defect itself.
      - RING_BASE 0, STRIDE 256, RING_SIZE 16,384, FRAME_ADDR 32, a 128 x 64 RAW16 frame passes every rule that 1.0 checks and every rule that its interface lists as unchecked. Frame row 63, at offset 16,160, is read as 8 beats up to byte 16,415, 32 bytes past the ring end. The three unchecked rules, when broken, read past the end too or wrap at 2^40.
      - high
      - START refuses with RING when RING_BASE + RING_SIZE passes 2^40, RING_SIZE is not a multiple of STRIDE or is less than height x STRIDE, or r + line bytes passes STRIDE. The plan's Ring rules at START derives why every read then lies in the ring.
-     - ring_rules, the AR-in-ring assertion in every run, ``make eco-ring-fault`` (the assertion fails the 1.0 RTL on this case)
+     - ring_rules, the AR-in-ring assertion in every run, ``make check-ring-fault`` (the assertion fails an RTL copy without the ring refusals on this case)
    * - DR-E1
      - RING_BASE 0, STRIDE 512, RING_SIZE 32,768, FRAME_ADDR 32, 128 x 64 RAW16: every line ends inside the ring and 1.0 reads it correctly, but the planned rule "FRAME_ADDR - RING_BASE a multiple of STRIDE" refused it.
      - high
@@ -208,7 +208,7 @@ the defect itself.
 The landed ECO was read for what its results did not show. Its mutant draw left
 one new survivor, bit 2 of the checker's phase stuck at 0 in the decode that
 holds the ring base's selection. That decode then differs only for a phase code
-that never occurs, and ``make eco-formal`` proves by k-induction that the
+that never occurs, and ``make check-formal`` proves by k-induction that the
 checker's outputs stay equal, with a fault case (the selection kept stale into
 the next check) that must give a counterexample on pass. An ABORT offered
 during the check would set the context's aborting flag, which the accepted
@@ -217,3 +217,46 @@ answered, so it cannot arrive then. The new flops lengthen three scan chains,
 the longest to 1,366 flops, and the clock skew at SS grew from 19.1 to about 33
 ps because the new flops hang on leaf nets of the 1.0 tree, as the run record
 states.
+
+Release 2.0
+===========
+
+Release 2.0 implements 1.1's function at 937.5 MHz in the same slot, and one
+layout is signed off in both grades. The plan's section on the grade was
+reviewed once before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-G1
+     - The first 2.0 landing folds the ECO's patches into rtl/, tb/ and model/, while the limits still held 1.0's bench and model, so the lock check failed on every changed file, and 1.0's bench fails every run on 1.1's function (cmd_tready low for 86 cycles, the job's start 79 cycles later).
+     - high
+     - The locked bench and model are 1.1's, with the pending row ``*``, beside the 937.5 MHz limits. rtl/ is not locked.
+     - ``signoff run --only lock,design,bench`` on both configurations at the first 2.0 commit, 2a08b72
+   * - DR-G2
+     - The bench's fabric latencies are cycles in locked files (100 to 180, and 220), so the grade's latencies in ns cannot be set there, and the plan's cover of 238 cycles (300 ns) was too high.
+     - high
+     - The tile target stays in cycles on the locked runs. The fetch engine's unit test measures the rate at 117, 211, 223 and 258 cycles at 937.5 MHz, and the integration notes give each grade's cover in ns and what lies outside it.
+     - ``make check-fetch-rate``, the run record of release 2.0
+   * - DR-G3
+     - The worst walker paths end at backward_wrap, which is ring_size - stride formed once at set-up, 32 logic cells deep, not the per-line wrap choice. The 42 to 51 ps of launch lateness is skew before pessimism removal on one gated branch, so the tree gives 10 to 20 ps at most.
+     - high
+     - The job's sums are registered from the job registers, which hold still while the context is idle and the ring check runs, backward steps add complements so that backward_wrap is gone, the step direction is registered a row ahead, and the sums are parallel-prefix adders that synthesis maps for speed.
+     - run 13 (1.1's layout at 1,066.6 ps), then the same endpoints on the 2.0 layout with no clock credit
+   * - DR-G4
+     - With a 33-bit compare, context 0 overdue by 2^32 cycles (4.6 s during an ISP stall) loses its place to context 1 loaded with a budget of 1,000, and no bench run reaches 2^32 cycles.
+     - medium
+     - The full 40-bit wrap-safe compare in four registered parts over two cycles (rds_deadline_order). A context offers a row only four cycles after its deadline was written, so no grant rests on an order that a load has changed.
+     - ``check-formal``: the order proof over 40 bits with the overdue case, the hold proof, and fault cases with a 33-bit compare and with offers one cycle after a load; the bench's deadline run
+   * - DR-G5
+     - Rewriting the walker, the deadline compare and the unpacker redraws the mutants there, 1.1 passed at 27 of 30 against a bar of 26, and the seed-3 draw's survivors lie in that logic.
+     - medium
+     - Bench additions go into new files beside the locked bench, in a bench top of its own (rds_bench), since the sign-off command refuses a bind even into the bench top. Survivors that no port can show are proved.
+     - the mutant check on the 2.0 RTL with the default draw and with seed 3
+
