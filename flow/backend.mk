@@ -85,7 +85,7 @@ $(ROUTED_PICTURE): flow/picture.tcl $(BACKEND_RESULTS)/final.def
 
 # checks on the final layout
 backend-checks: check-gds-layers check-gds-layers-fault check-grid-share check-slvt-share \
-	check-utilization check-route-drc clock-report
+	check-utilization check-route-drc clock-report check-slot-final
 
 check-gds-layers: $(BACKEND_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py $< build/platform/layers.map $(KIT_TECHNOLOGY) \

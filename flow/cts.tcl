@@ -112,7 +112,8 @@ set_propagated_clock [all_clocks]
 # repair at both corners
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 > $report_dir/cts_skew_before_repair.txt
-repair_design
+# scan_en and test_mode are held by case analysis, so their trees are repaired only when asked
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

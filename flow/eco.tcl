@@ -79,7 +79,7 @@ if {$before > 0} {
 
     # repair on extracted wires
     global_route -start_incremental
-    repair_design
+    repair_design -case_ports
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -12,6 +12,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
+# The die is the slot of release 1.1 in the parent's floorplan, whatever the netlist's area, and the
+# core keeps the margins on the site and row grid.
+set slot [open $slot_table r]
+set slot_rows {}
+while {[gets $slot line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lappend slot_rows $line
+}
+close $slot
+lassign [lindex $slot_rows 0] kind die_left die_bottom die_width die_height
+if {$kind ne "outline" || $die_left != 0 || $die_bottom != 0} {
+    fail "$slot_table does not begin with an outline at the origin"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,17 +37,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f %%, %.0f %% planned" \
+          $cell_area $macro_area $core_width $core_height $utilization [expr {100 * $core_utilization}]]
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
@@ -122,50 +134,24 @@ tapcell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
-# pins
-proc ports {args} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $args {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
+# pins where release 1.1 put them, with their layers and sizes
+set pin_count 0
+foreach row [lrange $slot_rows 1 end] {
+    lassign $row kind name layer side x y width height
+    if {$kind ne "pin" || $side eq "inside"} continue
+    if {[$block findBTerm $name] eq "NULL"} {
+        fail "the slot's pin $name is no port of the netlist"
     }
-    return $names
+    place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+        -location [list [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
+    incr pin_count
 }
-
-# isp pins spread evenly along the east edge with the flags in the middle, so that the output
-# registers line the edge and isp_tready reaches all of them from the centre
-set isp_data [lsort -dictionary [ports isp_tdata*]]
-set isp_flags [lsort -dictionary [ports isp_tvalid isp_tready isp_tlast isp_tid* isp_tuser*]]
-set isp_pins [concat [lrange $isp_data 0 63] $isp_flags [lrange $isp_data 64 end]]
-set isp_low [expr {0.25 * $die_height}]
-set isp_step [expr {0.50 * $die_height / ([llength $isp_pins] - 1)}]
-set index 0
-foreach name $isp_pins {
-    place_pin -pin_name $name -layer $pin_layer_horizontal \
-        -location [list $die_width [expr {$isp_low + $index * $isp_step}]] -force_to_die_boundary
-    incr index
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} {
+        fail "port [$bterm getName] has no place in the slot"
+    }
 }
-
-set centre_x [expr {$die_width / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
-place_pin -pin_name cam_clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [ports cmd_*] \
-    -region bottom:[expr {0.25 * $die_width}]-[expr {$centre_x - 2}]
-set_io_pin_constraint -pin_names [ports scan_* test_mode core_rst_n] \
-    -region bottom:[expr {$centre_x + 2}]-[expr {0.70 * $die_width}]
-set_io_pin_constraint -pin_names [ports mem_ar*] \
-    -region top:[expr {0.10 * $die_width}]-[expr {0.50 * $die_width}]
-set_io_pin_constraint -pin_names [ports mem_r*] \
-    -region top:[expr {0.50 * $die_width}]-[expr {0.98 * $die_width}]
-set_io_pin_constraint -pin_names [ports live0_*] \
-    -region left:[expr {$live0_y - 4}]-[expr {$live0_y + $regfile_height + 4}]
-set_io_pin_constraint -pin_names [ports live1_* cam_rst_n] \
-    -region left:[expr {$live1_y - 4}]-[expr {$live1_y + $regfile_height + 4}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "floorplan: $pin_count pins placed from $slot_table"
 
 save_stage floorplan

@@ -26,7 +26,8 @@ timing_summary global_route_unrepaired
 
 # repair on routed estimates
 global_route -start_incremental
-repair_design
+# routed wires can put the scan_en tree over the slew limit again, and case analysis hides it unless asked
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

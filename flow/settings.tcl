@@ -41,13 +41,16 @@ set scan_prefix SDFHx1_ASAP7_75t_
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
 set thread_count 8
+if {[info exists ::env(THREADS)]} {
+    set thread_count $::env(THREADS)
+}
 
 # constraints
 set sdc_file constraints/rds_func.sdc
 
 # floorplan
+set slot_table flow/slot.txt
 set core_utilization 0.52
-set aspect_ratio 1.6
 set core_margin 2.0
 set macro_halo 2.0
 set reorder_channel 10.0

@@ -12,7 +12,7 @@ CELL_MODELS := $(CHECKS)/cells/liberty_cells.v $(CHECKS)/cells/physical_cells.v
 NETLIST_MODELS := $(CELL_MODELS) tb/cells/icg_model.sv model/fakeregfile_128x64.sv model/fakeram_256x128.sv
 PHYSICAL_CELLS := TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10
 
-.PHONY: check-scan check-x check-scan-fault check-scan-fault-gate check-x-fault
+.PHONY: check-scan check-x check-scan-fault check-scan-fault-gate check-x-fault check-slot check-slot-fault check-slot-final
 
 # cell models from the libraries that synthesis maps to
 # the clock gate has no function there, so the project's own model stands in for it
@@ -103,3 +103,29 @@ check-x-fault: $(CELL_MODELS)
 	test $$status -ne 0 || { echo "check-x-fault: the broken netlist passed"; exit 1; }; \
 	grep -q '^XCHECK FAIL isp_tvalid is x' $(CHECKS)/x_fault/check.log || { echo "check-x-fault: isp_tvalid was not found unknown"; exit 1; }; \
 	echo "check-x-fault: the unknown isp_tvalid was found as expected"
+
+# outline, pins and macros against the slot of release 1.1
+SLOT_TABLE := flow/slot.txt
+SLOT_DEF ?= build/rds/place.def
+SLOT_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
+
+check-slot:
+	python3 scripts/check_slot.py $(SLOT_TABLE) $(SLOT_DEF) $(SLOT_LEFS)
+
+check-slot-final: $(BACKEND_RESULTS)/final.def
+	python3 scripts/check_slot.py $(SLOT_TABLE) $< $(SLOT_LEFS)
+
+# a DEF of the slot with isp_tready moved north must be refused with that pin named
+check-slot-fault:
+	@mkdir -p $(CHECKS)/slot_fault
+	python3 tests/cases/slot_fault/make_def.py $(SLOT_TABLE) $(CHECKS)/slot_fault/slot.def
+	@status=0; \
+	python3 scripts/check_slot.py $(SLOT_TABLE) $(CHECKS)/slot_fault/slot.def $(SLOT_LEFS) \
+	    > $(CHECKS)/slot_fault/check.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/slot_fault/check.log; \
+	test $$status -eq 1 || { echo "check-slot-fault: exit $$status, 1 wanted"; exit 1; }; \
+	grep -q '^MISS  pin isp_tready: ' $(CHECKS)/slot_fault/check.log || \
+	    { echo "check-slot-fault: the moved pin was not named"; exit 1; }; \
+	test $$(grep -c '^MISS' $(CHECKS)/slot_fault/check.log) -eq 1 || \
+	    { echo "check-slot-fault: more than the moved pin was found"; exit 1; }; \
+	echo "check-slot-fault: the moved isp_tready was refused as expected"

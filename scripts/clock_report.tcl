@@ -51,7 +51,7 @@ if {$block eq "NULL" || [llength [$block getNets]] == 0} {
 }
 
 # clock network by connectivity: the pins of the buffers, inverters and gates below each
-# clock port, and the clock pins that they drive
+# clock port, and the clock pins that they drive with the clock gate above each, if any
 proc tree_pins {port} {
     global block
     set bterm [$block findBTerm $port]
@@ -60,10 +60,10 @@ proc tree_pins {port} {
     }
     set pins {}
     set sinks {}
-    set pending [list [$bterm getNet]]
+    set pending [list [list [$bterm getNet] ""]]
     set seen {}
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net gate
         set pending [lrange $pending 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
@@ -74,14 +74,15 @@ proc tree_pins {port} {
             set name "[$inst getName]/[[$iterm getMTerm] getName]"
             lappend pins $name
             if {[regexp {^(BUF|INV|ICG)} $master]} {
+                set below [expr {[string match ICG* $master] ? [$inst getName] : $gate}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pins "[$inst getName]/[[$output getMTerm] getName]"
-                        lappend pending [$output getNet]
+                        lappend pending [list [$output getNet] $below]
                     }
                 }
             } else {
-                lappend sinks [list $name [[$inst getMaster] isBlock]]
+                lappend sinks [list $name [[$inst getMaster] isBlock] $gate]
             }
         }
     }
@@ -150,8 +151,9 @@ foreach port $clock_ports {
         set times {}
         set macro_times {}
         set unclocked {}
+        set gate_times {}
         foreach sink $sinks {
-            lassign $sink name is_macro
+            lassign $sink name is_macro gate
             set time [arrival [sta_pin $name] $clock_name $corner]
             if {$time eq ""} {
                 lappend unclocked $name
@@ -161,6 +163,7 @@ foreach port $clock_ports {
                 lappend macro_times $time
             } else {
                 lappend times $time
+                dict lappend gate_times $gate $time
             }
         }
         if {![llength $times]} {
@@ -176,6 +179,21 @@ foreach port $clock_ports {
                              [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
         }
         puts $line
+
+        # gated branches against the registers on no gate
+        if {[dict exists $gate_times ""] && [dict size $gate_times] > 1} {
+            set free [dict get $gate_times ""]
+            set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+            foreach gate [lsort -dictionary [dict keys $gate_times]] {
+                if {$gate eq ""} continue
+                set branch [dict get $gate_times $gate]
+                set branch_mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
+                puts [format "INFO  %-8s %-4s gate %s: %d registers, %6.1f to %6.1f ps, mean %+.1f ps against the %d ungated" \
+                          $clock_name $corner [string map {\\ {}} $gate] [llength $branch] \
+                          [tcl::mathfunc::min {*}$branch] [tcl::mathfunc::max {*}$branch] \
+                          [expr {$branch_mean - $free_mean}] [llength $free]]
+            }
+        }
         if {[llength $unclocked]} {
             puts [format "INFO  %-8s %-4s %d clock pins without an arrival of %s, such as %s" $clock_name $corner \
                       [llength $unclocked] $clock_name [join [lrange $unclocked 0 2] {, }]]
