@@ -71,7 +71,7 @@ whatif-timing: scripts/path_report.tcl scripts/endpoint_groups.py $(WHATIF_CONFI
 	@for file in synth.v final.def final.gds; do \
 	    test -s $(WHATIF_LAYOUT)/$$file || { echo "whatif-timing: no $(WHATIF_LAYOUT)/$$file"; exit 1; }; \
 	done
-	sed -e 's/^name = .*/name = "whatif"/' -e 's,"build/rds/,"$(WHATIF_LAYOUT)/,' $(WHATIF_CONFIG) > $(WHATIF_DIR)/whatif.toml
+	sed -e '0,/^name = .*/s//name = "whatif"/' -e 's,"build/rds/,"$(WHATIF_LAYOUT)/,' $(WHATIF_CONFIG) > $(WHATIF_DIR)/whatif.toml
 	-env -u CORE_PERIOD_PS signoff run $(WHATIF_DIR)/whatif.toml --only timing --out $(WHATIF_SIGNOFF) -j $(REPORT_THREADS) \
 	    > $(WHATIF_DIR)/signoff.log 2>&1
 	grep -E '^(PASS|FAIL) |^ +fail ' $(WHATIF_DIR)/signoff.log
