@@ -1,6 +1,7 @@
 CI_THREADS = 8
 CI_STEPS = ci-function check-formal check-ring-fault check-fetch-rate check-fetch-rate-fault \
-	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault
+	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
+	ci-scan check-slot check-slot-fault
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
@@ -32,6 +33,11 @@ ci-flow:
 
 ci-equiv:
 	$(EQUIV_PLACED) build/rds/place.def build/rds/synth_stages $(RTL_SOURCES)
+
+# scan shift through every chain of the placed netlist, and both fault cases
+ci-scan:
+	$(MAKE) --no-print-directory check-scan check-scan-fault check-scan-fault-gate \
+	    CHECK_NETLIST=build/rds/place.v CHECK_SCAN_REPORT=build/rds/reports/scan_chains.txt CHECKS=build/ci/checks
 
 ci-early:
 	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml --early build/rds/place.def --out build/signoff/ci-early -j $(CI_THREADS)
