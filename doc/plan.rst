@@ -19,14 +19,14 @@ Targets
 =============================  ================================================
 Item                           Target
 =============================  ================================================
-core_clk                       800 MHz at SS, 0.63 V, 100 C, hold also at FF
+core_clk                       800 MHz (6400 grade) and 937.5 MHz (7500 grade) at SS, 0.63 V, 100 C, hold also at FF
 cam_clk                        533 MHz, asynchronous to core_clk
 Scan shift                     100 MHz on both clocks, full scan
 Clock uncertainty              3% of the period for setup, 8 ps for hold
 Tile throughput                one 128 x 64 tile of one context in at most 1,300 core_clk cycles with the ISP port free
 Live latency                   first beat of a pending live segment within 6 cycles of a tile row's last beat, uncontended
 Size                           about 50,000 placed cells and ten SRAM macros
-Outline                        rectangle 1.6 : 1, long edge north, 52% starting utilization
+Outline                        rectangle 1.6 : 1, long edge north, 52% starting utilization; 2.0 keeps 1.1's slot
 Threshold voltage              SLVT at most 32% of cells
 Power grid                     at most 30% of M7 tracks, 20% of M6, 10% of M5
 Static IR drop                 3% of the supply on each rail
@@ -356,12 +356,18 @@ complement number, is negative.
 This order holds while every pair of deadlines differs by less than 2^39
 cycles. A new deadline is at most 2^32 - 1 cycles ahead of the time count, so
 the order holds while no job is overdue by more than 2^39 - 2^32 cycles
-(545,460,846,592 cycles, about 682 s at 800 MHz). The order changes only when a
-job is loaded, which the registered matrix relies on.
+(545,460,846,592 cycles, about 682 s at 800 MHz and 582 s at 937.5 MHz). The
+order changes only when a job is loaded. The matrix is formed over two cycles at
+the full 40 bits: the top bits' difference and the compares of four 10-bit parts
+below them are registered, and the next cycle joins them into the sign. A
+context offers its first row at least four cycles after its deadline is written,
+so no grant rests on an order that a load has changed.
 
 A running job, including one being aborted, misses its deadline in the first
 cycle in which the time count minus the deadline is positive as a 40-bit signed
-number. The check runs from the job's start until its end is requested, and a
+number. Since the count steps by one each cycle and the deadline is loaded at
+the job's start, that is the cycle after the count equals the deadline, and the
+RTL registers that equality (set at once for a budget of 0). The check runs from the job's start until its end is requested, and a
 miss found in that last cycle still counts. The miss is reported once per job
 as DEADLINE_MISS, always ahead of the job's JOB_END, and again as a flag in
 JOB_END.
@@ -536,7 +542,11 @@ Core at 52% utilization                                   23,185
 
 A 1.6 : 1 rectangle of that area is 192.6 x 120.4 um, so the core is planned at
 192 x 120 um (52.3%), rounded to the row and site grid by the floorplan script.
-The outline is fixed at RTL freeze from the synthesized area.
+The outline was fixed at 1.0's RTL freeze from the synthesized area, 191.592 x
+121.50 um. Release 2.0 keeps that slot in the parent's floorplan: the outline,
+every pin and the macro places and orientations come from flow/slot.txt, which
+scripts/slot_table.py generated from 1.1's final layout, and check-slot holds
+the placed and final layouts to it. The 2.0 netlist starts at 53.5%.
 
 Regions
 -------
@@ -713,6 +723,24 @@ This is met by keeping the output register, the three FIFO read pointers and
 the source select in the east strip, so that about 150 loads sit within a few
 micrometres of the pin.
 
+The 7500 grade
+--------------
+
+At 937.5 MHz the period is 1,066.6 ps and the setup uncertainty 32.0 ps, which
+leaves about 820 ps for logic and wire in one stage and about 270 ps for
+isp_tready inside the block. Release 1.1's layout timed at that period misses by
+116.8 ps at 409 endpoints, all in the walker's job sums and line step and in the
+deadline compare, load and miss check. Release 2.0 forms the job's sums
+(line bytes, ring end, the forward and backward limits and wraps) in registers
+from the job registers, which hold still while the context is idle and the ring
+check runs, so they are ready before the set-up reads them. A backward step adds
+the complements of the stride and the forward wrap, so one adder and one compare
+serve both directions. The step direction and the column flags are registered a
+row or a column ahead. The sums are parallel-prefix adders, and synthesis maps
+the design for speed. The deadline compare takes two cycles at full width (see
+Deadlines). isp_tready keeps its loads in the output stage and the scheduler's
+pop.
+
 Long paths
 ----------
 
@@ -792,18 +820,44 @@ Fabric latency
 
 A row fetches at most 9 beats (a RAW16 middle row starts 8 bytes into a beat),
 53% of the fabric port at 17 output cycles a row. The 128-beat ring holds 14
-such rows, which covers 14 x 17 = 238 cycles (about 300 ns) of fabric latency
-and return pipeline at the tile rate. With one burst a row the 16 IDs never
-bind. Bursts of at most 8 beats would split every RAW16 row, so that 16 IDs
-held only 8 rows and covered 136 cycles.
+such rows. With one burst a row the 16 IDs never bind. Bursts of at most 8
+beats would split every RAW16 row, so that 16 IDs held only 8 rows and covered
+136 cycles.
 
-The workload runs at memory latencies of 100 to 180 cycles, and one run holds
-it at 220 cycles, just inside the cover. A tile of RAW16 rows needs 648 beats
-in 1,300 cycles, 0.499 beats a cycle. In a unit test of the fetch engine with
-9-beat rows it delivered 0.63 beats a cycle at 100 to 180 cycles of latency and
-0.505 at 220 cycles, so the margin at 220 cycles is 1 to 3%, set by the
-128-beat ring. The bench measured ``tile_cycles`` 1,226 in the workload run
-and 1,249 in latency220.
+A tile of RAW16 rows needs 648 beats in 1,300 cycles, 0.499 beats a cycle, so
+the ring must turn round within 128 / 0.499 = 257 cycles. A turn is the
+fabric's latency plus the block's own request and return path, which the fetch
+engine's unit test (``make check-fetch-rate``) measures at about 22 cycles, so
+the ring covers about 235 cycles of fabric latency at the tile rate. The fabric's
+latency is fixed in ns, so the cover depends on the grade.
+
+=====  =========  ==========================  ===================================
+Grade  core_clk   Cover                       Workload latencies (125 to 225 ns)
+=====  =========  ==========================  ===================================
+6400   800 MHz    235 cycles, about 294 ns    100 to 180 cycles
+7500   937.5 MHz  235 cycles, about 251 ns    117 to 211 cycles
+=====  =========  ==========================  ===================================
+
+The unit test runs the fetch engine alone at 937.5 MHz with the fabric's
+latency fixed in cycles and measures the fetch rate and the time of the 648
+beats of a tile:
+
+========  =======  ==============  ==============
+Latency   in ns    Beats a cycle   Tile (cycles)
+========  =======  ==============  ==============
+117       124.8    0.915           708
+211       225.1    0.550           1,178
+223       237.9    0.523           1,238
+258       275.2    0.459           1,413
+========  =======  ==============  ==============
+
+275 ns, the highest latency that the 6400 grade covers with margin (220
+cycles), is 258 cycles at 937.5 MHz and lies outside the 7500 grade's cover,
+where a RAW16 tile takes about 1,413 cycles. A deeper reorder ring would be a
+derivative with other memories. The workload runs of the bench hold the
+latency in cycles (100 to 180, and 220 in latency220), so they carry the tile
+target in cycles at both periods. The bench measured ``tile_cycles`` 1,225 in
+the workload run and 1,249 in latency220.
 
 4 KB crossings
 --------------
