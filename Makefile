@@ -111,7 +111,7 @@ signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate
 # the core period from its own configuration
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: final views signoff-checks
+signoff: final views views-readback signoff-checks
 	@status=0; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
