@@ -50,6 +50,9 @@ platform: $(PLATFORM)/tech.lef
 $(PLATFORM)/tech.lef: flow/platform.tcl
 	tclsh flow/platform.tcl $(PLATFORM)
 
+# the same script writes the rest of the set-up
+$(addprefix $(PLATFORM)/,layers.map layers.tcl tracks.tcl setRC.tcl rcx_patterns.rules): $(PLATFORM)/tech.lef ;
+
 # synthesis
 synth: $(RDS)/synth.v
 
