@@ -114,9 +114,10 @@ if {$view eq "block"} {
             set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
             set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
         }
-        # the netlist names a net that reaches an output port after the port
+        # the netlist names a net that reaches an output port after the port; a pin left open
+        # has no net and no load
         set loads 0
-        if {$net ne ""} {
+        if {$net ne "" && $net ne "NULL"} {
             incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             incr loads [llength [get_ports -quiet -filter "direction == output" [get_full_name $net]]]
         }
