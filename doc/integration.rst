@@ -13,13 +13,16 @@ Interface and the design in the Plan.
 Clocks
 ======
 
-=========  =========  ========  ======================================================
-Clock      Frequency  Period    Notes
-=========  =========  ========  ======================================================
-core_clk   800 MHz    1.250 ns  one eighth of the 6,400 MT/s LPDDR5 rate, enters mid-south
-cam_clk    533 MHz    1.876 ns  asynchronous to core_clk, enters on the west edge
-shift      100 MHz    10 ns     both clock pins in scan shift
-=========  =========  ========  ======================================================
+=========  ==========  ==========  ===========================================================
+Clock      Frequency   Period      Notes
+=========  ==========  ==========  ===========================================================
+core_clk   800 MHz     1.250 ns    6400 grade, one eighth of the 6,400 MT/s LPDDR5 rate
+core_clk   937.5 MHz   1.0666 ns   7500 grade, one eighth of the 7,500 MT/s LPDDR5X rate
+cam_clk    533 MHz     1.876 ns    asynchronous to core_clk, enters on the west edge
+shift      100 MHz     10 ns       both clock pins in scan shift
+=========  ==========  ==========  ===========================================================
+
+One layout is signed off in both grades. core_clk enters mid-south.
 
 Every crossing between the two clocks is inside the block. Both clocks must run
 during any reset. cam_clk may stop while no live word is offered, but a live
@@ -36,7 +39,7 @@ minimum low times below are derived in the Plan, section Minimum lengths.
 ==========  =====================================================  ==========================================
 Reset       ARESETn of                                             Minimum low time
 ==========  =====================================================  ==========================================
-core_rst_n  fabric read port, command, response and ISP streams    16 core_clk and 8 cam_clk cycles (20 ns)
+core_rst_n  fabric read port, command, response and ISP streams    16 core_clk and 8 cam_clk cycles (20 ns, 17.1 ns)
 cam_rst_n   live0 and live1 inputs                                 8 cam_clk cycles (15 ns)
 ==========  =====================================================  ==========================================
 
@@ -46,7 +49,8 @@ resets the block's live write sides, which hold liveN_tready low, so the
 cameras need not be reset with it. If a peer needs a longer reset than the
 table gives, its own minimum governs. No port takes a transfer while the logic
 behind it is in reset, and the effect of each reset alone is given in the
-Plan, section Resets.
+Plan, section Resets. The core reset's time in ns is given for the 6400 and
+the 7500 grade.
 
 Commands
 ========
@@ -130,9 +134,21 @@ beats.
 mem_rready stays high, so the fabric never sees back-pressure on read data.
 A tile row needs 9 beats every 17 cycles at most, 53% of the port. The full
 tile rate needs the time from an AR transfer to its burst's last beat to stay
-within about 220 core_clk cycles (275 ns) at the block's pins, where the
-margin is 1 to 3%. An error response is reported to software and the data are
-sent as read, without a retry.
+within the reorder ring's cover at the block's pins. The cover is a number of
+core_clk cycles, about 235, so in ns it depends on the grade. The fetch
+engine's unit test measured these (Plan, section Fabric latency):
+
+=====  =========  ==================  ===============================================
+Grade  core_clk   Cover               Beyond the cover
+=====  =========  ==================  ===============================================
+6400   800 MHz    about 294 ns        the bench's 220 cycles (275 ns) keep 1 to 3%
+7500   937.5 MHz  about 251 ns        275 ns is 258 cycles, where a RAW16 tile takes
+                                      about 1,413 cycles against the 1,300 target
+=====  =========  ==================  ===============================================
+
+The workload's latencies of 125 to 225 ns are 117 to 211 cycles at 937.5 MHz
+and lie inside the 7500 grade's cover. An error response is reported to
+software and the data are sent as read, without a retry.
 
 ISP
 ===
@@ -155,61 +171,75 @@ context in order.
 The ISP may hold isp_tready low at any time. Each live FIFO absorbs about
 350 ns of stall at the full camera rate, after which liveN_tready falls and
 the camera is held back. The ISP lands the port straight in its line memories,
-so its side of the port uses 65% of the period in each direction (812.5 ps).
+so its side of the port uses 65% of the period in each direction (812.5 ps in
+the 6400 grade, 693.3 ps in the 7500 grade).
 
 Block integration
 =================
 
 The block is delivered as a hard macro for the seven-layer stack, with its
-outline, pins and supply fixed by the final layout. ``make views`` writes the
-views below into build/rds/views/, and ``make views-readback`` reads them back
-as a parent would (see Read-back). For another final layout, such as an ECO's,
-both targets take its folder from BACKEND_RESULTS, BACKEND_REPORTS,
-BACKEND_LOGS and RESULT_DIR.
+outline, pins and supply fixed by the final layout. One layout is signed off
+in two speed grades, named by the LPDDR rate whose eighth is core_clk.
 
-Release 1.1 is an ECO on release 1.0's layout, with the same outline, pins,
-supply and pin order. ``make eco-views`` writes its views, the same files as
-below, into build/eco1/rds/views/ and reads them back. Only the netlist, the
-GDS, the timing models, the SPEF, the SDCs' reference registers and the scan
-chains differ from 1.0's: the ring checker's 98 flops join three of the
-core_clk chains, the longest of which now holds 1,366 flops against 1.0's
-1,300.
+=====  =========  ==========  ======================  ================
+Grade  core_clk   Period      Sign-off configuration  Design file
+=====  =========  ==========  ======================  ================
+6400   800 MHz    1,250 ps    rds                     design.json
+7500   937.5 MHz  1,066.6 ps  rds-7500                design_7500.json
+=====  =========  ==========  ======================  ================
+
+``make views`` writes the views below into build/rds/views/, and ``make
+views-readback`` reads them back as a parent would (see Read-back). For another
+final layout, such as an ECO's, both targets take its folder from
+BACKEND_RESULTS, BACKEND_REPORTS and BACKEND_LOGS. A folder that holds only
+the final database (final.odb, final.def, final.v and final.gds) needs make's
+``-o`` option for each of the four files, so that make does not try to
+rebuild them.
 
 Views
 -----
 
-===================  ===================  ========  ================  ===============================================================
-View                 File                 Target    Corner            Limits
-===================  ===================  ========  ================  ===============================================================
-GDS                  rds.gds              views                       the macros are empty cells, to be filled from their own GDS
-Abstract (LEF)       rds.lef              views                       M1 to M7 blocked over the whole outline, no detail inside
-Timing model         rds_SS.lib           views     SS 0.63 V 100 C   ports only, functional mode only, no -through or -to exceptions
-Timing model         rds_TT.lib           views     TT 0.70 V 25 C    as SS
-Timing model         rds_FF.lib           views     FF 0.77 V 0 C     as SS
-Parasitics (SPEF)    rds_SS.spef,         views     SS, TT, FF        one set of extraction rules serves every corner
-                     rds_TT.spef,
-                     rds_FF.spef
-Netlist              rds.v                views                       scan-inserted, with fill and tap cells that have no Liberty view
-SDC                  rds_func_SS.sdc,     views     SS, TT, FF        one for each mode and corner, standing alone (see Constraints)
-                     rds_func_TT.sdc,
-                     rds_func_FF.sdc,
-                     rds_shift_SS.sdc,
-                     rds_shift_TT.sdc,
-                     rds_shift_FF.sdc
-Scan chains          rds_scan_chains.txt  views                       traced in the final layout
-Stack script         flow/platform.tcl    platform                    the kit's DRC and LVS decks apply unchanged
-===================  ===================  ========  ================  ===============================================================
+The layout, the abstract, the netlist, the parasitics and the scan chains are
+the same in both grades. The timing models and the SDCs carry the grade in
+their names, because the SDC of each grade has its own core period and port
+budgets.
 
-Each timing model and its SPEF come from a session of their own, whose
-target is the model's file (build/rds/views/rds_SS.lib, for example). The
-SDCs come from a session for each mode and corner, the other views from the
-SS session, and the scan chains from a session of their own.
+===================  ===========================  ================  ============================================================
+View                 File                         Corner            Limits
+===================  ===========================  ================  ============================================================
+GDS                  rds.gds                                        the macros are empty cells, to be filled from their own GDS
+Abstract (LEF)       rds.lef                                        M1 to M7 blocked over the whole outline, no detail inside
+Netlist              rds.v                                          scan-inserted, with fill and tap cells that have no Liberty view
+Parasitics (SPEF)    rds.spef                     SS, TT, FF        one extraction, with via resistance, serves every corner
+Timing model         rds_SS_6400.lib,             SS 0.63 V 100 C   ports only, functional mode only, no -through or -to exceptions
+                     rds_SS_7500.lib
+Timing model         rds_TT_6400.lib,             TT 0.70 V 25 C    as SS
+                     rds_TT_7500.lib
+Timing model         rds_FF_6400.lib,             FF 0.77 V 0 C     as SS
+                     rds_FF_7500.lib
+SDC                  rds_MODE_CORNER_GRADE.sdc    SS, TT, FF        one for each mode (func, shift), corner and grade, standing
+                     (rds_func_SS_7500.sdc, ...)                    alone (see Constraints)
+Scan chains          rds_scan_chains.txt                            traced in the final layout
+Stack script         flow/platform.tcl                              the kit's DRC and LVS decks apply unchanged
+===================  ===========================  ================  ============================================================
+
+The SPEF is extracted as the sign-off timing extracts it, with the kit's full
+rules and the resistance of every cut, so it is the file that sign-off times.
+The ASAP7 kit has one set of extraction rules, so the same file serves every
+corner. A few flat instance and net names of the reset synchronizers hold a
+slash, which the SPEF escapes (``u_core_reset_sync\/_13_``) as the netlist
+does. The abstract, netlist and GDS come from one session, the SPEF from
+another, each SDC from a session for its mode, corner and grade, each timing
+model from a session with its corner and grade alone, and the scan chains from
+a session of their own.
 
 Outline and pins
 ----------------
 
 The outline is 191.592 x 121.5 um. Its pins lie on the edges as below, on the
 block's own tracks, each 0.024 um wide and reaching 0.084 um into the block.
+Release 2.0 keeps release 1.1's outline, pins, macro places and supply straps,
+so the parent's floorplan and grid serve both.
 
 =====  =====  =====  ==========================================================================================
 Side   Layer  Pins   Ports
@@ -250,31 +280,36 @@ Port budgets
 The parent's logic outside each port must meet the budgets below, which are
 the shares of the period that constraints/rds_func.sdc gives to the outside
 (set_input_delay and set_output_delay). For an output the budget includes the
-setup time of the parent's register.
+setup time of the parent's register. cam_clk and its budgets are the same in
+both grades.
 
-=====================  ======  ======  ======================  ======================
-Group                  Side    Clock   Outside, inputs         Outside, outputs
-=====================  ======  ======  ======================  ======================
-cmd_*, cmd_rsp_*, irq  south   core    40% (500 ps)            40% (500 ps)
-mem_*                  north   core    50% (625 ps)            45% (562.5 ps)
-live0_*, live1_*       west    cam     45% (844.2 ps)          40% (750.4 ps)
-isp_*                  east    core    65% (812.5 ps)          65% (812.5 ps)
-scan_in, scan_out      south   both    40% of 10 ns in shift   40% of 10 ns in shift
-=====================  ======  ======  ======================  ======================
+=====================  ======  ======  ==========  ================  ================  ================  ================
+Group                  Side    Clock   Share       Inputs, 6400      Outputs, 6400     Inputs, 7500      Outputs, 7500
+=====================  ======  ======  ==========  ================  ================  ================  ================
+cmd_*, cmd_rsp_*, irq  south   core    40%, 40%    500 ps            500 ps            426.6 ps          426.6 ps
+mem_*                  north   core    50%, 45%    625 ps            562.5 ps          533.3 ps          480 ps
+live0_*, live1_*       west    cam     45%, 40%    844.2 ps          750.4 ps          844.2 ps          750.4 ps
+isp_*                  east    core    65%, 65%    812.5 ps          812.5 ps          693.3 ps          693.3 ps
+scan_in, scan_out      south   both    40%, 40%    4 ns in shift     4 ns in shift     4 ns in shift     4 ns in shift
+=====================  ======  ======  ==========  ================  ================  ================  ================
 
 The budgets count from the mean clock arrival at the block's registers, so
-the parent's tree must clock its port registers at that arrival. The clock
-report of the final layout of run 10 gives these insertion delays from the
-clock pins.
+the parent's tree must clock its port registers at that arrival. The
+read-back gives these insertion delays from the clock pins, as the midpoint of
+the early and late arrival with the SDC's 5% derate. They are the same in both
+grades, and the mean at each corner is the latency of the reference register
+that sign-off reports. The figures are those of release 2.0's final layout.
 
-=========  ======  =========================  ==============
-Clock      Corner  Registers                  Macros
-=========  ======  =========================  ==============
-core_clk   SS      237 to 256 ps, mean 246    242 to 262 ps
-core_clk   FF      137 to 155 ps, mean 144    141 to 156 ps
-cam_clk    SS      106 to 115 ps, mean 111    119 to 120 ps
-cam_clk    FF      61 to 72 ps, mean 67       72 to 73 ps
-=========  ======  =========================  ==============
+=========  ======  =========  ==============  =========  ==============
+Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
+=========  ======  =========  ==============  =========  ==============
+core_clk   SS      10,436     239.5 to 259.1  248.5      248.1 to 261.5
+core_clk   TT      10,436     175.6 to 193.2  182.4      182.5 to 194.8
+core_clk   FF      10,436     137.7 to 156.2  145.2      145.5 to 157.4
+cam_clk    SS      420        98.6 to 107.6   101.8
+cam_clk    TT      420        72.7 to 79.5    75.5
+cam_clk    FF      420        58.0 to 64.0    60.8
+=========  ======  =========  ==============  =========  ==============
 
 Inputs are timed as driven by BUFx2_ASAP7_75t_R, and outputs into 10 fF on
 the ISP port and 5 fF elsewhere. Setup has a clock uncertainty of 3% of the
@@ -287,24 +322,37 @@ mem_arburst are constant and have no timing arcs.
 Constraints
 -----------
 
-The SDC of each mode and corner stands alone. It sources no file and calls no
-procedure beyond the SDC commands, so a parent flow reads it as it is. It is a
-copy of constraints/rds_func.sdc or constraints/rds_shift.sdc in which the
-reference of every port budget is written out as one register's clock pin,
-given to set_input_delay and set_output_delay with -reference_pin. That
-register is the one whose clock arrival lies nearest the mean of its clock's
-registers at the corner, which is the reference that the sign-off command's
-SDC helper gives.
+The SDC of each mode, corner and grade stands alone. It sources no file, reads
+no environment variable and calls no procedure beyond the SDC commands, so a
+parent flow reads it as it is. It is a copy of constraints/rds_func.sdc or
+constraints/rds_shift.sdc in which the grade's core period is written in as a
+number and the reference of every port budget is written out as one register's
+clock pin, given to set_input_delay and set_output_delay with -reference_pin.
+That register is the one whose clock arrival lies nearest the mean of its
+clock's registers at the corner, which is the reference that the sign-off
+command's SDC helper gives. The crossing bounds (set_max_delay) are 1,066.6 ps
+in both grades.
 
-The references are found as the sign-off timing finds them. The helper picks
-each register in a timer session of its own for every mode and corner, on the
-final layout with parasitics extracted by the kit's full rules and via
-resistances. The register nearest the mean differs by corner, which is why
-each corner has its own SDC, and both modes take the same register at a
-corner. Read in the sign-off timing session in place of the source
-constraints and the helper, the SDCs of the release 1.0 layout give the same
-worst setup and hold slack at every mode and corner, and the same slack at the
-ISP, fabric, live and scan ports.
+The references are found as the sign-off timing finds them: the helper picks
+each register in a session of the open timer for every mode, corner and grade,
+on the final layout with the views' parasitics. The register nearest the mean
+differs by corner, which is why each corner has its own SDC. Both modes and
+both grades take the same register at a corner, and on release 1.1's layout
+all 24 references equal those of the sign-off runs of both configurations.
+
+At a setup check against -reference_pin, the sign-off timer takes the
+reference register's late clock arrival, as it takes the launch. A timer that
+takes the reference path early there, with pessimism removal on the shared
+part of the tree, reads the output budgets tighter: on release 1.1's layout, isp_tdata
+at SS read 59.7 ps of setup slack in such a timer against 82.6 ps at
+sign-off. The same timer, read on the same netlist, SPEF and SDC, gave every
+other figure of the read-back below.
+
+ASAP7's clock gates (ICGx*), with SE held high as in shift mode, pass no
+rising edge in OpenSTA, because the condition on their falling arc disables
+the default arc. The sign-off timer drops that condition, and a parent that
+times shift mode must do the same, or the registers behind the gates go
+untimed. The read-back reads such copies of the kit's sequential libraries.
 
 A parent that times the block through its timing model counts the budgets
 from the clock pin, as the model's arcs do, and leaves out -reference_pin,
@@ -323,13 +371,15 @@ Timing models
 -------------
 
 Each timing model is written in a session with its corner alone, from the
-final layout with its extracted parasitics and the corner's functional SDC
-without its input driver. It gives a setup and a hold arc from the clock pin to every
-input and an early and a late clock-to-output arc to every output, as tables
-of the clock pin's slew and the load, and these arcs contain the block's clock
-insertion. The setup and hold arcs hold the SDC's 5% derate. The
+final layout with the views' SPEF and the corner's functional SDC of its grade
+without its input driver. It gives a setup and a hold arc from the clock pin
+to every input and an early and a late clock-to-output arc to every output, as
+tables of the clock pin's slew and the load, and these arcs contain the
+block's clock insertion. The setup and hold arcs hold the SDC's 5% derate. The
 clock-to-output arcs do not, so the parent derates the block's instance as its
-other cells.
+other cells. The two grades' models of a corner differ only in core_clk's
+minimum period, which holds the grade's setup uncertainty (37.5 ps or
+32.0 ps), so every arc is the same.
 
 The models leave out path exceptions with -through or -to, which makes them
 tighter than the block on the crossings between core_clk and cam_clk. They
@@ -337,24 +387,18 @@ are written in functional mode only. The macros have typical timing views
 only, so arcs through them are estimates. No port path of the ISP or fabric
 port passes a macro.
 
-The read-back of the run 10 layout timed the ports of the ISP and fabric both
-through the models and through the block's netlist and SPEF, with the
-functional SDC and its derate, and with the budgets counted from the clock
-pin as the models count them. At isp_tready, isp_tdata and mem_rdata, for
-setup and hold at SS, TT and FF, the models and the block agreed within 1 ps.
-
 Test
 ----
 
 The SDC of each mode holds scan_en and test_mode as below. Capture cycles,
 with scan_en low and test_mode high, have no constraints of their own.
 
-==========  =======  =========  ==================================  ============
+==========  =======  =========  ==================================  ================
 Mode        scan_en  test_mode  Clocks                              SDC
-==========  =======  =========  ==================================  ============
-Functional  0        0          core_clk 800 MHz, cam_clk 533 MHz   rds_func.sdc
-Shift       1        1          both 100 MHz                        rds_shift.sdc
-==========  =======  =========  ==================================  ============
+==========  =======  =========  ==================================  ================
+Functional  0        0          core_clk 800 or 937.5 MHz, 533 MHz  rds_func_*.sdc
+Shift       1        1          both 100 MHz                        rds_shift_*.sdc
+==========  =======  =========  ==================================  ================
 
 In test mode core_rst_n and cam_rst_n reach the flops directly, past their
 synchronizers, so the tester holds both high during shift. Ten chains run
@@ -366,13 +410,13 @@ whether it holds the complement of the bit shifted in and whether scan_out
 shows the complement of its state. It is traced in the final layout from each
 scan_in pin through SI and QN to its scan_out pin, with every scan flop's SE
 driven from scan_en, so a layout changed by an ECO is described as it stands.
-The chains of the run 10 layout are these.
+The chains of release 2.0's layout are these.
 
 ======  ===========  ============  ========  =====  =================
 Chains  Input        Output        Clock     Flops  scan_out inverted
 ======  ===========  ============  ========  =====  =================
-0 to 3  scan_in[k]   scan_out[k]   core_clk  1,300  no
-4 to 7  scan_in[k]   scan_out[k]   core_clk  1,299  yes
+0, 1    scan_in[k]   scan_out[k]   core_clk  1,305  yes
+2 to 7  scan_in[k]   scan_out[k]   core_clk  1,304  no
 8, 9    scan_in[k]   scan_out[k]   cam_clk   209    yes
 ======  ===========  ============  ========  =====  =================
 
@@ -380,25 +424,73 @@ Power and IR drop
 -----------------
 
 Both figures are estimates, because the macros have typical timing and power
-views only and no layout. Run 10 gave 69.1 mW at TT on the workload test of
-the testbench, most of it (55.3 mW) in the macros. Its static IR drop from
-ideal supplies at the feed points was 2.46% on VDD and 2.47% on VSS, against
-the specification's 3% for each rail.
+views only and no layout. On the workload test of the testbench at TT, run 16
+gave 69.2 mW at 800 MHz (55.3 mW in the macros) and 76.7 mW at 937.5 MHz
+(60.5 mW in the macros). The static IR drop from ideal supplies at the feed
+points, against the specification's 3% for each rail, was:
+
+=====  =========  =======  =======  ==============================================
+Grade  Power      VDD      VSS      Worst place
+=====  =========  =======  =======  ==============================================
+6400   69.2 mW    2.56%    2.44%    VDD between reorder 0 and 1 under the mem_r
+                                    port buffers, VSS at reorder 0
+7500   76.7 mW    2.92%    2.76%    the same places
+=====  =========  =======  =======  ==============================================
+
+A parent that runs the block at 937.5 MHz has 0.08 point of the rail's drop to
+spare at the block's worst place, so its own drop to the feed points is the
+figure to watch.
 
 Read-back
 ---------
 
-``make views-readback`` places the abstract with the SS timing model as the
-only macro of an empty parent 38.4 um larger on every side. It checks that
-the abstract names no layer above M7, that the abstract, the timing model and
-the block's DEF agree on every pin's name, direction, side and layer, that
-the pins lie on the parent's tracks, and that every feed point lies on a
-strap of its own rail. It then routes a parent net to each of the 760 signal
-pins, and fails if any wire has a violation or runs over the block. A copy of
-the abstract with an M8 shape, a pin of the wrong direction and a missing
-strap must be refused. The timing part reads the netlist with the SDC of each
-mode and corner and the corner's SPEF into the timing tool, without the
-sign-off command's helper, and reports the block's own slack, and compares the
-models with the block at the ports as above. It first refuses an SDC that
-sources a file or calls at_mean_arrival or mean_clock_arrival, and an SDC that
-still sources the helper must be refused in this way.
+``make views-readback`` places the abstract with the faster grade's SS timing
+model as the only macro of an empty parent 38.4 um larger on every side. It
+checks that the abstract names no layer above M7, that the abstract, the
+timing model and the block's DEF agree on every pin's name, direction, side
+and layer, that the pins lie on the parent's tracks, and that every feed point
+lies on a strap of its own rail. It then routes a parent net to each of the
+760 signal pins, and fails if any wire has a violation or runs over the block.
+A copy of the abstract with an M8 shape, a pin of the wrong direction and a
+missing strap must be refused.
+
+The timing part reads the netlist with the SDC of each mode, corner and grade
+and then the SPEF into OpenSTA, the timer of the sign-off command, without the
+helper, and reports the block's slack, its clock insertion, and the models
+against the block at the ports. Every net with a load must have parasitics.
+It first refuses an SDC that reads an environment variable, sources a file or
+calls at_mean_arrival or mean_clock_arrival, and an SDC that does all four
+must be refused in this way.
+
+The read-back of release 2.0's final layout in both grades agrees with the
+sign-off runs of both configurations, rds and rds-7500, on the same layout
+(run 16) for the worst setup and hold slack at every mode and corner.
+
+=====  =====  ======  ================  ===============  ===============  ==============
+Grade  Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
+=====  =====  ======  ================  ===============  ===============  ==============
+6400   func   SS      140.3 ps          140.3 ps         32.6 ps          32.6 ps
+6400   func   TT      213.0 ps          213.0 ps         28.4 ps          28.4 ps
+6400   func   FF      251.0 ps          251.0 ps         17.6 ps          17.6 ps
+6400   shift  SS      230.6 ps          230.6 ps         32.6 ps          32.6 ps
+6400   shift  TT      501.9 ps          501.9 ps         28.4 ps          28.4 ps
+6400   shift  FF      637.7 ps          637.7 ps         17.6 ps          17.6 ps
+7500   func   SS      81.6 ps           81.6 ps          32.6 ps          32.6 ps
+7500   func   TT      154.3 ps          154.3 ps         28.4 ps          28.4 ps
+7500   func   FF      192.4 ps          192.4 ps         17.6 ps          17.6 ps
+7500   shift  SS      230.6 ps          230.6 ps         32.6 ps          32.6 ps
+7500   shift  TT      501.9 ps          501.9 ps         28.4 ps          28.4 ps
+7500   shift  FF      637.7 ps          637.7 ps         17.6 ps          17.6 ps
+=====  =====  ======  ================  ===============  ===============  ==============
+
+At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF in
+both grades, the models and the block agree within 0.6 ps, with the budgets
+counted from the clock pin as the models count them. The exception is
+isp_tready hold at SS, where the model reads 3.2 ps less slack than the block,
+so the model is the safer of the two there. On release 1.1's layout the same
+read-back agreed with sign-off within 0.1 ps as well. Its views then had three
+gaps, each with a cause now removed: their SPEF came from the layout tool's own
+extraction, with the seven-layer rules and no cut resistance (func setup at SS
+49.8 ps against 61.1 ps); that tool's timer takes a -reference_pin register's
+clock early with pessimism removal (isp_tdata setup 59.7 ps against 82.6 ps);
+and the insertion figure came from that extraction (247.7 ps against 242.5 ps).
