@@ -260,3 +260,15 @@ reviewed once before the RTL changed.
      - Bench additions go into new files beside the locked bench, in a bench top of its own (rds_bench), since the sign-off command refuses a bind even into the bench top. Survivors that no port can show are proved.
      - the mutant check on the 2.0 RTL with the default draw and with seed 3
 
+
+The landed 2.0 design was read for what its results did not show. The fetch
+engine's unit test measured a cover of 235 cycles where the review had worked out
+223 from 1.0's figures, so the integration notes give the measured covers (294
+ns and 251 ns) and still place 275 ns outside the 7500 grade's. The sign-off
+command refuses a bind even into the bench top, so the reset checker stands
+beside the released bench in a bench top of its own, and ``make test``, which
+builds the locked bench's top, leaves it out. The IR drop at 937.5 MHz is 2.92%
+on VDD against the 3% limit, the block's thinnest margin. Of the mutants that
+survive, a dropped propagate term in the adder of context 0's first_byte and
+x0[15] in the seed-3 draw need column starts and frame widths that no run of the
+locked bench reaches, and all twelve runs are taken.
