@@ -30,7 +30,7 @@ read_constraints
 set classes {
     reset      {{*_rst_n *} {u_*_reset_sync* *}}
     isp_tready {{isp_tready *}}
-    deadline   {{*.u_context.deadline* *} {u_sched.time_now* *} {* u_sched.later*} {u_sched.later* *}}
+    deadline   {{*.u_context.deadline* *} {u_sched.time_now* *} {* u_sched.*later*} {u_sched.*later* *}}
     return     {{mem_r* *} {u_fetch.r_* *} {* u_fetch.u_reorder*} {u_fetch.u_reorder* *} {u_fetch.* u_unpack.*} {u_unpack.* u_unpack.*}}
     walker     {{u_context* u_context*} {u_context* u_fetch.*}}
 }
