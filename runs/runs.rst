@@ -24,6 +24,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 13   3235fea  timing at 937.5 MHz      -116.8  -16,730  +14.0  n/a       n/a  54,179  8,060  60.4 %
 14   f738954  detailed placement       +47.1   0        n/a    n/a       n/a  49,152  n/r    n/r
 15   a5934a8  sign-off timing          +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
+16   727b712  whole and release, PASS  +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -34,7 +35,9 @@ denser grid over the reorder macros with only 2.9 ps of hold at FF, and run 09 f
 check after the first hold round at the fast corner alone. Run 10 is release 1.0, and
 ``runs/signoff.csv`` holds its figures. Runs 11 and 12 are ECO 1.1 on run 10's database: run 11
 collects the ECO layouts that decided its stages, from the flow's reports (its last layout
-shown), and run 12 is release 1.1, whose ``rds-eco1`` figures ``runs/signoff.csv`` holds beside
-1.0's. Run 13 times release 1.1's layout against the 937.5 MHz limits before any RTL change of
+shown), and run 12 is release 1.1, whose ``rds-eco1`` figures ``runs/signoff.csv``
+holds. Run 13 times release 1.1's layout against the 937.5 MHz limits before any RTL change of
 release 2.0; its TNS is in ps. Runs 14 and 15 are
-release 2.0's RTL round and its first layouts at 937.5 MHz, from 14 on timed at 1,066.6 ps.
+release 2.0's RTL round and its first layouts at 937.5 MHz, and run 16 is release 2.0, signed off
+in both grades; from run 14 on WNS is at 1,066.6 ps, and run 16's is +140.3 ps at 1,250 ps.
+``runs/signoff.csv`` holds run 16's figures for ``rds`` and ``rds-7500``, and 1.1's for ``rds-eco1``.
