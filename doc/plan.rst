@@ -686,7 +686,11 @@ Port delays
 -----------
 
 Port delays are derived in the constraints from the percentages of the
-period, never rounded. Outputs come from registers, and data and valid inputs
+period, never rounded. One SDC set serves both grades: the functional SDC reads
+the core period from the configuration's mode variable CORE_PERIOD_PS (1,250 ps
+for rds, 1,066.6 ps for rds-7500), and the flow closes the layout at 1,066.6 ps.
+The table gives the 6400 grade's delays; the 7500 grade's are 426.6, 533.3 and
+480.0, and 693.3 ps. Outputs come from registers, and data and valid inputs
 are registered next to their pins. Drivers are BUFx2_ASAP7_75t_R. Loads are
 10 fF on the ISP outputs, which cross the subsystem to the ISP line memories,
 and 5 fF elsewhere.
@@ -753,9 +757,10 @@ contexts is split into the registered pairwise matrix and the select.
 Timing exceptions
 -----------------
 
-Each mode has eight exceptions, all in its own SDC. Every delay limit is one
-core period (1,250 ps), the longest set_max_delay that the specification
-allows. The endpoints are those that the sign-off command counts for each
+Each mode has eight exceptions, all in its own SDC. Every delay limit is the
+crossing bound, 1,066.6 ps in both grades, since one layout serves both and the
+7500 grade allows no longer set_max_delay. Release 1.x used one core period
+(1,250 ps). The endpoints are those that the sign-off command counts for each
 exception, and ``make exception-report`` lists them from the sign-off
 database.
 
@@ -980,9 +985,10 @@ chance. reset_core resets the core with bursts outstanding, as the models do.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6400e64, with ``NUM_CONTEXTS`` at 4. The outline
-is fixed at a core of 187.49 x 117.18 um in a die of 191.59 x 121.50 um
+Release 1.0's RTL was frozen at commit 6400e64, with ``NUM_CONTEXTS`` at 4. The
+outline is fixed at a core of 187.49 x 117.18 um in a die of 191.59 x 121.50 um
 (23,278 um2), sized for 52% starting utilization, and the sign-off
-configuration holds the die area to it as a goal. Coverage is part of the
+configuration holds the die area to it as a goal. Release 2.0's RTL is frozen at
+commit 727b712 in the same outline. Coverage is part of the
 checks run on every landing. Later RTL changes need a reason from a report, a
 review or a failing test.
