@@ -689,8 +689,9 @@ Port delays are derived in the constraints from the percentages of the
 period, never rounded. One SDC set serves both grades: the functional SDC reads
 the core period from the configuration's mode variable CORE_PERIOD_PS (1,250 ps
 for rds, 1,066.6 ps for rds-7500), and the flow closes the layout at 1,066.6 ps.
-The table gives the 6400 grade's delays; the 7500 grade's are 426.6, 533.3 and
-480.0, and 693.3 ps. Outputs come from registers, and data and valid inputs
+The table gives the 6400 grade's delays. The 7500 grade's are 426.6 ps for the
+command streams, 533.3 ps in and 480.0 ps out on the fabric, and 693.3 ps on the
+ISP port, and the live inputs keep theirs. Outputs come from registers, and data and valid inputs
 are registered next to their pins. Drivers are BUFx2_ASAP7_75t_R. Loads are
 10 fF on the ISP outputs, which cross the subsystem to the ISP line memories,
 and 5 fF elsewhere.
