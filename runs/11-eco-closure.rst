@@ -57,14 +57,14 @@ new cells proved equal to old nets reused             -0.8     +18.8    2,117  8
 new leaf buffers                                      -198.7   +18.9    2,124  854
 registered selection, carry select                    -246.4   +18.9    2,102  862
 global placement of the new cells                     -1.6     +15.9    2,102  862
-copies of the selection, three-part offset, taps     +2.1     +18.9    2,259  879
+copies of the selection, three-part offset, taps      +2.1     +18.9    2,259  879
 repair of the new logic to 50 ps before routing       +45.1    +16.9    2,601  879
 patch proved against the layout's netlist             +46.7    +13.7    2,455  879
 flops on nearby leaf nets                             +49.8    +14.8    2,543  879
 ====================================================  =======  =======  =====  ==========
 
 Cells counts the cells that the ECO stage added before 1.0's rounds, which add a few dozen
-more,, and Removed the dead gates that it swept. No unchanged cell moved or changed size in any
+more, and Removed the dead gates that it swept. No unchanged cell moved or changed size in any
 of these layouts.
 
 Sign-off excerpts of the two partial runs::
