@@ -73,6 +73,11 @@ while the ring check holds their operands, the step compare a cycle ahead, the d
 over two cycles at full width, the deadline load and the miss check, with isp_tready kept to
 its output enables and the scheduler's pop.
 
+The timed layout is release 1.1's, whose ECO region run 12's picture shows.
+
+.. image:: 12-eco-region.png
+   :alt: release 1.1's layout with the ECO's cells marked
+
 The 20 worst paths
 ------------------
 

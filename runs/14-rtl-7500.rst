@@ -66,5 +66,11 @@ cells after placement. The changed RTL mapped for speed leaves 290 context and
 scheduler endpoints below 200 ps against 813, and every group of run 13 above 109
 ps at placement. Run 15 takes it to the slot and to sign-off timing.
 
+The picture is the changed RTL mapped for speed after detailed placement, in the
+scratch floorplan of that time.
+
+.. image:: 14-placed.png
+   :alt: the changed RTL after detailed placement, with the macros and the power grid
+
 Not run here: routing, sign-off, equivalence and mutants, which runs 15 and 16
 cover.
