@@ -5,7 +5,8 @@ Release 1.1's routed layout (commit 3235fea, run 12's build) was timed by the si
 against the 937.5 MHz limits before any RTL change: ``make whatif-timing`` with WHATIF_LAYOUT at
 that build's ECO database, which runs ``signoff run --only timing`` on a copy of
 signoff/rds_7500.toml pointed at the layout, then the path report of the 2,500 worst setup
-endpoints and scripts/endpoint_groups.py on them. The core period is 1,066.6 ps, setup
+endpoints and scripts/endpoint_groups.py on them. The first reading ran the same commands by
+hand, and the target, run later on the same layout, repeated every figure. The core period is 1,066.6 ps, setup
 uncertainty 32.0 ps and the crossing bounds 1,066.6 ps. Nothing else was run on this layout.
 
 Of the 42 slack items, only setup in func at SS fails: WNS -116.8 ps, 409 of 22,750 endpoints,
@@ -22,7 +23,9 @@ shorter crossing bound) and hold at every corner pass.
 Failing endpoints
 -----------------
 
-Every failing endpoint is in a context (404) or the scheduler (4), in two of the plan's long-path
+The grouping counts 408 endpoints, since the 409th misses by less than 0.05 ps and the path
+report prints it as -0.0 (a line_addr endpoint of context 0). Every failing endpoint is in a
+context (404) or the scheduler (4), in two of the plan's long-path
 classes: the walker (374) and the deadline (34). The ISP return and isp_tready paths pass.
 
 =========  ==============================  =====  ======  =========  ========================  =====  ====  =====
