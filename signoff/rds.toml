@@ -5,3 +5,17 @@ design = "design.json"
 name = "func"
 sdc = ["constraints/rds_func.sdc"]
 vars = { CORE_PERIOD_PS = "1250.0" }
+
+# release 2.1: the 6400 grade's power and drop may not rise above release 2.0's
+[[goal]]
+figure = "power_mw"
+max = 69.2
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.9
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.56

@@ -7,3 +7,17 @@ design = "design_7500.json"
 name = "func"
 sdc = ["constraints/rds_func.sdc"]
 vars = { CORE_PERIOD_PS = "1066.6" }
+
+# release 2.1: the 7500 grade inside the 6400 part's envelope of release 2.0 (69.2 mW, 13.9 mW of cells)
+[[goal]]
+figure = "power_mw"
+max = 69.2
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.9
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.6
