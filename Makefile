@@ -118,4 +118,24 @@ signoff: final views views-readback signoff-checks
 	@status=0; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-windows || status=1; \
+	exit $$status
+
+# power and drop over the workload's busiest windows, four runs side by side on the same layout; the bench
+# and placement checks give the figures that the locked goals bound
+SIGNOFF_WINDOWS := rds_tile rds_contexts rds_7500_tile rds_7500_contexts
+WINDOW_THREADS ?= 2
+.PHONY: signoff-windows
+signoff-windows:
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
+	for window in $(SIGNOFF_WINDOWS); do \
+	    env -u CORE_PERIOD_PS signoff run signoff/$$window.toml --only bench,placement,power,ir,goals -j $(WINDOW_THREADS) \
+	        --out build/signoff/window-$$window > build/signoff/window-$$window.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for window in $(SIGNOFF_WINDOWS); do \
+	    echo "$$window: $$(tail -n 1 build/signoff/window-$$window.log)"; \
+	done; \
 	exit $$status

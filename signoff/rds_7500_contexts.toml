@@ -12,6 +12,7 @@ vars = { CORE_PERIOD_PS = "1066.6" }
 from_ns = 10981
 to_ns = 34733
 
+# release 2.1: the drop in the busiest window is held to 2.6% of the supply
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.6

@@ -11,3 +11,8 @@ vars = { CORE_PERIOD_PS = "1250.0" }
 [power]
 from_ns = 527
 to_ns = 12789
+
+# release 2.1: the 6400 grade's drop in this window may not rise above release 2.0's
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.645
