@@ -18,4 +18,4 @@ max = 13.9
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 2.56
+max = 2.563

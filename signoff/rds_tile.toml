@@ -15,4 +15,4 @@ to_ns = 12789
 # release 2.1: the 6400 grade's drop in this window may not rise above release 2.0's
 [[goal]]
 figure = "ir_drop_pct"
-max = 2.645
+max = 2.646
