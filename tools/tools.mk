@@ -21,3 +21,8 @@ EQUIV ?= eqcheck --threads $(THREADS) --config
 
 # equivalence of the placed netlist in CI
 EQUIV_PLACED ?= bash tools/eqcheck/place.sh
+
+# four-state simulation that writes the switching activity of one scope as SAIF, from a time in ps
+# $(call SIM_ACTIVITY,TOP,SAIF,FROM_PS,SCOPE,FILES)
+SIM_ACTIVITY ?= poppy sim --threads 2 --build-threads 2 -nospecify --x-initial 0 --top $(1) \
+    --activity $(2) --activity-from $(3) --activity-scope $(4) $(5)
