@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
+-include scripts/power.mk
 -include tests/formal/formal.mk
 -include tests/verification.mk
 -include flow/eco_stages.mk
