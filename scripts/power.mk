@@ -6,7 +6,7 @@ POWER_TIMER = openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
 # the configuration of a sign-off folder, from the name in its report
 power_config = signoff/$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"].replace("-", "_"))' $(1)/report.json).toml
 
-.PHONY: power-breakdown power-breakdown-fault
+.PHONY: power-breakdown power-breakdown-fault power-idle
 
 # breakdown of sign-off's power
 # POWER_SIGNOFF lists sign-off folders, one report each; POWER_LAYOUT overrides each folder's own
@@ -62,3 +62,38 @@ power-breakdown-fault: scripts/power_breakdown.py
 	grep -q '^ERROR reading .*VSS.voltage.csv' $(POWER_FAULT)/missing_file.log || \
 	    { echo "power-breakdown-fault: the missing file was not named"; exit 1; }; \
 	echo "power-breakdown-fault: the lost group and the missing file were refused as expected"
+
+# idle power: the netlist through both resets, then every input idle; the activity of the window
+# alone, on each sign-off folder's libraries, parasitics and port loads at its own period
+IDLE_SIGNOFF ?= build/signoff/rds build/signoff/rds-7500
+POWER_NETLIST ?= build/rds/final.v
+IDLE_WINDOW_NS ?= 1000
+IDLE_CYCLES ?= 4000
+IDLE_FILES = tests/power/idle_tb.sv $(POWER_NETLIST) $(NETLIST_MODELS)
+
+power-idle: tests/power/idle_tb.sv scripts/power_split.tcl scripts/power_breakdown.py $(CELL_MODELS)
+	@test -f $(POWER_NETLIST) || { echo "power-idle: no netlist $(POWER_NETLIST)"; exit 1; }
+	@status=0; \
+	for folder in $(IDLE_SIGNOFF); do \
+	    name=$$(basename $$folder); \
+	    out=$(POWER_DIR)/idle-$$name; \
+	    period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["period_core_clk_ns"])' $$folder/report.json) || \
+	        { echo "power-idle: no core_clk period in $$folder/report.json"; status=1; continue; }; \
+	    rm -rf $$out; mkdir -p $$out; \
+	    echo "power-idle: $(POWER_NETLIST) at $$period ns, $(IDLE_CYCLES) cycles from $(IDLE_WINDOW_NS) ns"; \
+	    sim=0; \
+	    timeout $(CHECK_TIMEOUT) $(call SIM_ACTIVITY,idle_tb,$$out/idle.saif,$$(( $(IDLE_WINDOW_NS) * 1000 )),idle_tb.dut,$(IDLE_FILES)) \
+	        +period_ns=$$period +window_ns=$(IDLE_WINDOW_NS) +idle_cycles=$(IDLE_CYCLES) > $$out/sim.log 2>&1 || sim=$$?; \
+	    grep '^IDLE' $$out/sim.log; \
+	    if [ $$sim -ne 0 ] || [ "$$(grep '^IDLE' $$out/sim.log | tail -n 1)" != "IDLE PASS" ]; then \
+	        echo "power-idle: simulator exit $$sim, see $$out/sim.log"; status=1; continue; \
+	    fi; \
+	    SIGNOFF_DIR=$$folder LAYOUT=$${POWER_LAYOUT:-$$folder/layout/final.odb} SAIF=$$out/idle.saif SAIF_SCOPE=idle_tb/dut \
+	        OUT=$$out $(POWER_TIMER) scripts/power_split.tcl > $$out/split.log 2>&1 && grep -q '^SPLIT ' $$out/split.log || \
+	        { tail -n 20 $$out/split.log; echo "power-idle: the power session failed, see $$out/split.log"; status=1; continue; }; \
+	    python3 scripts/power_breakdown.py $$out --config $(call power_config,$$folder) \
+	        --title "idle, $$name layout at core_clk $$period ns, cam_clk 1.876 ns, TT, $(IDLE_CYCLES) core_clk cycles" \
+	        > $$out/breakdown.txt 2>&1 || status=1; \
+	    cat $$out/annotation.txt $$out/breakdown.txt; echo; \
+	done; \
+	exit $$status
