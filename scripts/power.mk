@@ -6,7 +6,7 @@ POWER_TIMER = openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit
 # the configuration of a sign-off folder, from the name in its report
 power_config = signoff/$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"].replace("-", "_"))' $(1)/report.json).toml
 
-.PHONY: power-breakdown power-breakdown-fault power-idle
+.PHONY: power-breakdown power-breakdown-fault power-idle power-estimate
 
 # breakdown of sign-off's power
 # POWER_SIGNOFF lists sign-off folders, one report each; POWER_LAYOUT overrides each folder's own
@@ -97,3 +97,35 @@ power-idle: tests/power/idle_tb.sv scripts/power_split.tcl scripts/power_breakdo
 	    cat $$out/annotation.txt $$out/breakdown.txt; echo; \
 	done; \
 	exit $$status
+
+# placement estimate: the stage's netlist under the bench's workload, parasitics estimated from
+# the stage's placement; a relative figure for layout rounds before routing
+# openroad reads the stage's DEF, since it cannot read the router's database
+POWER_STAGE ?= place
+ESTIMATE_CONFIG ?= signoff/rds_7500.toml
+ESTIMATE_PERIOD_NS ?= 1.0666
+ESTIMATE_SIGNOFF ?=
+ESTIMATE_DIR = $(POWER_DIR)/estimate-$(POWER_STAGE)
+ESTIMATE_BENCH = rtl/rds_pkg.sv $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.startswith(("tests/bench/", "model/fake"))))')
+ESTIMATE_FILES = $(ESTIMATE_BENCH) build/rds/$(POWER_STAGE).v $(NETLIST_MODELS)
+
+power-estimate: scripts/power_split.tcl scripts/power_breakdown.py $(CELL_MODELS)
+	@for file in build/rds/$(POWER_STAGE).v build/rds/$(POWER_STAGE).def; do \
+	    test -s $$file || { echo "power-estimate: no $$file"; exit 1; }; \
+	done
+	@rm -rf $(ESTIMATE_DIR); mkdir -p $(ESTIMATE_DIR)
+	@echo "power-estimate: workload on build/rds/$(POWER_STAGE).v at $(ESTIMATE_PERIOD_NS) ns"
+	@sim=0; \
+	timeout $(CHECK_TIMEOUT) $(call SIM_ACTIVITY,rds_tb,$(ESTIMATE_DIR)/workload.saif,0,rds_tb.dut,$(ESTIMATE_FILES)) \
+	    +test=workload +period_ns=$(ESTIMATE_PERIOD_NS) > $(ESTIMATE_DIR)/sim.log 2>&1 || sim=$$?; \
+	grep -E '^(FIGURE|BENCH)' $(ESTIMATE_DIR)/sim.log; \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' -e 'warning:' $(ESTIMATE_DIR)/sim.log | grep -v '^\s*$$' | tail -n 1); \
+	test $$sim -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(ESTIMATE_DIR)/sim.log || \
+	    { echo "power-estimate: simulator exit $$sim, last line '$$last', see $(ESTIMATE_DIR)/sim.log"; exit 1; }
+	@CORE_PERIOD_PS=$$(python3 -c "print($(ESTIMATE_PERIOD_NS) * 1000)") LAYOUT=build/rds/$(POWER_STAGE).def SAIF=$(ESTIMATE_DIR)/workload.saif SAIF_SCOPE=rds_tb/dut OUT=$(ESTIMATE_DIR) \
+	    $(POWER_TIMER) scripts/power_split.tcl > $(ESTIMATE_DIR)/split.log 2>&1 && grep -q '^SPLIT ' $(ESTIMATE_DIR)/split.log || \
+	    { tail -n 20 $(ESTIMATE_DIR)/split.log; echo "power-estimate: the power session failed, see $(ESTIMATE_DIR)/split.log"; exit 1; }
+	@python3 scripts/power_breakdown.py $(ESTIMATE_DIR) --config $(ESTIMATE_CONFIG) \
+	    --title "estimate, $(POWER_STAGE) at core_clk $(ESTIMATE_PERIOD_NS) ns, TT, workload, parasitics from placement" \
+	    $(if $(ESTIMATE_SIGNOFF),--compare $(ESTIMATE_SIGNOFF)) > $(ESTIMATE_DIR)/breakdown.txt 2>&1; \
+	status=$$?; cat $(ESTIMATE_DIR)/annotation.txt $(ESTIMATE_DIR)/breakdown.txt; exit $$status
