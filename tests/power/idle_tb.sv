@@ -113,6 +113,7 @@ module idle_tb;
 
   initial begin
     real core_reset_ns;
+    real first_edge;
     int waited;
 
     // both resets at their minimum lengths; a core reset spans the cam minimum as well
@@ -144,9 +145,13 @@ module idle_tb;
 
     #(window_ns - $realtime);
     watching = 1'b1;
-    repeat (idle_cycles) @(posedge core_clk);
-    $display("IDLE window %.3f to %.3f ns, %0d core_clk cycles of %.4f ns, cam_clk %.3f ns",
-             window_ns, $realtime, idle_cycles, core_period, CAM_PERIOD);
+    @(posedge core_clk);
+    first_edge = $realtime;
+    repeat (idle_cycles - 1) @(posedge core_clk);
+
+    // the simulator rounds each half period to its precision, so the period is measured
+    $display("IDLE window %.3f to %.3f ns, %0d core_clk cycles of %.4f ns as simulated (%.4f ns asked), cam_clk %.3f ns",
+             window_ns, $realtime, idle_cycles, ($realtime - first_edge) / (idle_cycles - 1), core_period, CAM_PERIOD);
     if (changes != 0) begin
       $error("IDLE FAIL %0d changes of the control outputs", changes);
     end else begin
