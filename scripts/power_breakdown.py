@@ -256,7 +256,7 @@ def main():
             span = f"window {window['from_ns']} to {window.get('to_ns', 'end')} ns"
         else:
             span = f"whole run, {figures['workload_ns']:.0f} ns"
-        print(f"power breakdown: {name}, core_clk {1e3 / period:.1f} MHz, TT, workload {span}")
+        print(f"power breakdown: {name}, core_clk {period:g} ns, TT, workload {span}")
     else:
         reference = session_total + groups["fixed"]
         reference_label = "session total with fixed power"
