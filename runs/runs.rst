@@ -25,6 +25,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 14   f738954  detailed placement       +47.1   0        n/a    n/a       n/a  49,152  n/r    n/r
 15   a5934a8  sign-off timing          +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
 16   727b712  whole and release, PASS  +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
+17   727b712  power and drop by group  +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -40,4 +41,6 @@ holds. Run 13 times release 1.1's layout against the 937.5 MHz limits before any
 release 2.0; its TNS is in ps. Runs 14 and 15 are
 release 2.0's RTL round and its first layouts at 937.5 MHz, and run 16 is release 2.0, signed off
 in both grades; from run 14 on WNS is at 1,066.6 ps, and run 16's is +140.3 ps at 1,250 ps.
-``runs/signoff.csv`` holds run 16's figures for ``rds`` and ``rds-7500``, and 1.1's for ``rds-eco1``.
+``runs/signoff.csv`` holds run 16's figures for ``rds`` and ``rds-7500``, and 1.1's for ``rds-eco1``. Run 17 splits
+run 16's power into groups at both grades and over the workload's two busiest windows, which is
+release 2.1's work list.
