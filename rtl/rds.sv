@@ -328,6 +328,7 @@ module rds
   rds_stitch u_stitch (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_data(pix_data),

@@ -3,9 +3,7 @@ module rds_fetch
 (
   input  logic clk,
   input  logic rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic desc_valid,
   output logic desc_ready,
@@ -306,10 +304,27 @@ module rds_fetch
   // reorder macros, u_reorder[k] holds bits 64k+63:64k
   logic [6:0] read_slot;
   logic [255:0] ring_data;
+  logic [3:0] reorder_write_clock;
+  logic [3:0] reorder_read_clock;
+
+  // one gate a macro clock pin, enabled by that port's own access
+  rds_clock_gate u_reorder_write_gate [3:0] (
+    .clk(clk),
+    .enable(write_go),
+    .scan_en(scan_en),
+    .gclk(reorder_write_clock)
+  );
+
+  rds_clock_gate u_reorder_read_gate [3:0] (
+    .clk(clk),
+    .enable(read_go),
+    .scan_en(scan_en),
+    .gclk(reorder_read_clock)
+  );
 
   rds_regfile_128x64 u_reorder [3:0] (
-    .wclk(clk),
-    .rclk(clk),
+    .wclk(reorder_write_clock),
+    .rclk(reorder_read_clock),
     .write(write_go),
     .write_addr(write_slot),
     .write_data(r_data),

@@ -217,9 +217,27 @@ module rds_live #(
 
   // live buffer, even words in [0] and odd words in [1]
 
+  // macro clock gates
+  logic [1:0] buffer_write_clock;
+  logic [1:0] buffer_read_clock;
+
+  rds_clock_gate u_buffer_write_gate [1:0] (
+    .clk(cam_clk),
+    .enable(buffer_write),
+    .scan_en(scan_en),
+    .gclk(buffer_write_clock)
+  );
+
+  rds_clock_gate u_buffer_read_gate [1:0] (
+    .clk(core_clk),
+    .enable(buffer_read),
+    .scan_en(scan_en),
+    .gclk(buffer_read_clock)
+  );
+
   rds_regfile_128x64 u_buffer [1:0] (
-    .wclk(cam_clk),
-    .rclk(core_clk),
+    .wclk(buffer_write_clock),
+    .rclk(buffer_read_clock),
     .write(buffer_write),
     .write_addr(buffer_write_address),
     .write_data(buffer_write_data),

@@ -3,6 +3,7 @@ module rds_stitch
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pix_valid,
   output logic         pix_ready,
@@ -149,8 +150,18 @@ module rds_stitch
   assign buffer_enable[0] = request_valid && !request_upper;
   assign buffer_enable[1] = request_valid && request_upper;
 
+  // macro clock gates
+  logic [1:0] buffer_clock;
+
+  rds_clock_gate u_buffer_gate [1:0] (
+    .clk     (clk),
+    .enable  (buffer_enable),
+    .scan_en (scan_en),
+    .gclk    (buffer_clock)
+  );
+
   rds_sram_256x128 u_buffer [1:0] (
-    .clk        (clk),
+    .clk        (buffer_clock),
     .enable     (buffer_enable),
     .write      (request_write),
     .addr       (request_addr),

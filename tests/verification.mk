@@ -6,7 +6,8 @@ VERIFY_RTL := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv,$(sort $(wildcard rtl/r
 
 # fetch engine alone at fixed fabric latencies
 FETCH_BENCH := $(VERIFY_DIR)/fetch
-FETCH_SOURCES := rtl/rds_pkg.sv rtl/rds_fetch.sv rtl/rds_regfile_128x64.sv model/fakeregfile_128x64.sv \
+FETCH_SOURCES := rtl/rds_pkg.sv rtl/rds_fetch.sv rtl/rds_clock_gate.sv rtl/rds_regfile_128x64.sv \
+    model/fakeregfile_128x64.sv tb/cells/icg_model.sv \
     tests/fetch/fetch_rate_tb.sv
 FETCH_LATENCIES ?= 117 211 223 258
 
