@@ -26,7 +26,9 @@ set clock_ports {core_clk cam_clk}
 set macro_clock_pins {clk wclk rclk}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+# Each macro clock gate is taken one size up, and the tree builder puts a buffer below it for the
+# pin's 25 fF. ICGx8DC alone also meets the slew, but it got the same buffer for balance.
+set macro_clock_gate ICGx2_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 25
 set cts_max_skew 30.0

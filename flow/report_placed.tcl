@@ -49,6 +49,22 @@ proc clock_slack {group} {
     list $worst $total $failing
 }
 
+# clock gate enables, against the gate's own setup
+set gate_slacks {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set path [find_timing_paths -path_delay max -to [get_pins "[$inst getName]/ENA"]]
+    if {$path ne ""} {
+        lappend gate_slacks [list [get_property $path slack] [string map {\\ {}} [$inst getName]]]
+    }
+}
+set gate_slacks [lsort -real -index 0 $gate_slacks]
+set channel [open $report_dir/place_gate_enables.txt w]
+foreach entry $gate_slacks {
+    puts $channel [format "%8.1f ps  %s" {*}$entry]
+}
+close $channel
+
 set summary [open $report_dir/place_summary.txt w]
 puts $summary [format "cells %d (taps and end caps %d more)" $cells $taps]
 puts $summary [format "cell area %.1f um2, macro area %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
@@ -58,6 +74,10 @@ puts $summary [format "utilization %.1f %% (cells and macros over the core)" \
 foreach group {core_clk cam_clk} {
     lassign [clock_slack $group] worst total failing
     puts $summary [format "%s setup: worst %.1f ps, total %.1f ps, %d failing endpoints" $group $worst $total $failing]
+}
+if {[llength $gate_slacks]} {
+    puts $summary [format "clock gate enables: %d gates, worst %.1f ps at %s" [llength $gate_slacks] \
+                       {*}[lindex $gate_slacks 0]]
 }
 close $summary
 
