@@ -29,8 +29,10 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 # Each macro clock gate is taken one size up, and the tree builder puts a buffer below it for the
 # pin's 25 fF. ICGx8DC alone also meets the slew, but it got the same buffer for balance.
 set macro_clock_gate ICGx2_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 25
+# Leaves of 40 registers within 45 um take the tree from about 800 cells to 440 and its power at
+# TT by an eighth, at about 45 ps of slew at SS. Leaves of 50 within 50 um reached 56 ps.
+set cts_cluster_size 40
+set cts_cluster_diameter 45
 set cts_max_skew 30.0
 set clock_wire_layer M5
 set clock_layers M5-M6
