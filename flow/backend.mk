@@ -15,7 +15,7 @@ UTILIZATION_MAX := 65
 KIT_TECHNOLOGY = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GDS_FAULT_CASE := tests/cases/gds_above_m7
 
-.PHONY: cts global_route route eco final gds picture-final doc-picture backend-checks \
+.PHONY: cts global_route route power eco final gds picture-final doc-picture backend-checks \
 	check-gds-layers check-gds-layers-fault check-grid-share check-slvt-share \
 	check-utilization check-route-drc clock-report
 
@@ -23,6 +23,7 @@ GDS_FAULT_CASE := tests/cases/gds_above_m7
 cts: $(BACKEND_RESULTS)/cts.odb
 global_route: $(BACKEND_RESULTS)/global_route.odb
 route: $(BACKEND_RESULTS)/route.odb
+power: $(BACKEND_RESULTS)/power.odb
 eco: $(BACKEND_RESULTS)/eco.odb
 final: $(BACKEND_RESULTS)/final.odb
 gds: $(BACKEND_RESULTS)/final.gds
@@ -35,6 +36,13 @@ $(BACKEND_RESULTS)/global_route.odb: flow/global_route.tcl $(BACKEND_RESULTS)/ct
 
 $(BACKEND_RESULTS)/route.odb: flow/route.tcl $(BACKEND_RESULTS)/global_route.odb $(BACKEND_COMMON)
 	$(call run_stage,route)
+
+$(BACKEND_RESULTS)/power.odb: flow/power.tcl $(BACKEND_RESULTS)/route.odb $(BACKEND_COMMON)
+	$(call run_stage,power)
+
+# the repair rounds start from the recovered layout; an ECO's layout starts from its own route, since
+# the recovery would resize cells all over its frozen placement
+ECO_ROUNDS_INPUT ?= $(BACKEND_RESULTS)/power.odb
 
 # one ECO round a mode on the routed design, then one a mode at the fast corner alone for hold, and a
 # last one with both corners; shift goes first each time, so the functional mode has the last word
@@ -50,8 +58,8 @@ define run_eco
 	fi
 endef
 
-$(BACKEND_RESULTS)/eco_shift.odb: flow/eco.tcl $(BACKEND_RESULTS)/route.odb constraints/rds_shift.sdc $(BACKEND_COMMON)
-	$(call run_eco,shift,shift,constraints/rds_shift.sdc,$(BACKEND_RESULTS)/route.odb)
+$(BACKEND_RESULTS)/eco_shift.odb: flow/eco.tcl $(ECO_ROUNDS_INPUT) constraints/rds_shift.sdc $(BACKEND_COMMON)
+	$(call run_eco,shift,shift,constraints/rds_shift.sdc,$(ECO_ROUNDS_INPUT))
 
 $(BACKEND_RESULTS)/eco_func.odb: flow/eco.tcl $(BACKEND_RESULTS)/eco_shift.odb $(BACKEND_COMMON)
 	$(call run_eco,func,func,constraints/rds_func.sdc,$(BACKEND_RESULTS)/eco_shift.odb)
@@ -116,7 +124,7 @@ check-utilization: $(BACKEND_RESULTS)/final.odb
 
 # the router's own markers from its last run, which an ECO round makes only where it changed something
 check-route-drc: $(BACKEND_RESULTS)/final.odb
-	@report=$$(ls -t $(BACKEND_REPORTS)/route_drc.rpt $(BACKEND_REPORTS)/eco_*_drc.rpt 2>/dev/null | head -n 1); \
+	@report=$$(ls -t $(BACKEND_REPORTS)/route_drc.rpt $(BACKEND_REPORTS)/power_drc.rpt $(BACKEND_REPORTS)/eco_*_drc.rpt 2>/dev/null | head -n 1); \
 	test -n "$$report" || { echo "check-route-drc: no report of the router"; exit 1; }; \
 	count=$$(grep -c 'violation type' $$report || true); \
 	echo "check-route-drc: $$count router violations in $$report"; \

@@ -76,6 +76,13 @@ set eco_fast_hold_margin 12.0
 # half the slow corner's 320 ps, since a cell's output slew at the fast corner is about half of it
 set eco_fast_max_slew 160.0
 
+# power recovery
+# On the routed and extracted layout, cells with setup slack move to a slower threshold or a smaller
+# size until their paths keep 70 ps at SS. Release 2.0 signed off at +81.6 ps and may lose 20 ps,
+# this timer reads about 2.5 ps more than sign-off's, and the repair rounds after it move a few more.
+set power_recover_percent 100
+set power_setup_margin 70.0
+
 # fill
 set filler_masters [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 
@@ -125,6 +132,85 @@ proc extract_for_timing {name} {
     foreach corner $corners {
         read_spef -corner $corner $backend_dir/$name.spef
     }
+}
+
+# changes on a routed layout
+# What each routed net connects and which master each cell has are noted before a repair, so that
+# afterwards only new and resized cells are legalized and only the nets that changed are routed again.
+# The kit draws every threshold of a cell alike, so a swap between them keeps the cell in place and
+# its wires as they are.
+proc cell_layout {inst} {
+    regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}
+}
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_layout $inst] [$inst getLocation] \
+                          [$inst getOrient]]
+    }
+    lsort $pins
+}
+
+proc routed_layout_state {} {
+    set signatures {}
+    set masters {}
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set signatures [$net getName] [net_signature $net]
+        }
+    }
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [list [cell_layout $inst] [$inst getPlacementStatus]]
+    }
+    list $signatures $masters
+}
+
+proc route_changes {state stage} {
+    global signal_layers route_iterations report_dir
+    lassign $state signatures masters
+    set block [ord::get_db_block]
+
+    # only new and resized cells are legalized; the rest stay where their wires are
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [cell_layout $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "LOCKED"
+            && [lindex [dict get $masters $name] 1] eq "PLACED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose -report_file $report_dir/${stage}_placement.rpt
+
+    # wires of touched nets are removed and routed again
+    set touched 0
+    foreach name [dict keys $signatures] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        if {[net_signature $net] ne [dict get $signatures $name]} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    global_route -end_incremental
+
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -droute_end_iter $route_iterations \
+        -output_drc $report_dir/${stage}_drc.rpt \
+        -verbose 1
+    return $touched
 }
 
 proc fail {message} {

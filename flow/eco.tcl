@@ -30,7 +30,6 @@ if {$fast_alone} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set block [ord::get_db_block]
 file delete $report_dir/eco_${round}_drc.rpt $report_dir/eco_${round}_antenna.rpt
 
 # ends under their margin, which the repair below would take up
@@ -49,33 +48,13 @@ proc electrical_misses {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
-# what each net connects, so the nets that the repair touches can be found afterwards
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                          [$inst getLocation] [$inst getOrient]]
-    }
-    lsort $pins
-}
-
 extract_for_timing eco_${round}_before
 timing_summary eco_${round}_before
 set before [expr {[failing_ends] + [electrical_misses]}]
 puts "eco: $before ends under the margins or over a limit in round $round"
 
 if {$before > 0} {
-    set signatures {}
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            dict set signatures [$net getName] [net_signature $net]
-        }
-    }
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-    }
+    set state [routed_layout_state]
 
     # repair on extracted wires
     global_route -start_incremental
@@ -83,44 +62,8 @@ if {$before > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 
-    # only new and resized cells are legalized; the rest stay where their wires are
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "LOCKED"
-            && [lindex [dict get $masters $name] 1] eq "PLACED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose -report_file $report_dir/eco_${round}_placement.rpt
-
-    # wires of touched nets are removed and routed again
-    set touched 0
-    foreach name [dict keys $signatures] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        if {[net_signature $net] ne [dict get $signatures $name]} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-    }
+    set touched [route_changes $state eco_$round]
     puts "eco: $touched routed nets touched"
-    global_route -end_incremental
-
-    lassign [split $signal_layers -] bottom_layer top_layer
-    detailed_route \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer \
-        -droute_end_iter $route_iterations \
-        -output_drc $report_dir/eco_${round}_drc.rpt \
-        -verbose 1
     check_antennas -report_file $report_dir/eco_${round}_antenna.rpt
 }
 

@@ -117,7 +117,7 @@ $(ECO_RESULTS)/route.odb: flow/eco_route.tcl $(ECO_RESULTS)/eco_place.odb $(ECO_
 # are the ECO's own, so make takes the global route as done
 ECO_BACKEND = $(MAKE) --no-print-directory BACKEND_RESULTS=$(ECO_RESULTS) BACKEND_REPORTS=$(ECO_REPORTS) \
 	BACKEND_LOGS=$(ECO_LOGS) BACKEND_SCRATCH=$(ECO_RESULTS)/scratch RESULT_DIR=$(ECO_RESULTS) \
-	-o $(ECO_RESULTS)/global_route.odb
+	ECO_ROUNDS_INPUT=$(ECO_RESULTS)/route.odb -o $(ECO_RESULTS)/global_route.odb
 
 eco-final: $(ECO_RESULTS)/route.odb
 	+$(ECO_BACKEND) final
