@@ -151,7 +151,11 @@ foreach port $clock_ports {
         set times {}
         set macro_times {}
         set unclocked {}
-        set gate_times {}
+        set branch_times {}
+        set branch_macros {}
+        set free {}
+        set sink_slew 0.0
+        set sink_slew_pin ""
         foreach sink $sinks {
             lassign $sink name is_macro gate
             set time [arrival [sta_pin $name] $clock_name $corner]
@@ -159,12 +163,21 @@ foreach port $clock_ports {
                 lappend unclocked $name
                 continue
             }
+            set slew [worst_slew [sta_pin $name] $corner]
+            if {$slew ne "" && $slew > $sink_slew} {
+                set sink_slew $slew
+                set sink_slew_pin $name
+            }
             if {$is_macro} {
                 lappend macro_times $time
+                dict incr branch_macros $gate
             } else {
                 lappend times $time
-                dict lappend gate_times $gate $time
+                if {$gate eq ""} {
+                    lappend free $time
+                }
             }
+            dict lappend branch_times $gate $time
         }
         if {![llength $times]} {
             cannot_run "no register of $clock_name has an arrival at $corner"
@@ -179,20 +192,24 @@ foreach port $clock_ports {
                              [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
         }
         puts $line
+        puts [format "INFO  %-8s %-4s sink slew worst %.1f ps at %s" $clock_name $corner $sink_slew $sink_slew_pin]
 
-        # gated branches against the registers on no gate
-        if {[dict exists $gate_times ""] && [dict size $gate_times] > 1} {
-            set free [dict get $gate_times ""]
-            set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-            foreach gate [lsort -dictionary [dict keys $gate_times]] {
-                if {$gate eq ""} continue
-                set branch [dict get $gate_times $gate]
-                set branch_mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
-                puts [format "INFO  %-8s %-4s gate %s: %d registers, %6.1f to %6.1f ps, mean %+.1f ps against the %d ungated" \
-                          $clock_name $corner [string map {\\ {}} $gate] [llength $branch] \
-                          [tcl::mathfunc::min {*}$branch] [tcl::mathfunc::max {*}$branch] \
-                          [expr {$branch_mean - $free_mean}] [llength $free]]
-            }
+        # each gated branch, registers and macro pins, against the registers on no gate
+        if {![llength $free]} {
+            set free $times
+        }
+        set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+        foreach gate [lsort -dictionary [dict keys $branch_times]] {
+            if {$gate eq ""} continue
+            set branch [dict get $branch_times $gate]
+            set macros [expr {[dict exists $branch_macros $gate] ? [dict get $branch_macros $gate] : 0}]
+            set branch_low [tcl::mathfunc::min {*}$branch]
+            set branch_high [tcl::mathfunc::max {*}$branch]
+            set branch_mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
+            puts [format "INFO  %-8s %-4s gate %s: %d registers, %d macro pins, insertion %6.1f to %6.1f ps, skew %4.1f ps, mean %+.1f ps against the %d ungated" \
+                      $clock_name $corner [string map {\\ {}} $gate] [expr {[llength $branch] - $macros}] $macros \
+                      $branch_low $branch_high [expr {$branch_high - $branch_low}] \
+                      [expr {$branch_mean - $free_mean}] [llength $free]]
         }
         if {[llength $unclocked]} {
             puts [format "INFO  %-8s %-4s %d clock pins without an arrival of %s, such as %s" $clock_name $corner \
