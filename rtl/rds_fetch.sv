@@ -150,11 +150,20 @@ module rds_fetch
                && (burst_second || rows != 5'(ROWS))
                && (ar_count != 2'd2);
 
+  // ring space with and without this cycle's read credit
+  // Both sums are formed from the register and read_go only selects one, because read_go
+  // arrives late and also drives the reorder read gates.
+  logic [7:0] free_plus;
   logic [7:0] free_kept;
   logic [7:0] free_taken;
+  logic [7:0] free_plus_taken;
+  logic [7:0] free_left;
 
-  assign free_kept = ring_free + {7'd0, read_go};
-  assign free_taken = free_kept - {3'd0, alloc_len};
+  assign free_plus = ring_free + 8'd1;
+  assign free_kept = read_go ? free_plus : ring_free;
+  assign free_taken = ring_free - {3'd0, alloc_len};
+  assign free_plus_taken = free_plus - {3'd0, alloc_len};
+  assign free_left = read_go ? free_plus_taken : free_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +177,7 @@ module rds_fetch
         alloc_id <= alloc_id + 4'd1;
         alloc_slot <= alloc_slot + {2'd0, alloc_len};
       end
-      ring_free <= alloc ? free_taken : free_kept;
+      ring_free <= alloc ? free_left : free_kept;
       bursts <= bursts + {4'd0, alloc} - {4'd0, release_go};
       rows <= rows + {4'd0, alloc && !burst_second} - {4'd0, row_pop};
     end
