@@ -401,6 +401,7 @@ module rds
   rds_isp_out u_isp_out (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .t_valid(t_valid),
     .t_ready(t_ready),
     .t_data(t_data),

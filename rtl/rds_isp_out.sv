@@ -3,6 +3,7 @@ module rds_isp_out
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         t_valid,
   output logic         t_ready,
@@ -76,12 +77,32 @@ module rds_isp_out
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        queue[s][0] <= '0;
-        queue[s][1] <= '0;
         write_ptr[s] <= '0;
       end else if (push[s]) begin
-        queue[s][write_ptr[s][0]] <= in_entry[s];
         write_ptr[s] <= write_ptr[s] + 2'd1;
+      end
+    end
+
+    // a clock gate an entry
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic entry_write;
+      logic entry_clock;
+
+      assign entry_write = push[s] && (write_ptr[s][0] == 1'(e));
+
+      rds_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(entry_write || !rst_n),
+        .scan_en(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        if (!rst_n) begin
+          queue[s][e] <= '0;
+        end else if (entry_write) begin
+          queue[s][e] <= in_entry[s];
+        end
       end
     end
 
