@@ -59,22 +59,39 @@ module rds_stitch
   assign head_valid = level != 3'd0;
   assign next_valid = level > 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  entry_t pix_entry;
+
+  assign pix_entry = '{
+    data:       pix_data,
+    first:      pix_first,
+    last:       pix_last,
+    ctx:        pix_desc.ctx,
+    first_col:  pix_desc.first_col,
+    last_col:   pix_desc.last_col,
+    tile_start: pix_desc.tile_start,
+    tile_end:   pix_desc.tile_end
+  };
+
+  // a clock gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = push && (write_ptr == 2'(i));
+
+    rds_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (entry_write || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n) begin
         queue[i] <= '0;
+      end else if (entry_write) begin
+        queue[i] <= pix_entry;
       end
-    end else if (push) begin
-      queue[write_ptr] <= '{
-        data:       pix_data,
-        first:      pix_first,
-        last:       pix_last,
-        ctx:        pix_desc.ctx,
-        first_col:  pix_desc.first_col,
-        last_col:   pix_desc.last_col,
-        tile_start: pix_desc.tile_start,
-        tile_end:   pix_desc.tile_end
-      };
     end
   end
 
@@ -112,6 +129,8 @@ module rds_stitch
   logic [7:0]   context_base;
   logic         write_back;
   logic         read_ahead;
+  logic         request_take;
+  logic         request_clock;
 
   always_comb begin
     case (pix_desc.ctx)
@@ -123,17 +142,31 @@ module rds_stitch
 
   assign write_back = push && pix_last && !pix_desc.last_col;
   assign read_ahead = push && pix_first && !pix_desc.first_col && !pix_desc.last_col;
+  assign request_take = write_back || read_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_take;
+    end
+  end
+
+  rds_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_take || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (!rst_n) begin
       request_write <= 1'b0;
       request_upper <= 1'b0;
       request_addr <= '0;
       request_data <= '0;
     end else begin
-      request_valid <= write_back || read_ahead;
-      if (write_back || read_ahead) begin
+      if (request_take) begin
         request_write <= write_back;
         request_upper <= pix_desc.ctx > 3'd2;
         request_addr <= context_base + {1'b0, pix_desc.row};
@@ -177,22 +210,36 @@ module rds_stitch
   logic [127:0] overlap;
   logic         overlap_sent;
   logic         emit_overlap;
+  logic         overlap_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_returning <= 1'b0;
       read_upper <= 1'b0;
       overlap_valid <= 1'b0;
-      overlap <= '0;
     end else begin
       read_returning <= request_valid && !request_write;
       read_upper <= request_upper;
       if (read_returning) begin
-        overlap <= read_upper ? buffer_read[255:128] : buffer_read[127:0];
         overlap_valid <= 1'b1;
       end else if (emit_overlap) begin
         overlap_valid <= 1'b0;
       end
+    end
+  end
+
+  rds_clock_gate u_overlap_gate (
+    .clk     (clk),
+    .enable  (read_returning || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (overlap_clock)
+  );
+
+  always_ff @(posedge overlap_clock) begin
+    if (!rst_n) begin
+      overlap <= '0;
+    end else if (read_returning) begin
+      overlap <= read_upper ? buffer_read[255:128] : buffer_read[127:0];
     end
   end
 
