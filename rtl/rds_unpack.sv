@@ -230,26 +230,39 @@ module rds_unpack
   logic         shift_first;
   logic         shift_last;
   logic         shift_lanes_up;
+  logic         shift_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift_valid <= 1'b0;
+    end else if (stage_free) begin
+      shift_valid <= produce;
+    end
+  end
+
+  // produce implies stage_free
+  rds_clock_gate u_shift_gate (
+    .clk     (clk),
+    .enable  (produce || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
+    if (!rst_n) begin
       shift_bytes <= '0;
       shift_fine <= '0;
       shift_tag <= '0;
       shift_first <= 1'b0;
       shift_last <= 1'b0;
       shift_lanes_up <= 1'b0;
-    end else if (stage_free) begin
-      shift_valid <= produce;
-      if (produce) begin
-        shift_bytes <= coarse;
-        shift_fine <= ptr[2:0];
-        shift_tag <= tag;
-        shift_first <= count == 5'd0;
-        shift_last <= row_done;
-        shift_lanes_up <= count == 5'd0 && tag.first_col;
-      end
+    end else if (produce) begin
+      shift_bytes <= coarse;
+      shift_fine <= ptr[2:0];
+      shift_tag <= tag;
+      shift_first <= count == 5'd0;
+      shift_last <= row_done;
+      shift_lanes_up <= count == 5'd0 && tag.first_col;
     end
   end
 
@@ -279,22 +292,37 @@ module rds_unpack
 
   // line address and byte count are not forwarded
   row_tag_t pix_tag;
+  logic     pix_load;
+  logic     pix_clock;
+
+  assign pix_load = out_free && shift_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
+    end else if (out_free) begin
+      pix_valid <= shift_valid;
+    end
+  end
+
+  rds_clock_gate u_pix_gate (
+    .clk     (clk),
+    .enable  (pix_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (pix_clock)
+  );
+
+  always_ff @(posedge pix_clock) begin
+    if (!rst_n) begin
       pix_data <= '0;
       pix_first <= 1'b0;
       pix_last <= 1'b0;
       pix_tag <= '0;
-    end else if (out_free) begin
-      pix_valid <= shift_valid;
-      if (shift_valid) begin
-        pix_data <= unpacked;
-        pix_first <= shift_first;
-        pix_last <= shift_last;
-        pix_tag <= shift_tag;
-      end
+    end else if (pix_load) begin
+      pix_data <= unpacked;
+      pix_first <= shift_first;
+      pix_last <= shift_last;
+      pix_tag <= shift_tag;
     end
   end
 
