@@ -45,21 +45,31 @@ module rds_fetch
   row_desc_t row_desc;
   logic [7:0] row_last_beat;
   logic row_take;
+  logic row_load;
+  logic row_clock;
 
   assign desc_ready = !row_valid;
+  assign row_load = desc_valid && desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
-    end else if (desc_valid && desc_ready) begin
+    end else if (row_load) begin
       row_valid <= 1'b1;
     end else if (row_take) begin
       row_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
+  rds_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_load),
+    .scan_en(scan_en),
+    .gclk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    if (row_load) begin
       row_desc <= desc;
       row_last_beat <= 8'(({1'b0, desc.addr[11:0]} + {4'd0, desc.bytes} - 13'd1) >> 5);
     end
@@ -89,6 +99,7 @@ module rds_fetch
   logic [39:12] burst_addr1;
   logic burst_done;
   logic alloc;
+  logic burst_clock;
 
   assign burst_done = alloc && (burst_second || !burst_split);
   assign row_take = row_valid && (!burst_valid || burst_done);
@@ -111,7 +122,14 @@ module rds_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  rds_clock_gate u_burst_gate (
+    .clk(clk),
+    .enable(row_take),
+    .scan_en(scan_en),
+    .gclk(burst_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
     if (row_take) begin
       burst_desc <= row_desc;
       burst_split <= row_split;
@@ -205,9 +223,21 @@ module rds_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (alloc && ar_write[i]) begin
+  for (genvar i = 0; i < 2; i++) begin : g_ar_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = alloc && ar_write[i];
+
+    rds_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (entry_write) begin
         ar_queue_addr[i] <= alloc_addr;
         ar_queue_len[i] <= alloc_len_minus1;
         ar_queue_id[i] <= alloc_id;
@@ -215,19 +245,34 @@ module rds_fetch
     end
   end
 
+  logic ar_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_arvalid <= 1'b0;
+    end else if (ar_load) begin
+      mem_arvalid <= 1'b1;
+    end else if (mem_arready) begin
+      mem_arvalid <= 1'b0;
+    end
+  end
+
+  rds_clock_gate u_ar_gate (
+    .clk(clk),
+    .enable(ar_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    if (!rst_n) begin
       mem_araddr <= '0;
       mem_arlen <= '0;
       mem_arid <= '0;
     end else if (ar_load) begin
-      mem_arvalid <= 1'b1;
       mem_araddr <= {ar_read[0] ? ar_queue_addr[0] : ar_queue_addr[1], 5'd0};
       mem_arlen <= {4'd0, ar_read[0] ? ar_queue_len[0] : ar_queue_len[1]};
       mem_arid <= ar_read[0] ? ar_queue_id[0] : ar_queue_id[1];
-    end else if (mem_arready) begin
-      mem_arvalid <= 1'b0;
     end
   end
 
@@ -240,6 +285,10 @@ module rds_fetch
   logic [3:0] r_id;
   logic r_bad;
   logic r_last;
+  logic r_take;
+  logic r_clock;
+
+  assign r_take = mem_rvalid && mem_rready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,15 +296,25 @@ module rds_fetch
       r_valid <= 1'b0;
     end else begin
       mem_rready <= 1'b1;
-      r_valid <= mem_rvalid && mem_rready;
+      r_valid <= r_take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    r_data <= mem_rdata;
-    r_id <= mem_rid;
-    r_bad <= mem_rresp != 2'b00;
-    r_last <= mem_rlast;
+  // the beat fields are read only under r_valid, so they load only with a beat
+  rds_clock_gate u_r_gate (
+    .clk(clk),
+    .enable(r_take),
+    .scan_en(scan_en),
+    .gclk(r_clock)
+  );
+
+  always_ff @(posedge r_clock) begin
+    if (r_take) begin
+      r_data <= mem_rdata;
+      r_id <= mem_rid;
+      r_bad <= mem_rresp != 2'b00;
+      r_last <= mem_rlast;
+    end
   end
 
   // ID table; a beat for an ID with nothing left is dropped
@@ -263,9 +322,9 @@ module rds_fetch
   logic [4:0] id_remaining [IDS];
   logic [4:0] id_len [IDS];
   logic [2:0] id_ctx [IDS];
-  logic [IDS-1:0] id_bad;
-  logic [IDS-1:0] id_row_end;
-  logic [IDS-1:0] id_done;
+  logic id_bad [IDS];
+  logic id_row_end [IDS];
+  logic id_done [IDS];
   logic [3:0] release_id;
 
   logic [6:0] write_slot;
@@ -278,32 +337,47 @@ module rds_fetch
   assign write_go = r_valid && (write_remaining != 5'd0);
   assign write_final = write_remaining == 5'd1;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < IDS; i++) begin
+  // a clock gate an ID
+  for (genvar i = 0; i < IDS; i++) begin : g_id
+    logic id_alloc;
+    logic id_write;
+    logic id_release;
+    logic id_clock;
+
+    assign id_alloc = alloc && (alloc_id == 4'(i));
+    assign id_write = write_go && (r_id == 4'(i));
+    assign id_release = release_go && (release_id == 4'(i));
+
+    rds_clock_gate u_id_gate (
+      .clk(clk),
+      .enable(id_alloc || id_write || id_release || !rst_n),
+      .scan_en(scan_en),
+      .gclk(id_clock)
+    );
+
+    always_ff @(posedge id_clock) begin
       if (!rst_n) begin
         id_remaining[i] <= '0;
         id_done[i] <= 1'b0;
-      end else if (alloc && alloc_id == 4'(i)) begin
+      end else if (id_alloc) begin
         id_remaining[i] <= alloc_len;
-      end else if (write_go && r_id == 4'(i)) begin
+      end else if (id_write) begin
         id_remaining[i] <= write_remaining - 5'd1;
         if (write_final) id_done[i] <= 1'b1;
-      end else if (release_go && release_id == 4'(i)) begin
+      end else if (id_release) begin
         id_done[i] <= 1'b0;
       end
     end
-  end
 
-  // an rlast that disagrees with the length marks the burst like an error response
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < IDS; i++) begin
-      if (alloc && alloc_id == 4'(i)) begin
+    // an rlast that disagrees with the length marks the burst like an error response
+    always_ff @(posedge id_clock) begin
+      if (id_alloc) begin
         id_slot[i] <= alloc_slot;
         id_len[i] <= alloc_len;
         id_ctx[i] <= burst_desc.ctx;
         id_bad[i] <= 1'b0;
         id_row_end[i] <= burst_second || !burst_split;
-      end else if (write_go && r_id == 4'(i)) begin
+      end else if (id_write) begin
         id_slot[i] <= write_slot + 7'd1;
         id_bad[i] <= id_bad[i] || r_bad || (r_last != write_final);
       end
@@ -384,10 +458,24 @@ module rds_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc && !burst_second) begin
-      row_table[row_write] <= burst_desc;
-      row_table_minus1[row_write] <= burst_row_minus1;
+  for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = alloc && !burst_second && (row_write == 4'(i));
+
+    rds_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (entry_write) begin
+        row_table[i] <= burst_desc;
+        row_table_minus1[i] <= burst_row_minus1;
+      end
     end
   end
 
@@ -464,9 +552,23 @@ module rds_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SKID; i++) begin
-      if (read_valid && skid_write[i]) skid_data[i] <= ring_data;
+  for (genvar i = 0; i < SKID; i++) begin : g_skid_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = read_valid && skid_write[i];
+
+    rds_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (entry_write) begin
+        skid_data[i] <= ring_data;
+      end
     end
   end
 
