@@ -26,14 +26,16 @@ set clock_ports {core_clk cam_clk}
 set macro_clock_pins {clk wclk rclk}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-# Each macro clock gate is taken one size up, and the tree builder puts a buffer below it for the
-# pin's 25 fF. ICGx8DC alone also meets the slew, but it got the same buffer for balance.
-set macro_clock_gate ICGx2_ASAP7_75t_L
+# every clock gate, also those of the macro clock pins, where ICGx8DC alone would meet the slew but
+# got the same buffer below it for balance
+set clock_gate ICGx2_ASAP7_75t_R
 # Leaves of 40 registers within 45 um take the tree from about 800 cells to 440 and its power at
 # TT by an eighth, at about 45 ps of slew at SS. Leaves of 50 within 50 um reached 56 ps.
 set cts_cluster_size 40
 set cts_cluster_diameter 45
-set cts_max_skew 30.0
+# The layout's bound is 30 ps, but at 30 the tree builder spent most of it on gated branches and
+# left 33 ps of skew at the registers. At 20 it kept to 17 to 18 ps over three leaf sizes.
+set cts_max_skew 20.0
 set clock_wire_layer M5
 set clock_layers M5-M6
 set clock_ndr clock_double_space

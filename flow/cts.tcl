@@ -5,10 +5,23 @@ open_stage $result_dir/place.odb
 
 set block [ord::get_db_block]
 
+# clock gates
+# Every gate is taken one size up before the tree is built. Behind ICGx1, whose edge into the
+# branch's root buffer is slow, the tree builder left gated branches up to 23 ps after the ungated
+# registers.
+set gate_master [[ord::get_db] findMaster $clock_gate]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+
 # macro clock gates
-# Every macro clock pin has a gate of its own, enabled by that port's access. The gate is sized for
-# the pin's 25 fF and moved beside the pin, so that it is the root of a branch of one sink and the
-# tree builder balances it against the registers.
+# Every macro clock pin has a gate of its own, enabled by that port's access. The gate is moved
+# beside the pin, so that it is the root of a branch of one sink, and the tree builder puts a buffer
+# below it for the pin's 25 fF and balances the branch against the registers.
 proc clock_gate_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -18,8 +31,7 @@ proc clock_gate_of {net} {
     return NULL
 }
 
-set gate_master [[ord::get_db] findMaster $macro_clock_gate]
-set macro_gates {}
+set macro_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin $macro_clock_pins {
@@ -32,14 +44,13 @@ foreach inst [$block getInsts] {
         if {[llength [[$iterm getNet] getITerms]] != 2} {
             fail "the gate [$gate getName] drives more than [$inst getName]/$pin"
         }
-        $gate swapMaster $gate_master
         lassign [$iterm getAvgXY] found x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        lappend macro_gates $gate
+        incr macro_gates
     }
 }
-puts "cts: [llength $macro_gates] macro clock gates sized to $macro_clock_gate beside their pins"
+puts "cts: $gates clock gates sized to $clock_gate, $macro_gates of them moved beside their macro clock pins"
 detailed_placement
 
 # clock tree
