@@ -54,6 +54,10 @@ if {[info exists ::env(BACKEND_HOOKS)] && $::env(BACKEND_HOOKS) ne ""} {
 # which then takes a fifth fewer cells than with BUFx2 alone.
 set setup_margin 0.0
 set hold_margin 20.0
+# Hold buffers before routing may not take setup below this. Behind the gated tree the hold repair
+# put a 24 ps buffer where isp_tready fans out to the output stage, against the mixed corners' view
+# of its port budget, and every isp_tready path lost it.
+set hold_setup_guard 70.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route

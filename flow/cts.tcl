@@ -75,7 +75,7 @@ report_clock_skew -setup -scenes slow -digits 1 > $report_dir/cts_skew_before_re
 # scan_en and test_mode are held by case analysis, so their trees are repaired only when asked
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 check_placement -verbose -report_file $report_dir/cts_placement.rpt
 
