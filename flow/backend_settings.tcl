@@ -61,6 +61,9 @@ set hold_setup_guard 70.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
+# Repair on routed estimates aims 10 ps above the recovery's floor, so that paths that detailed
+# routing lengthens keep it. With no margin the isp_tready paths reached routing at +66 ps.
+set global_route_setup_margin 80.0
 # M6 loses a fifth of its tracks to the grid, so it is derated less than the rest; at 0.25 one gcell
 # edge of it stayed one track over
 set signal_layers M2-M7

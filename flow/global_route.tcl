@@ -28,7 +28,7 @@ timing_summary global_route_unrepaired
 global_route -start_incremental
 # routed wires can put the scan_en tree over the slew limit again, and case analysis hides it unless asked
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
