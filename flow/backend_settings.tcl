@@ -91,6 +91,9 @@ set eco_fast_max_slew 160.0
 # this timer reads about 2.5 ps more than sign-off's, and the repair rounds after it move a few more.
 set power_recover_percent 100
 set power_setup_margin 70.0
+# The repair takes a recovery back whole when its last step leaves a path under the margin, so it
+# is tried again this much higher.
+set power_margin_steps {0.0 5.0 10.0}
 
 # fill
 set filler_masters [concat {*}[lmap tag {L R SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
