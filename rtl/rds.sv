@@ -120,6 +120,7 @@ module rds
   ) u_cmd (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .cmd_tvalid(cmd_tvalid),
     .cmd_tready(cmd_tready),
     .cmd_tdata(cmd_tdata),

@@ -5,6 +5,7 @@ module rds_cmd
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic cmd_tvalid,
   output logic cmd_tready,
@@ -54,10 +55,12 @@ module rds_cmd
   logic [3:0] word_op;
   logic [3:0] word_ctx;
   logic op_legal;
+  logic word_to_context;
 
   assign word_op = word[63:60];
   assign word_ctx = word[59:56];
   assign op_legal = (word_op >= OP_WRITE) && (word_op <= OP_IRQ_CLEAR);
+  assign word_to_context = op_legal && (word_op != OP_IRQ_CLEAR) && (word_ctx < 4'(NUM_CONTEXTS));
 
   // decoder
   typedef enum logic {
@@ -66,6 +69,8 @@ module rds_cmd
   } decode_state_t;
 
   decode_state_t decode_state;
+  logic decode_take;
+  logic decode_answer;
   logic answer_pending;
   logic [63:0] answer;
   logic [3:0] pending_op;
@@ -89,8 +94,11 @@ module rds_cmd
     end
   end
 
+  assign decode_take = (decode_state == D_IDLE) && word_valid;
+  assign decode_answer = (decode_state == D_WAIT) && ack_valid;
+
   // response queue
-  logic [QUEUE_DEPTH-1:0][63:0] queue;
+  logic [63:0] queue [QUEUE_DEPTH];
   logic [2:0] queue_write;
   logic [2:0] queue_read;
   logic [3:0] queue_count;
@@ -154,26 +162,17 @@ module rds_cmd
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word <= '0;
       cmd_tready <= 1'b0;
       decode_state <= D_IDLE;
       answer_pending <= 1'b0;
-      answer <= '0;
-      pending_op <= '0;
-      pending_ctx <= '0;
       irq_clear <= 1'b0;
       ctl_valid <= 1'b0;
-      ctl_op <= '0;
-      ctl_ctx <= '0;
-      ctl_reg <= '0;
-      ctl_value <= '0;
     end else begin
       ctl_valid <= 1'b0;
       irq_clear <= 1'b0;
 
       if (word_accept) begin
         word_valid <= 1'b1;
-        word <= cmd_tdata;
       end
 
       // one word at a time, taken only when its answer can be queued
@@ -188,22 +187,14 @@ module rds_cmd
         D_IDLE: begin
           if (word_valid) begin
             word_valid <= 1'b0;
-            pending_op <= word_op;
-            pending_ctx <= word_ctx;
             if (!op_legal) begin
-              answer <= {RSP_REFUSED, word_ctx, 4'd0, WHY_BAD_OPCODE, word_op, 44'd0};
               answer_pending <= 1'b1;
             end else if (word_op == OP_IRQ_CLEAR) begin
               irq_clear <= 1'b1;
             end else if (word_ctx >= 4'(NUM_CONTEXTS)) begin
-              answer <= {RSP_REFUSED, word_ctx, 4'd0, WHY_BAD_CONTEXT, word_op, 44'd0};
               answer_pending <= 1'b1;
             end else begin
               ctl_valid <= 1'b1;
-              ctl_op <= word_op;
-              ctl_ctx <= word_ctx;
-              ctl_reg <= word[55:48];
-              ctl_value <= word[47:0];
               decode_state <= D_WAIT;
             end
           end
@@ -212,12 +203,7 @@ module rds_cmd
         D_WAIT: begin
           if (ack_valid) begin
             decode_state <= D_IDLE;
-            if (ack_refused) begin
-              answer <= {RSP_REFUSED, pending_ctx, 4'd0, ack_reason, pending_op, 44'd0};
-              answer_pending <= 1'b1;
-            end else if (pending_op == OP_STATUS) begin
-              answer <= {RSP_STATUS, pending_ctx, 5'd0, status_flags, 2'd0, status_state, 12'd0,
-                         status_tiles};
+            if (ack_refused || pending_op == OP_STATUS) begin
               answer_pending <= 1'b1;
             end
           end
@@ -227,6 +213,65 @@ module rds_cmd
           decode_state <= D_IDLE;
         end
       endcase
+    end
+  end
+
+  // command word and decoded fields on gated clocks
+  logic word_clock;
+  logic decode_clock;
+
+  rds_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_accept || !rst_n),
+    .scan_en(scan_en),
+    .gclk(word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (word_accept) begin
+      word <= cmd_tdata;
+    end
+  end
+
+  rds_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(decode_take || decode_answer || !rst_n),
+    .scan_en(scan_en),
+    .gclk(decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
+    if (!rst_n) begin
+      answer <= '0;
+      pending_op <= '0;
+      pending_ctx <= '0;
+      ctl_op <= '0;
+      ctl_ctx <= '0;
+      ctl_reg <= '0;
+      ctl_value <= '0;
+    end else if (decode_take) begin
+      pending_op <= word_op;
+      pending_ctx <= word_ctx;
+      if (!op_legal) begin
+        answer <= {RSP_REFUSED, word_ctx, 4'd0, WHY_BAD_OPCODE, word_op, 44'd0};
+      end else if (word_op != OP_IRQ_CLEAR && word_ctx >= 4'(NUM_CONTEXTS)) begin
+        answer <= {RSP_REFUSED, word_ctx, 4'd0, WHY_BAD_CONTEXT, word_op, 44'd0};
+      end
+      if (word_to_context) begin
+        ctl_op <= word_op;
+        ctl_ctx <= word_ctx;
+        ctl_reg <= word[55:48];
+        ctl_value <= word[47:0];
+      end
+    end else if (decode_answer) begin
+      if (ack_refused) begin
+        answer <= {RSP_REFUSED, pending_ctx, 4'd0, ack_reason, pending_op, 44'd0};
+      end else if (pending_op == OP_STATUS) begin
+        answer <= {RSP_STATUS, pending_ctx, 5'd0, status_flags, 2'd0, status_state, 12'd0,
+                   status_tiles};
+      end
     end
   end
 
@@ -280,9 +325,31 @@ module rds_cmd
   end
 
   // response queue and output register
+  // a clock gate a queue entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = queue_push && (queue_write == 3'(i));
+
+    rds_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write || !rst_n),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n) begin
+        queue[i] <= '0;
+      end else if (entry_write) begin
+        queue[i] <= push_word;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue <= '0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -292,7 +359,6 @@ module rds_cmd
       cmd_irq <= 1'b0;
     end else begin
       if (queue_push) begin
-        queue[queue_write] <= push_word;
         queue_write <= queue_write + 3'd1;
       end
       if (queue_pop) begin
