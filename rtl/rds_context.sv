@@ -128,11 +128,39 @@ module rds_context
     .gclk(gclk)
   );
 
+  // job and walker registers on gates of their own
+  // Both gates take the root clock, so their registers stop also while the context runs.
+  logic register_write;
+  logic sums_load;
+  logic walker_load;
+  logic job_clock;
+  logic walker_clock;
+
+  assign register_write = ctl_hit && (ctl_op == OP_WRITE) && (ctl_reg <= REG_BUDGET) && (state == S_IDLE);
+  assign sums_load = ctl_hit || (state == S_CHECK_SUMS);
+  assign walker_load = (state == S_CHECK_RING && check_done) || (state == S_SETUP) || (state == S_START_STEP)
+                       || (state == S_BAND) || (state == S_COLUMN) || (state == S_ROW)
+                       || (state == S_ROW_WAIT && desc_ready);
+
+  rds_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(sums_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(job_clock)
+  );
+
+  rds_clock_gate u_walker_gate (
+    .clk(clk),
+    .enable(walker_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(walker_clock)
+  );
+
   // job sums
   // The job registers change only while the context is idle, and never in the cycle of a START.
-  // The sums below are registered every cycle, so they hold the job's values from one clock
-  // cycle after the START, or two for those that read line_bytes or ring_end, before
-  // S_CHECK_RULES and S_SETUP read them.
+  // The sums below are registered at every command to the context and in S_CHECK_SUMS, so they
+  // hold the job's values from one clock cycle after the START, or two for those that read
+  // line_bytes or ring_end, before S_CHECK_RULES and S_SETUP read them.
   logic [16:0] line_bytes_next;
   logic [16:0] line_bytes;
   logic [ADDR_WIDTH:0] ring_end;
@@ -161,7 +189,7 @@ module rds_context
   assign forward_wrap_sum = fast_sum({17'd0, stride}, ~{1'b0, ring_size}, 1'b1);
   assign backward_limit_sum = fast_sum({1'b0, ring_base}, {17'd0, stride}, 1'b0);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge job_clock) begin
     if (!rst_n) begin
       line_bytes <= '0;
       ring_end <= '0;
@@ -170,7 +198,7 @@ module rds_context
       forward_limit <= '0;
       forward_wrap <= '0;
       backward_limit <= '0;
-    end else begin
+    end else if (sums_load) begin
       line_bytes <= line_bytes_next;
       ring_end <= ring_end_sum[ADDR_WIDTH:0];
       stride_short <= !fast_at_least({17'd0, stride}, {24'd0, line_bytes});
@@ -332,36 +360,6 @@ module rds_context
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      ring_base <= '0;
-      ring_size <= '0;
-      stride <= '0;
-      frame_addr <= '0;
-      width <= '0;
-      height <= '0;
-      format <= '0;
-      budget <= '0;
-      step_backward <= 1'b0;
-      last_x0 <= '0;
-      last_y0 <= '0;
-      bottom_row <= '0;
-      line_addr <= '0;
-      band_addr <= '0;
-      next_band_addr <= '0;
-      start_steps <= '0;
-      x0 <= '0;
-      next_x0 <= '0;
-      y0 <= '0;
-      capture_row <= '0;
-      at_first_column <= 1'b0;
-      at_last_column <= 1'b0;
-      first_pixel <= '0;
-      last_band <= 1'b0;
-      first_col <= 1'b0;
-      last_col <= 1'b0;
-      col_offset <= '0;
-      col_bytes <= '0;
-      frame_row <= '0;
-      row <= '0;
       aborting <= 1'b0;
       flag_aborted <= 1'b0;
       flag_rd_error <= 1'b0;
@@ -370,9 +368,7 @@ module rds_context
       rows_in_flight <= '0;
       job_live <= 1'b0;
       deadline_due <= 1'b0;
-      deadline <= '0;
       desc_valid <= 1'b0;
-      desc <= '0;
       ack_valid <= 1'b0;
       ack_refused <= 1'b0;
       ack_reason <= '0;
@@ -394,19 +390,6 @@ module rds_context
             end else if (state != S_IDLE) begin
               ack_refused <= 1'b1;
               ack_reason <= WHY_BUSY;
-            end else begin
-              case (ctl_reg)
-                REG_RING_BASE:  ring_base <= ctl_value[ADDR_WIDTH-1:0];
-                REG_RING_SIZE:  ring_size <= ctl_value[ADDR_WIDTH-1:0];
-                REG_STRIDE:     stride <= ctl_value[23:0];
-                REG_FRAME_ADDR: frame_addr <= ctl_value[ADDR_WIDTH-1:0];
-                REG_FRAME_SIZE: begin
-                  width <= ctl_value[15:0];
-                  height <= ctl_value[31:16];
-                end
-                REG_FORMAT:     format <= ctl_value[1:0];
-                default:        budget <= ctl_value[31:0];
-              endcase
             end
           end
           OP_START: begin
@@ -484,7 +467,6 @@ module rds_context
               ack_reason <= WHY_RING;
               state <= S_IDLE;
             end else begin
-              deadline <= deadline_next;
               deadline_due <= (budget == '0);
               aborting <= 1'b0;
               flag_aborted <= 1'b0;
@@ -498,49 +480,21 @@ module rds_context
         end
 
         S_SETUP: begin
-          step_backward <= 1'b0;
-          last_x0 <= width - 16'(TILE_WIDTH);
-          last_y0 <= height - 16'(TILE_HEIGHT);
-          bottom_row <= {1'b0, height} - 17'd1;
-          line_addr <= frame_addr;
-          start_steps <= '0;
-          x0 <= '0;
-          at_first_column <= 1'b1;
-          at_last_column <= (width == 16'(TILE_WIDTH));
-          first_pixel <= '0;
-          y0 <= '0;
           state <= S_START_STEP;
         end
 
         // four forward steps give the line address of row 4, which mirrors row -4
         S_START_STEP: begin
-          line_addr <= step_addr;
-          start_steps <= start_steps + 2'd1;
           if (start_steps == 2'd3) begin
-            band_addr <= step_addr;
             state <= S_BAND;
           end
         end
 
         S_BAND: begin
-          last_band <= (y0 == last_y0);
-          if (y0_plus > {1'b0, last_y0}) begin
-            capture_row <= 7'(last_y0 - y0);
-          end else begin
-            capture_row <= 7'(TILE_HEIGHT);
-          end
           state <= S_COLUMN;
         end
 
         S_COLUMN: begin
-          first_col <= column_first;
-          last_col <= column_last;
-          col_offset <= first_byte;
-          col_bytes <= column_bytes;
-          next_x0 <= (x0_plus > {1'b0, last_x0}) ? last_x0 : x0_plus[15:0];
-          line_addr <= band_addr;
-          frame_row <= $signed({2'b00, y0}) - 18'(HALO);
-          row <= '0;
           state <= S_ROW;
         end
 
@@ -548,20 +502,7 @@ module rds_context
           if (aborting && row == 7'd0) begin
             state <= S_DRAIN;
           end else begin
-            desc.ctx <= 3'(CTX_ID);
-            desc.addr <= row_addr;
-            desc.bytes <= col_bytes;
-            desc.packing <= format;
-            desc.first_col <= first_col;
-            desc.last_col <= last_col;
-            desc.row <= row;
-            desc.tile_start <= (row == 7'd0);
-            desc.tile_end <= (row == 7'(TILE_ROWS - 1));
             desc_valid <= 1'b1;
-            step_backward <= mirrored_row;
-            if (first_col && row == capture_row) begin
-              next_band_addr <= line_addr;
-            end
             state <= S_ROW_WAIT;
           end
         end
@@ -569,26 +510,13 @@ module rds_context
         S_ROW_WAIT: begin
           if (desc_ready) begin
             desc_valid <= 1'b0;
-            line_addr <= step_addr;
-            frame_row <= frame_row + 18'sd1;
-            row <= row + 7'd1;
             state <= S_ROW;
             if (row == 7'(TILE_ROWS - 1)) begin
               if (aborting || (last_col && last_band)) begin
                 state <= S_DRAIN;
               end else if (last_col) begin
-                x0 <= '0;
-                at_first_column <= 1'b1;
-                at_last_column <= (last_x0 == 16'd0);
-                first_pixel <= '0;
-                y0 <= (y0_plus > {1'b0, last_y0}) ? last_y0 : y0_plus[15:0];
-                band_addr <= next_band_addr;
                 state <= S_BAND;
               end else begin
-                x0 <= next_x0;
-                at_first_column <= (next_x0 == 16'd0);
-                at_last_column <= (next_x0 == last_x0);
-                first_pixel <= next_first_pixel;
                 state <= S_COLUMN;
               end
             end
@@ -617,6 +545,157 @@ module rds_context
 
         default: begin
           state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // job registers, written only while the context is idle
+  always_ff @(posedge job_clock) begin
+    if (!rst_n) begin
+      ring_base <= '0;
+      ring_size <= '0;
+      stride <= '0;
+      frame_addr <= '0;
+      width <= '0;
+      height <= '0;
+      format <= '0;
+      budget <= '0;
+    end else if (register_write) begin
+      case (ctl_reg)
+        REG_RING_BASE:  ring_base <= ctl_value[ADDR_WIDTH-1:0];
+        REG_RING_SIZE:  ring_size <= ctl_value[ADDR_WIDTH-1:0];
+        REG_STRIDE:     stride <= ctl_value[23:0];
+        REG_FRAME_ADDR: frame_addr <= ctl_value[ADDR_WIDTH-1:0];
+        REG_FRAME_SIZE: begin
+          width <= ctl_value[15:0];
+          height <= ctl_value[31:16];
+        end
+        REG_FORMAT:     format <= ctl_value[1:0];
+        default:        budget <= ctl_value[31:0];
+      endcase
+    end
+  end
+
+  // walker registers, which load only in the cycles that move the walker
+  always_ff @(posedge walker_clock) begin
+    if (!rst_n) begin
+      step_backward <= 1'b0;
+      last_x0 <= '0;
+      last_y0 <= '0;
+      bottom_row <= '0;
+      line_addr <= '0;
+      band_addr <= '0;
+      next_band_addr <= '0;
+      start_steps <= '0;
+      x0 <= '0;
+      next_x0 <= '0;
+      y0 <= '0;
+      capture_row <= '0;
+      at_first_column <= 1'b0;
+      at_last_column <= 1'b0;
+      first_pixel <= '0;
+      last_band <= 1'b0;
+      first_col <= 1'b0;
+      last_col <= 1'b0;
+      col_offset <= '0;
+      col_bytes <= '0;
+      frame_row <= '0;
+      row <= '0;
+      deadline <= '0;
+      desc <= '0;
+    end else begin
+      case (state)
+        S_CHECK_RING: begin
+          if (check_done && check_pass) begin
+            deadline <= deadline_next;
+          end
+        end
+
+        S_SETUP: begin
+          step_backward <= 1'b0;
+          last_x0 <= width - 16'(TILE_WIDTH);
+          last_y0 <= height - 16'(TILE_HEIGHT);
+          bottom_row <= {1'b0, height} - 17'd1;
+          line_addr <= frame_addr;
+          start_steps <= '0;
+          x0 <= '0;
+          at_first_column <= 1'b1;
+          at_last_column <= (width == 16'(TILE_WIDTH));
+          first_pixel <= '0;
+          y0 <= '0;
+        end
+
+        S_START_STEP: begin
+          line_addr <= step_addr;
+          start_steps <= start_steps + 2'd1;
+          if (start_steps == 2'd3) begin
+            band_addr <= step_addr;
+          end
+        end
+
+        S_BAND: begin
+          last_band <= (y0 == last_y0);
+          if (y0_plus > {1'b0, last_y0}) begin
+            capture_row <= 7'(last_y0 - y0);
+          end else begin
+            capture_row <= 7'(TILE_HEIGHT);
+          end
+        end
+
+        S_COLUMN: begin
+          first_col <= column_first;
+          last_col <= column_last;
+          col_offset <= first_byte;
+          col_bytes <= column_bytes;
+          next_x0 <= (x0_plus > {1'b0, last_x0}) ? last_x0 : x0_plus[15:0];
+          line_addr <= band_addr;
+          frame_row <= $signed({2'b00, y0}) - 18'(HALO);
+          row <= '0;
+        end
+
+        S_ROW: begin
+          if (!(aborting && row == 7'd0)) begin
+            desc.ctx <= 3'(CTX_ID);
+            desc.addr <= row_addr;
+            desc.bytes <= col_bytes;
+            desc.packing <= format;
+            desc.first_col <= first_col;
+            desc.last_col <= last_col;
+            desc.row <= row;
+            desc.tile_start <= (row == 7'd0);
+            desc.tile_end <= (row == 7'(TILE_ROWS - 1));
+            step_backward <= mirrored_row;
+            if (first_col && row == capture_row) begin
+              next_band_addr <= line_addr;
+            end
+          end
+        end
+
+        S_ROW_WAIT: begin
+          if (desc_ready) begin
+            line_addr <= step_addr;
+            frame_row <= frame_row + 18'sd1;
+            row <= row + 7'd1;
+            if (row == 7'(TILE_ROWS - 1) && !aborting && !(last_col && last_band)) begin
+              if (last_col) begin
+                x0 <= '0;
+                at_first_column <= 1'b1;
+                at_last_column <= (last_x0 == 16'd0);
+                first_pixel <= '0;
+                y0 <= (y0_plus > {1'b0, last_y0}) ? last_y0 : y0_plus[15:0];
+                band_addr <= next_band_addr;
+              end else begin
+                x0 <= next_x0;
+                at_first_column <= (next_x0 == 16'd0);
+                at_last_column <= (next_x0 == last_x0);
+                first_pixel <= next_first_pixel;
+              end
+            end
+          end
+        end
+
+        default: begin
         end
       endcase
     end
