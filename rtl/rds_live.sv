@@ -134,8 +134,20 @@ module rds_live #(
   assign room = (words_used <= 9'(WORD_LIMIT)) && (marks_used <= 4'(MARK_LIMIT));
 
   // input register
-  always_ff @(posedge cam_clk) begin
-    if (tvalid && input_ready) begin
+  logic in_load;
+  logic in_clock;
+
+  assign in_load = tvalid && input_ready;
+
+  rds_clock_gate u_in_gate (
+    .clk(cam_clk),
+    .enable(in_load),
+    .scan_en(scan_en),
+    .gclk(in_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    if (in_load) begin
       in_data <= tdata;
       in_last <= tlast;
       in_user <= tuser;
@@ -158,7 +170,7 @@ module rds_live #(
       read_pointer_seen <= '0;
       mark_read_pointer_seen <= '0;
     end else begin
-      in_valid <= (tvalid && input_ready) || (in_valid && pad_pending);
+      in_valid <= in_load || (in_valid && pad_pending);
 
       // leave idle once the core side has cleared
       cam_run <= cam_run || core_clear_sync;
@@ -192,7 +204,16 @@ module rds_live #(
   end
 
   // line-mark queue
-  always_ff @(posedge cam_clk) begin
+  logic mark_clock;
+
+  rds_clock_gate u_mark_gate (
+    .clk(cam_clk),
+    .enable(mark_push),
+    .scan_en(scan_en),
+    .gclk(mark_clock)
+  );
+
+  always_ff @(posedge mark_clock) begin
     if (mark_push) begin
       marks[mark_write_pointer[2:0]] <= '{
         start: !line_open && in_user,
