@@ -294,15 +294,16 @@ module rds_stitch
     end
   end
 
+  logic t_load;
+  logic t_clock;
+
+  assign t_load = out_free && emit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overlap_sent <= 1'b0;
       last_lane <= '0;
       t_valid <= 1'b0;
-      t_data <= '0;
-      t_tid <= '0;
-      t_user <= '0;
-      t_last <= 1'b0;
     end else begin
       if (emit_overlap) begin
         overlap_sent <= 1'b1;
@@ -316,16 +317,31 @@ module rds_stitch
 
       if (out_free) begin
         t_valid <= emit;
-        if (emit) begin
-          t_data <= beat;
-          t_tid <= {1'b0, head.ctx};
-          t_user[USER_LINE_START] <= line_start;
-          t_user[USER_LINE_END] <= pop && head.last;
-          t_user[USER_TILE_START] <= line_start && head.tile_start;
-          t_user[USER_TILE_END] <= pop && head.last && head.tile_end;
-          t_last <= pop && head.last;
-        end
       end
+    end
+  end
+
+  rds_clock_gate u_t_gate (
+    .clk     (clk),
+    .enable  (t_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (t_clock)
+  );
+
+  always_ff @(posedge t_clock) begin
+    if (!rst_n) begin
+      t_data <= '0;
+      t_tid <= '0;
+      t_user <= '0;
+      t_last <= 1'b0;
+    end else if (t_load) begin
+      t_data <= beat;
+      t_tid <= {1'b0, head.ctx};
+      t_user[USER_LINE_START] <= line_start;
+      t_user[USER_LINE_END] <= pop && head.last;
+      t_user[USER_TILE_START] <= line_start && head.tile_start;
+      t_user[USER_TILE_END] <= pop && head.last && head.tile_end;
+      t_last <= pop && head.last;
     end
   end
 
