@@ -521,8 +521,17 @@ by placement, and none ends on the first stage of a synchronizer. In test_mode
 the reset synchronizers are bypassed so that scan controls both resets, and
 scan_en enables every clock gate.
 
-Clock gates (ICGx1 through rds_clock_gate) sit on each context, on each live
-read side and on the unpacker window registers.
+Clock gates (ICGx1 through rds_clock_gate) drive every macro clock pin, each
+enabled by that port's own access (write_go and read_go for the reorder macros,
+buffer_write and read_issue for the live macros, buffer_enable for the stitch
+macros). Register groups of at least 16 flops that hold their value in many
+cycles are gated too: every queue, table and skid entry on its own write, the
+context's job, walker and control registers, the fetch engine's return,
+descriptor and burst registers, the unpacker's window and stages, the
+stitcher's overlap, request and output registers, the live input, line-mark
+and read data registers and the command decoder's word and decoded fields. A gated register
+keeps its load condition, so a gate held open by scan_en changes nothing. No
+gate enable depends on isp_tready, and isp_tdata stays on the free clock.
 
 Floorplan
 =========
