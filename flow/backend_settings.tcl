@@ -26,15 +26,16 @@ set clock_ports {core_clk cam_clk}
 set macro_clock_pins {clk wclk rclk}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-# every clock gate, also those of the macro clock pins, where ICGx8DC alone would meet the slew but
-# got the same buffer below it for balance
 set clock_gate ICGx2_ASAP7_75t_R
-# Leaves of 40 registers within 45 um take the tree from about 800 cells to 440 and its power at
-# TT by an eighth, at about 45 ps of slew at SS. Leaves of 50 within 50 um reached 56 ps.
+# the sign-off's limit on clock slew, held at SS
+set clock_sink_slew_limit 60.0
+# Leaves of up to 40 registers within 45 um build the gated tree with about 900 cells against 1,000
+# for 20 within 25 um, at 41 ps of slew and 19 ps of skew at SS (16 ps at 20). Leaves of 50 within
+# 50 um reached 56 ps of slew and 29 ps of skew.
 set cts_cluster_size 40
 set cts_cluster_diameter 45
 # The layout's bound is 30 ps, but at 30 the tree builder spent most of it on gated branches and
-# left 33 ps of skew at the registers. At 20 it kept to 17 to 18 ps over three leaf sizes.
+# left 33 ps of skew at the registers. At 20 it kept to 16 to 20 ps over four leaf sizes.
 set cts_max_skew 20.0
 set clock_wire_layer M5
 set clock_layers M5-M6

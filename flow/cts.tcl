@@ -6,9 +6,9 @@ open_stage $result_dir/place.odb
 set block [ord::get_db_block]
 
 # clock gates
-# Every gate is taken one size up before the tree is built. Behind ICGx1, whose edge into the
-# branch's root buffer is slow, the tree builder left gated branches up to 23 ps after the ungated
-# registers.
+# Every gate is taken one size up before the tree is built. With the gates as synthesized (ICGx1),
+# whose edge into the branch's root buffer is slow, the routed tree had 26 ps of skew at SS and
+# 17 ps more insertion, against 19 ps.
 set gate_master [[ord::get_db] findMaster $clock_gate]
 set gates 0
 foreach inst [$block getInsts] {
@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 # macro clock gates
 # Every macro clock pin has a gate of its own, enabled by that port's access. The gate is moved
 # beside the pin, so that it is the root of a branch of one sink, and the tree builder puts a buffer
-# below it for the pin's 25 fF and balances the branch against the registers.
+# below it for the pin's 25 fF and balances the branch against the registers. The pins' slew is
+# checked once the tree stands, since the gate alone drives them at about 170 ps.
 proc clock_gate_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -31,7 +32,7 @@ proc clock_gate_of {net} {
     return NULL
 }
 
-set macro_gates 0
+set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin $macro_clock_pins {
@@ -47,10 +48,10 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] found x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        incr macro_gates
+        lappend macro_pins "[$inst getName]/$pin"
     }
 }
-puts "cts: $gates clock gates sized to $clock_gate, $macro_gates of them moved beside their macro clock pins"
+puts "cts: $gates clock gates sized to $clock_gate, [llength $macro_pins] of them moved beside their macro clock pins"
 detailed_placement
 
 # clock tree
@@ -84,6 +85,14 @@ timing_summary cts
 report_clock_skew -setup -scenes slow -digits 1 > $report_dir/cts_skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/cts_skew.txt
 report_clock_latency -scenes slow -digits 1 > $report_dir/cts_latency.txt
+
+# macro clock pins at SS
+foreach pin $macro_pins {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $clock_sink_slew_limit} {
+        fail [format "the clock slew at %s is %.1f ps, over %.1f ps" $pin $slew $clock_sink_slew_limit]
+    }
+}
 
 # clock gate enables on the built tree, where a gate high in a branch sees its clock before the
 # registers that drive its enable
