@@ -8,7 +8,7 @@ X_DIR ?= $(CHECKS)/xcheck
 CHECK_TIMEOUT ?= 1200
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CELL_MODELS := $(CHECKS)/cells/liberty_cells.v $(CHECKS)/cells/physical_cells.v
+CELL_MODELS := $(CHECKS)/cells/liberty_cells.v $(CHECKS)/cells/physical_cells.v $(CHECKS)/cells/clock_gate.v
 NETLIST_MODELS := $(CELL_MODELS) tb/cells/icg_model.sv model/fakeregfile_128x64.sv model/fakeram_256x128.sv
 PHYSICAL_CELLS := TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10
 
@@ -21,6 +21,16 @@ $(CHECKS)/cells/liberty_cells.v: flow/settings.tcl
 	libraries=$$(echo 'source flow/settings.tcl; puts [join $$lib_files]' | tclsh) && \
 	test -n "$$libraries" && \
 	yosys -q -p "$$(printf 'read_liberty -ignore_miss_func %s; ' $$libraries) write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+# the tree stage sizes every clock gate to the cell that the back-end settings name, which has the
+# function of the bench's ICGx1 model
+$(CHECKS)/cells/clock_gate.v: tb/cells/icg_model.sv flow/backend_settings.tcl
+	@mkdir -p $(@D)
+	gate=$$(echo 'source flow/backend_settings.tcl; puts $$clock_gate' | tclsh) && test -n "$$gate" && \
+	if [ "$$gate" = ICGx1_ASAP7_75t_R ]; then : > $@.tmp; \
+	else sed "s/^module ICGx1_ASAP7_75t_R /module $$gate /" tb/cells/icg_model.sv > $@.tmp && \
+	    grep -q "^module $$gate " $@.tmp; fi
 	mv $@.tmp $@
 
 $(CHECKS)/cells/physical_cells.v:
