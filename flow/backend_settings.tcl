@@ -45,6 +45,7 @@ set clock_ndr_spacing {M5 *2 M6 *2}
 # options of the tool's own, such as the skew bound of its tree builder, come from the file that
 # BACKEND_HOOKS names, so these scripts keep to the commands that every such tool takes
 set cts_tool_options {}
+set eco_hold_tool_options {}
 if {[info exists ::env(BACKEND_HOOKS)] && $::env(BACKEND_HOOKS) ne ""} {
     source $::env(BACKEND_HOOKS)
 }

@@ -60,7 +60,7 @@ if {$before > 0} {
     global_route -start_incremental
     repair_design -case_ports
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
     set touched [route_changes $state eco_$round]
     puts "eco: $touched routed nets touched"
