@@ -483,7 +483,6 @@ module rds_context
           state <= S_START_STEP;
         end
 
-        // four forward steps give the line address of row 4, which mirrors row -4
         S_START_STEP: begin
           if (start_steps == 2'd3) begin
             state <= S_BAND;
@@ -626,6 +625,7 @@ module rds_context
           y0 <= '0;
         end
 
+        // four forward steps give the line address of row 4, which mirrors row -4
         S_START_STEP: begin
           line_addr <= step_addr;
           start_steps <= start_steps + 2'd1;
