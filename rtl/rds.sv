@@ -120,6 +120,7 @@ module rds
   ) u_cmd (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .cmd_tvalid(cmd_tvalid),
     .cmd_tready(cmd_tready),
     .cmd_tdata(cmd_tdata),
@@ -328,6 +329,7 @@ module rds
   rds_stitch u_stitch (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_data(pix_data),
@@ -400,6 +402,7 @@ module rds
   rds_isp_out u_isp_out (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .t_valid(t_valid),
     .t_ready(t_ready),
     .t_data(t_data),
