@@ -223,6 +223,7 @@ module rds_fetch
     end
   end
 
+  // the gate opens while the burst waits, because alloc settles late
   for (genvar i = 0; i < 2; i++) begin : g_ar_entry
     logic entry_write;
     logic entry_clock;
@@ -231,7 +232,7 @@ module rds_fetch
 
     rds_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(entry_write),
+      .enable(burst_valid && ar_write[i]),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -257,9 +258,10 @@ module rds_fetch
     end
   end
 
+  // opened while the queue holds a request, which keeps mem_arready off the gate
   rds_clock_gate u_ar_gate (
     .clk(clk),
-    .enable(ar_load || !rst_n),
+    .enable(ar_count != 2'd0 || !rst_n),
     .scan_en(scan_en),
     .gclk(ar_clock)
   );
@@ -338,19 +340,24 @@ module rds_fetch
   assign write_final = write_remaining == 5'd1;
 
   // a clock gate an ID
+  // alloc, write_go and release_go settle late, so the gate opens on register terms that
+  // contain them, and the registers load only on the exact terms
   for (genvar i = 0; i < IDS; i++) begin : g_id
     logic id_alloc;
     logic id_write;
     logic id_release;
+    logic id_open;
     logic id_clock;
 
     assign id_alloc = alloc && (alloc_id == 4'(i));
     assign id_write = write_go && (r_id == 4'(i));
     assign id_release = release_go && (release_id == 4'(i));
+    assign id_open = (burst_valid && alloc_id == 4'(i)) || (r_valid && r_id == 4'(i))
+                     || (id_done[i] && release_id == 4'(i));
 
     rds_clock_gate u_id_gate (
       .clk(clk),
-      .enable(id_alloc || id_write || id_release || !rst_n),
+      .enable(id_open || !rst_n),
       .scan_en(scan_en),
       .gclk(id_clock)
     );
@@ -458,6 +465,7 @@ module rds_fetch
     end
   end
 
+  // the gate opens while the burst waits, because alloc settles late
   for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
     logic entry_write;
     logic entry_clock;
@@ -466,7 +474,7 @@ module rds_fetch
 
     rds_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(entry_write),
+      .enable(burst_valid && !burst_second && row_write == 4'(i)),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
