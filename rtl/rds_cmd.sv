@@ -98,7 +98,7 @@ module rds_cmd
   assign decode_answer = (decode_state == D_WAIT) && ack_valid;
 
   // response queue
-  logic [63:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][63:0] queue;
   logic [2:0] queue_write;
   logic [2:0] queue_read;
   logic [3:0] queue_count;

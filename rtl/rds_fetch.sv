@@ -204,9 +204,9 @@ module rds_fetch
   // AR queue and output register
   logic [1:0] ar_write;
   logic [1:0] ar_read;
-  logic [39:5] ar_queue_addr [2];
-  logic [3:0] ar_queue_len [2];
-  logic [3:0] ar_queue_id [2];
+  logic [1:0][39:5] ar_queue_addr;
+  logic [1:0][3:0] ar_queue_len;
+  logic [1:0][3:0] ar_queue_id;
   logic ar_load;
 
   assign ar_load = (!mem_arvalid || mem_arready) && (ar_count != 2'd0);
@@ -320,13 +320,13 @@ module rds_fetch
   end
 
   // ID table; a beat for an ID with nothing left is dropped
-  logic [6:0] id_slot [IDS];
-  logic [4:0] id_remaining [IDS];
-  logic [4:0] id_len [IDS];
-  logic [2:0] id_ctx [IDS];
-  logic id_bad [IDS];
-  logic id_row_end [IDS];
-  logic id_done [IDS];
+  logic [IDS-1:0][6:0] id_slot;
+  logic [IDS-1:0][4:0] id_remaining;
+  logic [IDS-1:0][4:0] id_len;
+  logic [IDS-1:0][2:0] id_ctx;
+  logic [IDS-1:0] id_bad;
+  logic [IDS-1:0] id_row_end;
+  logic [IDS-1:0] id_done;
   logic [3:0] release_id;
 
   logic [6:0] write_slot;
@@ -454,8 +454,8 @@ module rds_fetch
 
   // row table: descriptor and beat count of each row in the ring
   logic [3:0] row_write;
-  row_desc_t row_table [ROWS];
-  logic [3:0] row_table_minus1 [ROWS];
+  row_desc_t [ROWS-1:0] row_table;
+  logic [ROWS-1:0][3:0] row_table_minus1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -528,7 +528,7 @@ module rds_fetch
   end
 
   // skid of registered macro words, one-hot pointers
-  logic [255:0] skid_data [SKID];
+  logic [SKID-1:0][255:0] skid_data;
   logic [SKID-1:0] skid_first;
   logic [SKID-1:0] skid_last;
   logic [SKID-1:0] skid_write;

@@ -60,7 +60,7 @@ module rds_isp_out
   assign in_entry[LIVE1] = '{data: l1_data, tid: TID_LIVE1, user: l1_user, last: l1_last};
 
   // two-entry queues
-  entry_t       queue [SOURCES][2];
+  entry_t [SOURCES-1:0][1:0] queue;
   logic [1:0]   write_ptr [SOURCES];
   logic [1:0]   read_ptr [SOURCES];
   logic [2:0]   empty;

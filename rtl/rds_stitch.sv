@@ -38,7 +38,7 @@ module rds_stitch
   // input queue
   // four entries let a row's first beat arrive about three beats before the
   // row goes out, which hides the overlap read of a middle column
-  entry_t     queue [DEPTH];
+  entry_t [DEPTH-1:0] queue;
   logic [1:0] write_ptr;
   logic [1:0] read_ptr;
   logic [2:0] level;
