@@ -87,6 +87,13 @@ from = ["core_rst_n", "cam_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the reset pins drive the logic directly during scan"
 
+# clock gates whose enable comes straight from a valid or ready pin
+[[crossing]]
+scheme = "other"
+from = ["cmd_tvalid", "mem_rvalid", "mem_arready", "live0_tvalid", "live1_tvalid"]
+modes = ["shift"]
+reason = "scan_en holds every clock gate open in shift, so the gates that these inputs enable in the functional mode pass the clock whatever the inputs do"
+
 [routing]
 top_layer = "M7"
 
