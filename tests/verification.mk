@@ -106,3 +106,5 @@ check-bench-checkers-fault: $(CHECKER_FAULT)/obj/Vrds_bench
 	else \
 	    echo "check-bench-checkers-fault: no reset checker error on the copy that keeps isp_tlast, see $$log"; exit 1; \
 	fi
+
+-include tests/survivors/survivors.mk

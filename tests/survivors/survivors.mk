@@ -1,0 +1,33 @@
+SURVIVORS := tests/survivors
+SURVIVOR_DIR := $(FORMAL_DIR)/survivors
+FIRST_COLUMN_SBY = $(SURVIVORS)/first_column/first_column.sby
+
+.PHONY: check-survivors check-survivors-fault
+
+# copies with a surviving mutant planted
+$(SURVIVOR_DIR)/first_column/rds_context_copy.sv: $(SURVIVORS)/first_column/mutant.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+# fault cases
+# the first-column edit with the other states clearing the flag
+$(SURVIVOR_DIR)/first_column_fault/rds_context_copy.sv: $(SURVIVORS)/first_column/value_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+SURVIVOR_COPIES := $(addprefix $(SURVIVOR_DIR)/,first_column/rds_context_copy.sv first_column_fault/rds_context_copy.sv)
+
+# each proof shows that its mutant changes no port of the unit, and each fault case that the same
+# harness finds a port that differs
+define survivor_proofs
+	$(call proof,$(FIRST_COLUMN_SBY),prove,survivor_first_column)
+endef
+
+define survivor_faults
+	$(call counterexample,$(FIRST_COLUMN_SBY),fault,survivor_first_column_fault,$(SURVIVORS)/first_column/first_column_harness.sv,desc\[0\] == desc\[1\])
+endef
+
+check-survivors: $(SURVIVOR_COPIES)
+	$(survivor_proofs)
+	$(survivor_faults)
+
+check-survivors-fault: $(SURVIVOR_COPIES)
+	$(survivor_faults)
