@@ -1,5 +1,5 @@
 CI_THREADS = 8
-CI_STEPS = ci-function check-formal check-ring-fault check-fetch-rate check-fetch-rate-fault \
+CI_STEPS = ci-function check-formal check-survivors check-ring-fault check-fetch-rate check-fetch-rate-fault \
 	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
 	ci-scan check-slot check-slot-fault
 
