@@ -4,7 +4,7 @@ FIRST_COLUMN_SBY = $(SURVIVORS)/first_column/first_column.sby
 ERROR_SYNC_SBY = $(SURVIVORS)/error_sync/error_sync.sby
 READ_PIN_SBY = $(SURVIVORS)/read_pin/read_pin.sby
 
-.PHONY: check-survivors check-survivors-fault check-column-bytes check-column-bytes-mutant
+.PHONY: check-survivors check-survivors-fault check-walker-columns check-walker-mutants
 
 # copies with a surviving mutant planted
 $(SURVIVOR_DIR)/first_column/rds_context_copy.sv: $(SURVIVORS)/first_column/mutant.sed rtl/rds_context.sv
@@ -48,56 +48,66 @@ define survivor_faults
 endef
 
 # the walker alone, checking each row's byte count and column flags against the column table
-COLUMN_BENCH := $(VERIFY_DIR)/column_bytes
-COLUMN_SOURCES := rtl/rds_pkg.sv rtl/rds_clock_gate.sv tb/cells/icg_model.sv $(SURVIVORS)/column_bytes/column_bytes_tb.sv
+WALKER_BENCH := $(VERIFY_DIR)/walker_columns
+WALKER_SOURCES := rtl/rds_pkg.sv rtl/rds_clock_gate.sv tb/cells/icg_model.sv $(SURVIVORS)/walker_columns/walker_columns_tb.sv
 
-$(COLUMN_BENCH)/mutant/rds_context.sv: $(SURVIVORS)/column_bytes/mutant.sed rtl/rds_context.sv
+# seed-3 survivors: col_bytes' S_COLUMN match inverted, and x0[15] stuck at 0 in x0_plus
+$(WALKER_BENCH)/column_bytes/rds_context.sv: $(SURVIVORS)/walker_columns/column_bytes.sed rtl/rds_context.sv
 	$(call edited_copy,$<,rtl/rds_context.sv,$@)
 
-# $(call column_build,CONTEXT_SOURCE,FOLDER)
-define column_build
+$(WALKER_BENCH)/x0_bit15/rds_context.sv: $(SURVIVORS)/walker_columns/x0_bit15.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+# $(call walker_build,CONTEXT_SOURCE,FOLDER)
+define walker_build
 	@mkdir -p $(2)
-	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module column_bytes_tb -j $(BENCH_JOBS) \
-	    --Mdir $(2)/obj $(COLUMN_SOURCES) $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module walker_columns_tb -j $(BENCH_JOBS) \
+	    --Mdir $(2)/obj $(WALKER_SOURCES) $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
 endef
 
-$(COLUMN_BENCH)/rtl/obj/Vcolumn_bytes_tb: $(COLUMN_SOURCES) rtl/rds_context.sv
-	$(call column_build,rtl/rds_context.sv,$(COLUMN_BENCH)/rtl)
+$(WALKER_BENCH)/rtl/obj/Vwalker_columns_tb: $(WALKER_SOURCES) rtl/rds_context.sv
+	$(call walker_build,rtl/rds_context.sv,$(WALKER_BENCH)/rtl)
 
-$(COLUMN_BENCH)/mutant/obj/Vcolumn_bytes_tb: $(COLUMN_SOURCES) $(COLUMN_BENCH)/mutant/rds_context.sv
-	$(call column_build,$(COLUMN_BENCH)/mutant/rds_context.sv,$(COLUMN_BENCH)/mutant)
+$(WALKER_BENCH)/%/obj/Vwalker_columns_tb: $(WALKER_SOURCES) $(WALKER_BENCH)/%/rds_context.sv
+	$(call walker_build,$(WALKER_BENCH)/$*/rds_context.sv,$(WALKER_BENCH)/$*)
 
 # a run passes only when its last line is BENCH PASS
-# $(call column_run,FOLDER)
-define column_run
-$(1)/obj/Vcolumn_bytes_tb > $(1)/run.log 2>&1; \
+# $(call walker_run,FOLDER)
+define walker_run
+$(1)/obj/Vwalker_columns_tb > $(1)/run.log 2>&1; \
 code=$$?; \
 last=$$(grep -v -e '^- ' $(1)/run.log | grep -v '^\s*$$' | tail -n 1); \
 test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/run.log
 endef
 
-check-column-bytes: $(COLUMN_BENCH)/rtl/obj/Vcolumn_bytes_tb
-	@if $(call column_run,$(COLUMN_BENCH)/rtl); then \
-	    grep '^width' $(COLUMN_BENCH)/rtl/run.log; echo "check-column-bytes: passed"; \
+# a copy with a mutant must fail with an error that matches PATTERN
+# $(call walker_mutant,NAME,PATTERN)
+define walker_mutant
+	@if $(call walker_run,$(WALKER_BENCH)/$(1)); then \
+	    echo "check-walker-mutants: the copy with $(1) passed, see $(WALKER_BENCH)/$(1)/run.log"; exit 1; \
+	fi; \
+	grep -m 3 'BENCH FAIL' $(WALKER_BENCH)/$(1)/run.log; \
+	grep -q '$(2)' $(WALKER_BENCH)/$(1)/run.log || \
+	    { echo "check-walker-mutants: no error '$(2)' with $(1), see $(WALKER_BENCH)/$(1)/run.log"; exit 1; }; \
+	echo "check-walker-mutants: the copy with $(1) failed as expected"
+endef
+
+check-walker-columns: $(WALKER_BENCH)/rtl/obj/Vwalker_columns_tb
+	@if $(call walker_run,$(WALKER_BENCH)/rtl); then \
+	    grep '^width' $(WALKER_BENCH)/rtl/run.log; echo "check-walker-columns: passed"; \
 	else \
-	    grep -m 5 -e 'BENCH FAIL' -e '%Error' $(COLUMN_BENCH)/rtl/run.log; \
-	    echo "check-column-bytes: failed, see $(COLUMN_BENCH)/rtl/run.log"; exit 1; \
+	    grep -m 5 -e 'BENCH FAIL' -e '%Error' $(WALKER_BENCH)/rtl/run.log; \
+	    echo "check-walker-columns: failed, see $(WALKER_BENCH)/rtl/run.log"; exit 1; \
 	fi
 
-# the survivor of the seed-3 draw, with the S_COLUMN match of col_bytes inverted, must fail on the
-# first row of a last column that follows a middle one
-check-column-bytes-mutant: $(COLUMN_BENCH)/mutant/obj/Vcolumn_bytes_tb
-	@if $(call column_run,$(COLUMN_BENCH)/mutant); then \
-	    echo "check-column-bytes-mutant: the copy with the mutant passed, see $(COLUMN_BENCH)/mutant/run.log"; exit 1; \
-	fi; \
-	grep -m 3 'BENCH FAIL' $(COLUMN_BENCH)/mutant/run.log; \
-	grep -q 'width 336 format 0 column 2 row 0: bytes 160' $(COLUMN_BENCH)/mutant/run.log || \
-	    { echo "check-column-bytes-mutant: no error on the last column's first row, see $(COLUMN_BENCH)/mutant/run.log"; exit 1; }; \
-	echo "check-column-bytes-mutant: the copy with the mutant failed as expected"
+# the first row of a last column after a middle one, and the column after x0 = 32,768
+check-walker-mutants: $(WALKER_BENCH)/column_bytes/obj/Vwalker_columns_tb $(WALKER_BENCH)/x0_bit15/obj/Vwalker_columns_tb
+	$(call walker_mutant,column_bytes,width 336 format 0 column 2 row 0: bytes 160)
+	$(call walker_mutant,x0_bit15,width 33024 format 2 column 257 row 0)
 
-check-survivors: $(SURVIVOR_COPIES) check-column-bytes check-column-bytes-mutant
+check-survivors: $(SURVIVOR_COPIES) check-walker-columns check-walker-mutants
 	$(survivor_proofs)
 	$(survivor_faults)
 
-check-survivors-fault: $(SURVIVOR_COPIES) check-column-bytes-mutant
+check-survivors-fault: $(SURVIVOR_COPIES) check-walker-mutants
 	$(survivor_faults)

@@ -1,4 +1,4 @@
-module column_bytes_tb;
+module walker_columns_tb;
 
   import rds_pkg::*;
 
@@ -212,6 +212,9 @@ module column_bytes_tb;
     run_job(392, PACK_RAW16);
     run_job(128, PACK_RAW16);
     run_job(256, PACK_RAW12);
+
+    // column starts from 32,768 on, which need bit 15 of x0
+    run_job(33024, PACK_RAW16);
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
