@@ -1,0 +1,113 @@
+SURVIVORS := tests/survivors
+SURVIVOR_DIR := $(FORMAL_DIR)/survivors
+FIRST_COLUMN_SBY = $(SURVIVORS)/first_column/first_column.sby
+ERROR_SYNC_SBY = $(SURVIVORS)/error_sync/error_sync.sby
+READ_PIN_SBY = $(SURVIVORS)/read_pin/read_pin.sby
+
+.PHONY: check-survivors check-survivors-fault check-walker-columns check-walker-mutants
+
+# copies with a surviving mutant planted
+$(SURVIVOR_DIR)/first_column/rds_context_copy.sv: $(SURVIVORS)/first_column/mutant.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+$(SURVIVOR_DIR)/error_sync/rds_live_copy.sv: $(SURVIVORS)/error_sync/mutant.sed rtl/rds_live.sv rtl/rds_sync.sv
+	$(call edited_copy,$<,rtl/rds_live.sv rtl/rds_sync.sv,$@)
+
+$(SURVIVOR_DIR)/read_pin/rds_live_copy.sv: $(SURVIVORS)/read_pin/mutant.sed rtl/rds_live.sv
+	$(call edited_copy,$<,rtl/rds_live.sv,$@)
+
+# fault cases
+# the first-column edit with the other states clearing the flag
+$(SURVIVOR_DIR)/first_column_fault/rds_context_copy.sv: $(SURVIVORS)/first_column/value_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+# a read side that leaves the cleared state three cycles sooner
+$(SURVIVOR_DIR)/error_sync_fault/rds_live.sv: $(SURVIVORS)/error_sync/settle_fault.sed rtl/rds_live.sv
+	$(call edited_copy,$<,rtl/rds_live.sv,$@)
+
+$(SURVIVOR_DIR)/error_sync_fault/rds_live_copy.sv: $(SURVIVORS)/error_sync/mutant.sed \
+		$(SURVIVOR_DIR)/error_sync_fault/rds_live.sv rtl/rds_sync.sv
+	$(call edited_copy,$<,$(SURVIVOR_DIR)/error_sync_fault/rds_live.sv rtl/rds_sync.sv,$@)
+
+SURVIVOR_COPIES := $(addprefix $(SURVIVOR_DIR)/,first_column/rds_context_copy.sv error_sync/rds_live_copy.sv \
+    read_pin/rds_live_copy.sv first_column_fault/rds_context_copy.sv error_sync_fault/rds_live.sv \
+    error_sync_fault/rds_live_copy.sv)
+
+# each proof shows that its mutant changes no port of the unit, and each fault case that the same
+# harness finds a port that differs
+define survivor_proofs
+	$(call proof,$(FIRST_COLUMN_SBY),prove,survivor_first_column)
+	$(call proof,$(ERROR_SYNC_SBY),prove,survivor_error_sync)
+	$(call proof,$(READ_PIN_SBY),prove,survivor_read_pin)
+endef
+
+define survivor_faults
+	$(call counterexample,$(FIRST_COLUMN_SBY),fault,survivor_first_column_fault,$(SURVIVORS)/first_column/first_column_harness.sv,desc\[0\] == desc\[1\])
+	$(call counterexample,$(ERROR_SYNC_SBY),fault,survivor_error_sync_fault,$(SURVIVORS)/error_sync/error_sync_harness.sv,live_err\[0\] == live_err\[1\])
+	$(call counterexample,$(READ_PIN_SBY),fault,survivor_read_pin_fault,$(SURVIVORS)/read_pin/read_pin_harness.sv,l_data\[0\] == l_data\[1\])
+endef
+
+# the walker alone, checking each row's byte count and column flags against the column table
+WALKER_BENCH := $(VERIFY_DIR)/walker_columns
+WALKER_SOURCES := rtl/rds_pkg.sv rtl/rds_clock_gate.sv tb/cells/icg_model.sv $(SURVIVORS)/walker_columns/walker_columns_tb.sv
+
+# seed-3 survivors: col_bytes' S_COLUMN match inverted, and x0[15] stuck at 0 in x0_plus
+$(WALKER_BENCH)/column_bytes/rds_context.sv: $(SURVIVORS)/walker_columns/column_bytes.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+$(WALKER_BENCH)/x0_bit15/rds_context.sv: $(SURVIVORS)/walker_columns/x0_bit15.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+# $(call walker_build,CONTEXT_SOURCE,FOLDER)
+define walker_build
+	@mkdir -p $(2)
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module walker_columns_tb -j $(BENCH_JOBS) \
+	    --Mdir $(2)/obj $(WALKER_SOURCES) $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+
+$(WALKER_BENCH)/rtl/obj/Vwalker_columns_tb: $(WALKER_SOURCES) rtl/rds_context.sv
+	$(call walker_build,rtl/rds_context.sv,$(WALKER_BENCH)/rtl)
+
+$(WALKER_BENCH)/%/obj/Vwalker_columns_tb: $(WALKER_SOURCES) $(WALKER_BENCH)/%/rds_context.sv
+	$(call walker_build,$(WALKER_BENCH)/$*/rds_context.sv,$(WALKER_BENCH)/$*)
+
+# a run passes only when its last line is BENCH PASS
+# $(call walker_run,FOLDER)
+define walker_run
+$(1)/obj/Vwalker_columns_tb > $(1)/run.log 2>&1; \
+code=$$?; \
+last=$$(grep -v -e '^- ' $(1)/run.log | grep -v '^\s*$$' | tail -n 1); \
+test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/run.log
+endef
+
+# a copy with a mutant must fail with an error that matches PATTERN
+# $(call walker_mutant,NAME,PATTERN)
+define walker_mutant
+	@if $(call walker_run,$(WALKER_BENCH)/$(1)); then \
+	    echo "check-walker-mutants: the copy with $(1) passed, see $(WALKER_BENCH)/$(1)/run.log"; exit 1; \
+	fi; \
+	grep -m 3 'BENCH FAIL' $(WALKER_BENCH)/$(1)/run.log; \
+	grep -q '$(2)' $(WALKER_BENCH)/$(1)/run.log || \
+	    { echo "check-walker-mutants: no error '$(2)' with $(1), see $(WALKER_BENCH)/$(1)/run.log"; exit 1; }; \
+	echo "check-walker-mutants: the copy with $(1) failed as expected"
+endef
+
+check-walker-columns: $(WALKER_BENCH)/rtl/obj/Vwalker_columns_tb
+	@if $(call walker_run,$(WALKER_BENCH)/rtl); then \
+	    grep '^width' $(WALKER_BENCH)/rtl/run.log; echo "check-walker-columns: passed"; \
+	else \
+	    grep -m 5 -e 'BENCH FAIL' -e '%Error' $(WALKER_BENCH)/rtl/run.log; \
+	    echo "check-walker-columns: failed, see $(WALKER_BENCH)/rtl/run.log"; exit 1; \
+	fi
+
+# the first row of a last column after a middle one, and the column after x0 = 32,768
+check-walker-mutants: $(WALKER_BENCH)/column_bytes/obj/Vwalker_columns_tb $(WALKER_BENCH)/x0_bit15/obj/Vwalker_columns_tb
+	$(call walker_mutant,column_bytes,width 336 format 0 column 2 row 0: bytes 160)
+	$(call walker_mutant,x0_bit15,width 33024 format 2 column 257 row 0)
+
+check-survivors: $(SURVIVOR_COPIES) check-walker-columns check-walker-mutants
+	$(survivor_proofs)
+	$(survivor_faults)
+
+check-survivors-fault: $(SURVIVOR_COPIES) check-walker-mutants
+	$(survivor_faults)
