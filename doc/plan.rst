@@ -521,7 +521,8 @@ by placement, and none ends on the first stage of a synchronizer. In test_mode
 the reset synchronizers are bypassed so that scan controls both resets, and
 scan_en enables every clock gate.
 
-Clock gates (ICGx1 through rds_clock_gate) drive every macro clock pin, each
+Clock gates (the kit's ICG behind rds_clock_gate, taken to ICGx2 by the
+layout) drive every macro clock pin, each
 enabled by that port's own access (write_go and read_go for the reorder macros,
 buffer_write and read_issue for the live macros, buffer_enable for the stitch
 macros). Register groups of at least 16 flops that hold their value in many
@@ -669,6 +670,79 @@ VSS    3.87%        2.71%                2.47%
 The block's 3% is counted from its own feed points. The parent's drop to those
 points adds to it and is budgeted at the parent level.
 
+Power
+=====
+
+Power is judged at TT on the bench's workload run, as sign-off computes it: the
+kit's Liberty power on the simulated activity, with the extracted parasitics,
+plus 1.5 mW for each register file and 3 mW for each RAM. The kit's macro
+views charge 1.345 pJ on every edge of every clock pin whatever the enables do,
+which is 2.52 mW a core_clk pin and 1.43 mW a cam_clk pin at 937.5 MHz. A
+compiled memory that gates its own clock would not draw most of that, so every
+power and drop figure is given with the macros' clock-pin share beside it and
+is an estimate.
+
+Release 2.0 takes 69.2 mW at 800 MHz and 76.7 mW at 937.5 MHz. The 7500 part
+takes the 6400 part's place in the subsystem's budget, so release 2.1 holds the
+7500 grade to 2.0's 6400 figures, and holds the 6400 grade's own figures where
+they were.
+
+=====================================================  ==============  ==============
+Target at TT on the workload                           6400 grade      7500 grade
+=====================================================  ==============  ==============
+Power (sign-off's power_mw), whole run, mW             at most 69.2    at most 69.2
+Standard-cell power (less the macros'), whole run, mW  at most 13.9    at most 13.9
+Static drop, each rail, whole run                      at most 2.563%  at most 2.6%
+Static drop, each rail, tile window                    at most 2.646%  at most 2.6%
+Static drop, each rail, contexts window                at most 2.532%  at most 2.6%
+=====================================================  ==============  ==============
+
+The sign-off configurations carry these as goals. The two windows are parts of
+the workload run, fixed in ns because its cycles are the same in every release:
+the tile window runs from the first ISP beat of the single-context job to the
+last beat of its eighth tile (527 to 12,789 ns at 800 MHz, 456 to 10,913 ns at
+937.5 MHz), and the contexts window from the first ISP beat of the all-context
+phase to its last (12,859 to 40,666 ns and 10,981 to 34,733 ns). The busiest of
+them, not the whole run, sets the drop that a parent adds to its own, since
+the run's idle stretches lower the average once the macros are gated.
+
+Release 2.0's power split into groups (run 17) put the macros' clock pins at
+41.1 of 76.7 mW at 937.5 MHz, the ungated registers' clock pins at 6.7 mW and
+the clock tree at 4.0 mW. Release 2.1 therefore gates the clocks where they do
+no work.
+
+- Macro clocks. Each macro clock pin has a gate of its own, enabled by that
+  pin's access: write_go and read_go for the reorder ring, buffer_write (which
+  includes the zero pad of an odd-word line) and read_issue for the live
+  macros, and buffer_enable for the stitch RAMs. A macro acts only under its
+  enables, so a stopped clock changes nothing at its ports. Events around the
+  access are not enough: a read gate on release_go opens where no read happens
+  and loses the reads of a row, a write gate on mem_rvalid loses a burst's last
+  beat, which write_go takes a cycle later, and a write gate on word_kept
+  misses the zero pad.
+- Register groups. Every queue, table and skid entry loads on its own gate,
+  enabled by its write, and the wide groups that hold their value in most
+  cycles load on gates of their own (see Test and clock gating). A gated group
+  keeps its load condition, so a gate that scan_en holds open changes nothing.
+  Gates that also clear a group at reset include the reset in their enable.
+- isp_tready reaches no gate enable. Its only same-cycle loads stay the output
+  register enables and the scheduler's pop, and isp_tdata stays on the free
+  clock.
+- The tree. Each macro gate is placed beside its macro's clock pin and sized
+  up to ICGx2 so that a buffer below it drives the pin within the 60 ps clock
+  slew at SS, and the tree builder balances it against the registers. Every
+  gate is the root of its branch, so the buffers below it stop with it, and
+  leaves take up to 40 registers within 45 um. The flow's clock report gives
+  each branch's insertion and skew against the ungated registers.
+- Sizing. After routing, cells whose paths keep more than 70 ps of setup at SS
+  move to a slower threshold or a smaller size. Release 2.0 signed off at
+  +81.6 ps at 937.5 MHz, and a loss of more than 20 ps against it needs its
+  cause in the run record.
+
+The drop's worst place in 2.0 lay at reorder macro 0, where the ring's clock
+pins draw in every cycle. With its pins gated the ring draws only on its writes
+and reads, about 0.53 of each a cycle while a single context tiles.
+
 Timing budget
 =============
 
@@ -686,8 +760,9 @@ Clock skew                                                   -30
 Logic and wire in one stage                                  about 1,000
 ===========================================================  ==========
 
-Clock trees bound skew to 30 ps, with the macros' clock pins on the register
-tree and clock wires on M5 and M6 at double spacing. Logic flops and clock
+Clock trees bound skew to 30 ps, with each macro's clock pin below its own
+gate and balanced against the registers, and clock wires on M5 and M6 at
+double spacing. Logic flops and clock
 buffers are LVT, other logic LVT or RVT, and SLVT is used only where slack
 needs it, within 32% of cells.
 
