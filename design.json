@@ -45,7 +45,7 @@
     }
   ],
   "bench": {
-    "top": "rds_bench",
+    "top": "rds_checked_bench",
     "files": [
       "model/fakeregfile_128x64.sv",
       "model/fakeram_256x128.sv",
@@ -56,7 +56,9 @@
       "tb/rds_tb_tests.sv",
       "tb/rds_tb.sv",
       "tests/bench/rds_reset_outputs.sv",
-      "tests/bench/rds_bench.sv"
+      "tests/bench/rds_bench.sv",
+      "tests/bench/rds_response_outputs.sv",
+      "tests/bench/rds_checked_bench.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",

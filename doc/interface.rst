@@ -365,7 +365,7 @@ Resets at the ports
 ==================  =============================================================  ========================================================================================
 Port group          In reset                                                       First transfer after release
 ==================  =============================================================  ========================================================================================
-cmd, cmd_rsp        tready and tvalid low                                          cmd_tready rises on the third or fourth core_clk edge after core_rst_n rises
+cmd, cmd_rsp        tready and tvalid low, cmd_rsp_tdata and cmd_rsp_tlast 0       cmd_tready rises on the third or fourth core_clk edge after core_rst_n rises
 Fabric              mem_arvalid, mem_rready low                                    mem_rready rises with cmd_tready, no burst until a START
 ISP                 isp_tvalid low, isp_tdata, isp_tid, isp_tuser and isp_tlast 0  next packet that the block has ready
 liveN (cam reset)   liveN_tready low                                               after the handshake, within 16 cam_clk cycles once the core side has finished its packet
@@ -373,7 +373,8 @@ liveN (core reset)  liveN_tready low                                            
 ==================  =============================================================  ========================================================================================
 
 A core reset ends every job without a response, returns every register to 0
-and clears cmd_irq and the time count. A packet on the ISP port is cut, and the
+and clears cmd_irq and the time count. cmd_rsp_tdata and cmd_rsp_tlast stay 0
+from the reset until the first response is offered. A packet on the ISP port is cut, and the
 ISP drops it too, since it shares core_rst_n as its ARESETn.
 
 A cam reset alone leaves jobs, commands and tile rows untouched. A live packet

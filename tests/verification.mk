@@ -81,30 +81,48 @@ check-ring-fault: $(RING_FAULT)/obj/Vrds_tb
 	    echo "check-ring-fault: no ring assertion on the copy without ring refusals, see $$log"; exit 1; \
 	fi
 
-# bench checkers' fault case: an ISP output register that keeps isp_tlast through a core reset
+# bench checkers' fault cases, each a bench on a copy of the RTL with one edited file: an ISP output
+# register that keeps isp_tlast through a core reset, and response queue entries that reset to a
+# nonzero word, which the response register shows before the first response
 CHECKER_FAULT := $(VERIFY_DIR)/checker_fault
 CHECKER_FAULT_RUN := +test=commands
+CHECKER_FAULT_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-$(CHECKER_FAULT)/rds_isp_out.sv: tests/bench/tlast_reset_fault.sed rtl/rds_isp_out.sv
+$(CHECKER_FAULT)/isp/rds_isp_out.sv: tests/bench/tlast_reset_fault.sed rtl/rds_isp_out.sv
 	$(call edited_copy,$<,rtl/rds_isp_out.sv,$@)
 
-$(CHECKER_FAULT)/files.f: design.json tb/bench.mk tests/verification.mk
-	@mkdir -p $(CHECKER_FAULT)
-	python3 -c 'import json; print("\n".join("$(filter-out rtl/rds_isp_out.sv,$(VERIFY_RTL)) $(CHECKER_FAULT)/rds_isp_out.sv $(BENCH_CELLS)".split() + json.load(open("design.json"))["bench"]["files"]))' > $@
+$(CHECKER_FAULT)/response/rds_cmd.sv: tests/bench/response_reset_fault.sed rtl/rds_cmd.sv
+	$(call edited_copy,$<,rtl/rds_cmd.sv,$@)
 
-$(CHECKER_FAULT)/obj/Vrds_bench: $(CHECKER_FAULT)/files.f $(CHECKER_FAULT)/rds_isp_out.sv $(VERIFY_RTL) $(BENCH_SOURCES) $(BENCH_CELLS)
-	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rds_bench -j $(BENCH_JOBS) \
-	    --Mdir $(CHECKER_FAULT)/obj -f $(CHECKER_FAULT)/files.f > $(CHECKER_FAULT)/build.log 2>&1 \
-	    || { tail -n 20 $(CHECKER_FAULT)/build.log; exit 1; }
+# $(call checker_fault_bench,CASE,EDITED_FILE)
+define checker_fault_bench
+$(CHECKER_FAULT)/$(1)/files.f: design.json tb/bench.mk tests/verification.mk
+	@mkdir -p $(CHECKER_FAULT)/$(1)
+	python3 -c 'import json; print("\n".join("$(filter-out rtl/$(2),$(VERIFY_RTL)) $(CHECKER_FAULT)/$(1)/$(2) $(BENCH_CELLS)".split() + json.load(open("design.json"))["bench"]["files"]))' > $$@
 
-check-bench-checkers-fault: $(CHECKER_FAULT)/obj/Vrds_bench
-	@log=$(CHECKER_FAULT)/commands.log; \
-	$(CHECKER_FAULT)/obj/Vrds_bench $(CHECKER_FAULT_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	grep -m 3 'reset_outputs:' $$log; \
-	if grep -q 'reset_outputs: ISP port' $$log; then \
-	    echo "check-bench-checkers-fault: the reset checker fails the copy that keeps isp_tlast, see $$log"; \
-	else \
-	    echo "check-bench-checkers-fault: no reset checker error on the copy that keeps isp_tlast, see $$log"; exit 1; \
-	fi
+$(CHECKER_FAULT)/$(1)/obj/Vbench: $(CHECKER_FAULT)/$(1)/files.f $(CHECKER_FAULT)/$(1)/$(2) $(VERIFY_RTL) $(BENCH_SOURCES) $(BENCH_CELLS)
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $(CHECKER_FAULT_TOP) -j $(BENCH_JOBS) \
+	    --prefix Vbench --Mdir $(CHECKER_FAULT)/$(1)/obj -f $(CHECKER_FAULT)/$(1)/files.f > $(CHECKER_FAULT)/$(1)/build.log 2>&1 \
+	    || { tail -n 20 $(CHECKER_FAULT)/$(1)/build.log; exit 1; }
+endef
+
+$(eval $(call checker_fault_bench,isp,rds_isp_out.sv))
+$(eval $(call checker_fault_bench,response,rds_cmd.sv))
+
+check-bench-checkers-fault: $(CHECKER_FAULT)/isp/obj/Vbench $(CHECKER_FAULT)/response/obj/Vbench
+	@status=0; \
+	for case in 'isp|reset_outputs: ISP port|the copy that keeps isp_tlast' \
+	            'response|response_outputs: cmd_rsp_tdata|the copy whose queue resets to a nonzero word'; do \
+	    name=$${case%%|*}; rest=$${case#*|}; message=$${rest%%|*}; what=$${rest#*|}; \
+	    log=$(CHECKER_FAULT)/$$name/commands.log; \
+	    $(CHECKER_FAULT)/$$name/obj/Vbench $(CHECKER_FAULT_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    grep -m 2 -e 'reset_outputs:' -e 'response_outputs:' $$log; \
+	    if grep -q "$$message" $$log; then \
+	        echo "check-bench-checkers-fault: a checker fails $$what, see $$log"; \
+	    else \
+	        echo "check-bench-checkers-fault: no checker error on $$what, see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 -include tests/survivors/survivors.mk
