@@ -90,7 +90,7 @@ reason = "test_mode bypasses both reset synchronizers, so the reset pins drive t
 # clock gates whose enable comes straight from a valid or ready pin
 [[crossing]]
 scheme = "other"
-from = ["cmd_tvalid", "mem_rvalid", "mem_arready", "live0_tvalid", "live1_tvalid"]
+from = ["cmd_tvalid", "mem_rvalid", "live0_tvalid", "live1_tvalid"]
 modes = ["shift"]
 reason = "scan_en holds every clock gate open in shift, so the gates that these inputs enable in the functional mode pass the clock whatever the inputs do"
 
