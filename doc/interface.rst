@@ -373,8 +373,9 @@ liveN (core reset)  liveN_tready low                                            
 ==================  =============================================================  ========================================================================================
 
 A core reset ends every job without a response, returns every register to 0
-and clears cmd_irq and the time count. cmd_rsp_tdata and cmd_rsp_tlast stay 0
-from the reset until the first response is offered. A packet on the ISP port is cut, and the
+and clears cmd_irq and the time count. While cmd_rsp_tvalid is low,
+cmd_rsp_tlast is 0 and cmd_rsp_tdata is 0 or repeats a word offered since the
+last core reset. A packet on the ISP port is cut, and the
 ISP drops it too, since it shares core_rst_n as its ARESETn.
 
 A cam reset alone leaves jobs, commands and tile rows untouched. A live packet

@@ -112,7 +112,7 @@ $(eval $(call checker_fault_bench,response,rds_cmd.sv))
 check-bench-checkers-fault: $(CHECKER_FAULT)/isp/obj/Vbench $(CHECKER_FAULT)/response/obj/Vbench
 	@status=0; \
 	for case in 'isp|reset_outputs: ISP port|the copy that keeps isp_tlast' \
-	            'response|response_outputs: cmd_rsp_tdata|the copy whose queue resets to a nonzero word'; do \
+	            'response|response_outputs: idle cmd_rsp_tdata|the copy whose queue resets to a nonzero word'; do \
 	    name=$${case%%|*}; rest=$${case#*|}; message=$${rest%%|*}; what=$${rest#*|}; \
 	    log=$(CHECKER_FAULT)/$$name/commands.log; \
 	    $(CHECKER_FAULT)/$$name/obj/Vbench $(CHECKER_FAULT_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \

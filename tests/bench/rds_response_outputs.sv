@@ -6,17 +6,21 @@ module rds_response_outputs (
   input logic        cmd_rsp_tlast
 );
 
-  // response data from a core reset to the first response
-  logic quiet = 1'b0;
+  // words offered since the last core reset
+  bit sent [logic [63:0]];
+  logic reset_seen = 1'b0;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n)
-      quiet <= 1'b1;
-    else if (cmd_rsp_tvalid)
-      quiet <= 1'b0;
-    if (core_rst_n && quiet && !cmd_rsp_tvalid && (cmd_rsp_tdata != '0 || cmd_rsp_tlast))
-      $error("response_outputs: cmd_rsp_tdata %h tlast %b before the first response after a core reset",
-             cmd_rsp_tdata, cmd_rsp_tlast);
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+      sent.delete();
+    end else if (reset_seen) begin
+      if (cmd_rsp_tvalid)
+        sent[cmd_rsp_tdata] = 1'b1;
+      else if (cmd_rsp_tlast || (cmd_rsp_tdata != '0 && !sent.exists(cmd_rsp_tdata)))
+        $error("response_outputs: idle cmd_rsp_tdata %h tlast %b is neither 0 nor a word sent since the core reset",
+               cmd_rsp_tdata, cmd_rsp_tlast);
+    end
   end
 
 endmodule
