@@ -120,6 +120,10 @@ signoff: final views views-readback signoff-checks
 	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-windows || status=1; \
+	$(MAKE) --no-print-directory power-breakdown \
+	    POWER_SIGNOFF="build/signoff/rds build/signoff/rds-7500 $(addprefix build/signoff/window-,$(SIGNOFF_WINDOWS))" || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-fault || status=1; \
+	$(MAKE) --no-print-directory power-idle || status=1; \
 	exit $$status
 
 # power and drop over the workload's busiest windows, four runs side by side on the same layout; the bench

@@ -272,3 +272,45 @@ on VDD against the 3% limit, the block's thinnest margin. Of the mutants that
 survive, a dropped propagate term in the adder of context 0's first_byte and
 x0[15] in the seed-3 draw need column starts and frame widths that no run of the
 locked bench reaches, and all twelve runs are taken.
+
+Release 2.1
+===========
+
+Release 2.1 implements 2.0's function in 2.0's slot with the clocks gated where
+they do no work, so that the 7500 grade stays within the 6400 part's power. The
+plan's section on power was reviewed once before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-P1
+     - Gate enables named after events miss their edges. A reorder read gate on release_go opens at the edge that moves release_end, where no read happens, and the nine reads of a RAW16 middle row return the previous word. A write gate on mem_rvalid loses the last beat of a burst that no other follows, because write_go takes the registered beat a cycle later. A live write gate on word_kept misses the zero pad of a 255-word line, and the ISP gets four stale pixels where the interface promises zeros.
+     - high
+     - Each macro clock pin's gate is enabled by that pin's own access net: write_go and read_go for the reorder ring, buffer_write (which includes the pad) and read_issue for the live macros, buffer_enable for the stitch RAMs.
+     - the gate proofs of ``make check-formal`` with these three enables as fault cases. The locked bench's workload and packing runs also fail the first two, but all twelve runs pass with the live write gate on word_kept, so only the proof's fault case covers the pad
+   * - DR-P2
+     - With the enable equal to the access net, a property that every access finds its gate open holds by construction, and it says nothing of the register gates.
+     - medium
+     - Each unit that gains a gate is proved equal at its ports, cycle for cycle and with the macro models in, to itself with every gate held open, as the context gate proof does.
+     - ``make check-formal``, in CI and in ``make signoff``
+   * - DR-P3
+     - 2.0 caught 26 of 30 mutants in the default draw against a bar of 26, an extra bench does not count at a release and the released bench's twelve runs are all taken, so one new mutant that the bench cannot see fails the release.
+     - high
+     - Gate enables are the access nets, so that their mutants add or lose accesses that the bench sees. The mutant check runs at the release's terms on the first gated RTL and at the freeze. Survivors that no port shows are proved so, and a checker that the design file's bench carries sees what only an idle output shows.
+     - the mutant runs on the first gated commit and at the freeze, ``make check-survivors``, ``make check-bench-checkers-fault``
+   * - DR-P4
+     - With gated macros the whole run's idle stretches lower the average current, so a drop target on the whole run could be met by idle time while the sustained tiling drop, which a parent adds to its own, is never shown.
+     - medium
+     - The drop is reported over the whole run and over the workload's busiest window, for 2.0 first and then for 2.1, and the 2.6% holds in the busiest window.
+     - run 17 and the release run's window configurations
+   * - DR-P5
+     - The kit's macro views charge 1.345 pJ on every clock edge whatever the enables do, and sign-off adds the specification's macro power on top, so nearly all of the 7.5 mW to recover could come from that charge alone.
+     - medium
+     - power_mw stays the target's measure, every power and drop figure carries the macro clock-pin share and is marked as an estimate, and a separate target holds the standard-cell power at 937.5 MHz to 2.0's 800 MHz figure (13.9 mW).
+     - ``make power-breakdown`` in each power run record
