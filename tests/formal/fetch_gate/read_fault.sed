@@ -1,0 +1,1 @@
+s/^    \.enable(read_go),$/    .enable(release_go),/

@@ -1,0 +1,1 @@
+s/^    \.enable(write_go),$/    .enable(mem_rvalid),/
