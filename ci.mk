@@ -1,5 +1,5 @@
 CI_THREADS = 8
-CI_STEPS = ci-function check-formal check-survivors check-ring-fault check-fetch-rate check-fetch-rate-fault \
+CI_STEPS = ci-function ci-formal check-survivors check-ring-fault check-fetch-rate check-fetch-rate-fault \
 	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
 	ci-scan check-slot check-slot-fault
 
@@ -7,6 +7,10 @@ CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | 
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
 
 .PHONY: ci $(CI_STEPS) power-sources
+
+# the three groups of proofs side by side
+ci-formal:
+	$(MAKE) --no-print-directory -j 3 check-formal
 
 # every step runs, so one failure does not hide the others
 ci:

@@ -188,19 +188,40 @@ define counterexample
 endef
 
 # CI runs the short proofs, each with the counterexample that its faulty input leads to
-define formal_proofs
+# the proofs and their fault cases in three groups of about the same length, which make -j runs
+# side by side; a fault case of a group follows its proof
+define formal_live_context
 	$(call proof,$(GATE_SBY),prove,context_gate)
 	$(call proof,$(GATE_SBY),line_reset,context_line_reset)
+	$(call proof,$(LIVE_SBY),prove,live_gate)
+	$(call counterexample,$(GATE_SBY),fault,context_gate_fault,$(GATE_PROOF)/context_gate_harness.sv,st_tiles|tiles_done|rows_in_flight)
+	$(call counterexample,$(RING_PHASE_SBY),fault,ring_check_phase_fault,$(RING_PHASE_PROOF)/ring_check_phase_harness.sv,pass)
+	$(call counterexample,$(LIVE_SBY),pad_fault,live_gate_pad_fault,$(LIVE_PROOF)/live_gate_harness.sv,l_data\[0\])
+endef
+
+define formal_fetch
+	$(call proof,$(FETCH_SBY),prove,fetch_gate)
+	$(call counterexample,$(FETCH_SBY),read_fault,fetch_gate_read_fault,$(FETCH_PROOF)/fetch_gate_harness.sv,beat_data\[0\])
+	$(call counterexample,$(FETCH_SBY),write_fault,fetch_gate_write_fault,$(FETCH_PROOF)/fetch_gate_harness.sv,beat_data\[0\])
+endef
+
+define formal_other
 	$(call proof,$(RING_PHASE_SBY),prove,ring_check_phase)
 	$(call proof,$(ORDER_SBY),prove,deadline_order)
 	$(call proof,$(ORDER_SBY),hold,deadline_hold)
 	$(call proof,$(SUM_SBY),prove,fast_sum)
-	$(call proof,$(FETCH_SBY),prove,fetch_gate)
-	$(call proof,$(LIVE_SBY),prove,live_gate)
 	$(call proof,$(STITCH_SBY),prove,stitch_gate)
 	$(call proof,$(UNPACK_SBY),prove,unpack_gate)
 	$(call proof,$(ISP_OUT_SBY),prove,isp_out_gate)
 	$(call proof,$(CMD_SBY),prove,cmd_gate)
+	$(call counterexample,$(ORDER_SBY),fault,deadline_order_fault,$(ORDER_PROOF)/deadline_order_harness.sv,desc_ready\[[01]\])
+	$(call counterexample,$(ORDER_SBY),stale,deadline_order_stale,$(ORDER_PROOF)/deadline_order_harness.sv,desc_ready ==)
+	$(call counterexample,$(ORDER_SBY),hold_fault,deadline_hold_fault,$(ORDER_PROOF)/deadline_hold_harness.sv,settled ==)
+	$(call counterexample,$(SUM_SBY),fault,fast_sum_fault,$(SUM_PROOF)/fast_sum_harness.sv,sum == expected)
+	$(call counterexample,$(STITCH_SBY),read_fault,stitch_gate_read_fault,$(STITCH_PROOF)/stitch_gate_harness.sv,t_data\[0\])
+	$(call counterexample,$(UNPACK_SBY),window_fault,unpack_gate_window_fault,$(UNPACK_PROOF)/unpack_gate_harness.sv,pix_data\[0\])
+	$(call counterexample,$(CMD_SBY),answer_fault,cmd_gate_answer_fault,$(CMD_PROOF)/cmd_gate_harness.sv,cmd_(irq|rsp_tdata)\[0\])
+	$(call counterexample,$(ISP_OUT_SBY),entry_fault,isp_out_gate_entry_fault,$(ISP_OUT_PROOF)/isp_out_gate_harness.sv,isp_t(data|id|user|last)\[0\])
 endef
 
 define formal_faults
@@ -224,9 +245,18 @@ define formal_long_faults
 	$(call counterexample,$(GATE_SBY),ring_fault,context_gate_ring_fault,$(GATE_PROOF)/context_gate_harness.sv,ack_valid)
 endef
 
-check-formal: $(FORMAL_COPIES)
-	$(formal_proofs)
-	$(formal_faults)
+.PHONY: formal-live-context formal-fetch formal-other
+
+check-formal: formal-live-context formal-fetch formal-other
+
+formal-live-context: $(FORMAL_COPIES)
+	$(formal_live_context)
+
+formal-fetch: $(FORMAL_COPIES)
+	$(formal_fetch)
+
+formal-other: $(FORMAL_COPIES)
+	$(formal_other)
 
 check-formal-fault: $(FORMAL_COPIES)
 	$(formal_faults)
