@@ -314,3 +314,19 @@ plan's section on power was reviewed once before the RTL changed.
      - medium
      - power_mw stays the target's measure, every power and drop figure carries the macro clock-pin share and is marked as an estimate, and a separate target holds the standard-cell power at 937.5 MHz to 2.0's 800 MHz figure (13.9 mW).
      - ``make power-breakdown`` in each power run record
+
+The landed 2.1 design was read for what its results did not show. The locked
+bench passes with the live write gate on word_kept, so only the live gate
+proof's fault case sees a lost zero pad. The first gated RTL held each queue
+and table entry in an unpacked array written on a gate of its own, which
+Yosys reads as a memory with a write clock for each entry: the sign-off
+command's RTL check could not map it and its mutant analysis proved nothing
+equivalent, until the arrays were packed. The response queue's entries reset
+to 0 and show on cmd_rsp_tdata while no response is offered, which no output
+check of the locked bench looks at, so a checker beside it holds idle response
+data to 0 or a word already offered, as the interface now states. A macro read
+enable held high behind its gate changes no port and is proved so, but the
+sign-off command still counts it as a survivor. The fetch engine's ID, row and
+AR entry gates open on register terms that contain their load conditions,
+since the exact enables reached the gates late, so those entries still clock
+while a burst waits.
