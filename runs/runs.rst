@@ -27,6 +27,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 16   727b712  whole and release, PASS  +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
 17   727b712  power and drop by group  +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
 18   46bc330  whole sign-off, FAIL     +78.8   0        +14.4  0         0    57,433  8,426  62.0 %
+19   630c77a  mutants, PASS            n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -45,4 +46,5 @@ in both grades; from run 14 on WNS is at 1,066.6 ps, and run 16's is +140.3 ps a
 ``runs/signoff.csv`` holds run 16's figures for ``rds`` and ``rds-7500``, and 1.1's for ``rds-eco1``. Run 17 splits
 run 16's power into groups at both grades and over the workload's two busiest windows, which is
 release 2.1's work list. Run 18 is the first
-gated layout, signed off at 937.5 MHz only.
+gated layout, signed off at 937.5 MHz only. Run 19 holds the
+mutant checks of the gated RTL, on the first gated commit and at the freeze.
