@@ -3,8 +3,10 @@ SURVIVOR_DIR := $(FORMAL_DIR)/survivors
 FIRST_COLUMN_SBY = $(SURVIVORS)/first_column/first_column.sby
 ERROR_SYNC_SBY = $(SURVIVORS)/error_sync/error_sync.sby
 READ_PIN_SBY = $(SURVIVORS)/read_pin/read_pin.sby
+COLUMN_FLAG_SBY = $(SURVIVORS)/column_flag/column_flag.sby
 
-.PHONY: check-survivors check-survivors-fault check-walker-columns check-walker-mutants
+.PHONY: check-survivors check-survivors-fault check-walker-columns check-walker-mutants check-column-flag \
+    check-column-flag-fault
 
 # copies with a surviving mutant planted
 $(SURVIVOR_DIR)/first_column/rds_context_copy.sv: $(SURVIVORS)/first_column/mutant.sed rtl/rds_context.sv
@@ -15,6 +17,9 @@ $(SURVIVOR_DIR)/error_sync/rds_live_copy.sv: $(SURVIVORS)/error_sync/mutant.sed 
 
 $(SURVIVOR_DIR)/read_pin/rds_live_copy.sv: $(SURVIVORS)/read_pin/mutant.sed rtl/rds_live.sv
 	$(call edited_copy,$<,rtl/rds_live.sv,$@)
+
+$(SURVIVOR_DIR)/column_flag/rds_context_copy.sv: $(SURVIVORS)/column_flag/mutant.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
 
 # fault cases
 # the first-column edit with the other states clearing the flag
@@ -29,9 +34,13 @@ $(SURVIVOR_DIR)/error_sync_fault/rds_live_copy.sv: $(SURVIVORS)/error_sync/mutan
 		$(SURVIVOR_DIR)/error_sync_fault/rds_live.sv rtl/rds_sync.sv
 	$(call edited_copy,$<,$(SURVIVOR_DIR)/error_sync_fault/rds_live.sv rtl/rds_sync.sv,$@)
 
+# the row-flag edit with the flag taken from the current column
+$(SURVIVOR_DIR)/column_flag_fault/rds_context_copy.sv: $(SURVIVORS)/column_flag/x0_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
 SURVIVOR_COPIES := $(addprefix $(SURVIVOR_DIR)/,first_column/rds_context_copy.sv error_sync/rds_live_copy.sv \
     read_pin/rds_live_copy.sv first_column_fault/rds_context_copy.sv error_sync_fault/rds_live.sv \
-    error_sync_fault/rds_live_copy.sv)
+    error_sync_fault/rds_live_copy.sv column_flag/rds_context_copy.sv column_flag_fault/rds_context_copy.sv)
 
 # each proof shows that its mutant changes no port of the unit, and each fault case that the same
 # harness finds a port that differs
@@ -39,12 +48,14 @@ define survivor_proofs
 	$(call proof,$(FIRST_COLUMN_SBY),prove,survivor_first_column)
 	$(call proof,$(ERROR_SYNC_SBY),prove,survivor_error_sync)
 	$(call proof,$(READ_PIN_SBY),prove,survivor_read_pin)
+	$(call proof,$(COLUMN_FLAG_SBY),prove,survivor_column_flag)
 endef
 
 define survivor_faults
 	$(call counterexample,$(FIRST_COLUMN_SBY),fault,survivor_first_column_fault,$(SURVIVORS)/first_column/first_column_harness.sv,desc\[0\] == desc\[1\])
 	$(call counterexample,$(ERROR_SYNC_SBY),fault,survivor_error_sync_fault,$(SURVIVORS)/error_sync/error_sync_harness.sv,live_err\[0\] == live_err\[1\])
 	$(call counterexample,$(READ_PIN_SBY),fault,survivor_read_pin_fault,$(SURVIVORS)/read_pin/read_pin_harness.sv,l_data\[0\] == l_data\[1\])
+	$(call counterexample,$(COLUMN_FLAG_SBY),fault,survivor_column_flag_fault,$(SURVIVORS)/column_flag/column_flag_harness.sv,desc\[0\] == desc\[1\])
 endef
 
 # the walker alone, checking each row's byte count and column flags against the column table
@@ -104,6 +115,13 @@ check-walker-columns: $(WALKER_BENCH)/rtl/obj/Vwalker_columns_tb
 check-walker-mutants: $(WALKER_BENCH)/column_bytes/obj/Vwalker_columns_tb $(WALKER_BENCH)/x0_bit15/obj/Vwalker_columns_tb
 	$(call walker_mutant,column_bytes,width 336 format 0 column 2 row 0: bytes 160)
 	$(call walker_mutant,x0_bit15,width 33024 format 2 column 257 row 0)
+
+# the row-flag survivor alone
+check-column-flag: $(SURVIVOR_DIR)/column_flag/rds_context_copy.sv
+	$(call proof,$(COLUMN_FLAG_SBY),prove,survivor_column_flag)
+
+check-column-flag-fault: $(SURVIVOR_DIR)/column_flag_fault/rds_context_copy.sv
+	$(call counterexample,$(COLUMN_FLAG_SBY),fault,survivor_column_flag_fault,$(SURVIVORS)/column_flag/column_flag_harness.sv,desc\[0\] == desc\[1\])
 
 check-survivors: $(SURVIVOR_COPIES) check-walker-columns check-walker-mutants
 	$(survivor_proofs)
