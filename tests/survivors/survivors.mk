@@ -129,3 +129,57 @@ check-survivors: $(SURVIVOR_COPIES) check-walker-columns check-walker-mutants
 
 check-survivors-fault: $(SURVIVOR_COPIES) check-walker-mutants
 	$(survivor_faults)
+
+# the fetch engine alone across a core reset that leaves ID 5 complete and unreleased
+FETCH_RESET_BENCH := $(VERIFY_DIR)/fetch_id_reset
+FETCH_RESET_SOURCES := rtl/rds_pkg.sv rtl/rds_clock_gate.sv rtl/rds_regfile_128x64.sv model/fakeregfile_128x64.sv \
+    tb/cells/icg_model.sv $(SURVIVORS)/fetch_id_reset/id_reset_tb.sv
+
+# seed-3 survivor: ID 5's gate enable without the reset term
+$(FETCH_RESET_BENCH)/id5_reset/rds_fetch.sv: $(SURVIVORS)/fetch_id_reset/id5_reset.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+# $(call fetch_reset_build,FETCH_SOURCE,FOLDER)
+define fetch_reset_build
+	@mkdir -p $(2)
+	$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module id_reset_tb -j $(BENCH_JOBS) \
+	    --Mdir $(2)/obj $(FETCH_RESET_SOURCES) $(1) > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+
+$(FETCH_RESET_BENCH)/rtl/obj/Vid_reset_tb: $(FETCH_RESET_SOURCES) rtl/rds_fetch.sv
+	$(call fetch_reset_build,rtl/rds_fetch.sv,$(FETCH_RESET_BENCH)/rtl)
+
+$(FETCH_RESET_BENCH)/id5_reset/obj/Vid_reset_tb: $(FETCH_RESET_SOURCES) $(FETCH_RESET_BENCH)/id5_reset/rds_fetch.sv
+	$(call fetch_reset_build,$(FETCH_RESET_BENCH)/id5_reset/rds_fetch.sv,$(FETCH_RESET_BENCH)/id5_reset)
+
+# a run passes only when its last line is BENCH PASS
+# $(call fetch_reset_run,FOLDER)
+define fetch_reset_run
+$(1)/obj/Vid_reset_tb > $(1)/run.log 2>&1; \
+code=$$?; \
+last=$$(grep -v -e '^- ' $(1)/run.log | grep -v '^\s*$$' | tail -n 1); \
+test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/run.log
+endef
+
+.PHONY: check-fetch-id-reset check-fetch-id-reset-mutant
+
+check-survivors: check-fetch-id-reset check-fetch-id-reset-mutant
+check-survivors-fault: check-fetch-id-reset-mutant
+
+check-fetch-id-reset: $(FETCH_RESET_BENCH)/rtl/obj/Vid_reset_tb
+	@if $(call fetch_reset_run,$(FETCH_RESET_BENCH)/rtl); then \
+	    grep -e '^first job' -e '^second job' $(FETCH_RESET_BENCH)/rtl/run.log; echo "check-fetch-id-reset: passed"; \
+	else \
+	    grep -m 5 -e 'BENCH FAIL' -e '%Error' $(FETCH_RESET_BENCH)/rtl/run.log; \
+	    echo "check-fetch-id-reset: failed, see $(FETCH_RESET_BENCH)/rtl/run.log"; exit 1; \
+	fi
+
+# the copy releases the reused ID 5 on its stale done flag, before its beats arrive
+check-fetch-id-reset-mutant: $(FETCH_RESET_BENCH)/id5_reset/obj/Vid_reset_tb
+	@if $(call fetch_reset_run,$(FETCH_RESET_BENCH)/id5_reset); then \
+	    echo "check-fetch-id-reset-mutant: the copy passed, see $(FETCH_RESET_BENCH)/id5_reset/run.log"; exit 1; \
+	fi; \
+	grep -m 3 'BENCH FAIL' $(FETCH_RESET_BENCH)/id5_reset/run.log; \
+	grep -q 'BENCH FAIL .*row 5 beat 0 .*expected' $(FETCH_RESET_BENCH)/id5_reset/run.log || \
+	    { echo "check-fetch-id-reset-mutant: no data error on row 5, see $(FETCH_RESET_BENCH)/id5_reset/run.log"; exit 1; }; \
+	echo "check-fetch-id-reset-mutant: the copy failed as expected"
