@@ -57,5 +57,12 @@ order proof covers deadline bit 39 at full width, and the ring checker's phase b
 line_bytes bit 11 are proved invisible by ``make check-formal``. The walker unit test catches
 x0[15] (a frame of 33,024 pixels) and the col_bytes survivor (RAW10 widths of 80 or 104 modulo
 128), which no locked run reaches. The first_byte term shows only at column starts that no
-locked run reaches. Survivors 22 and 98 of seed 3 are new and are analysed in the README's open
-items.
+locked run reaches. Seed 3's two new survivors were analysed afterwards. Survivor 98 (the last-row match inverted
+in context 3's at_first_column update) writes the same flag, since the flag's sources hold still
+through a tile and it is read only when the context leaves S_COLUMN; ``make check-column-flag``
+proves it by k-induction, with a fault case that takes the flag from x0. Survivor 22 (ID 5's gate
+shut during a core reset) is visible: a reset while ID 5's burst is complete but waits behind an
+earlier ID leaves its done flag set, so a reused ID 5 is released before its beats arrive and the
+row carries the old job's data. No locked run holds an ID back across a reset, so only the fetch
+engine's unit test in tests/survivors (``make check-fetch-id-reset``, whose mutant copy fails)
+catches it; at a release it stays a survivor.
