@@ -1,12 +1,29 @@
 set passed 0
 set missed 0
 
+# misses that signoff/pending lists under floorplan-NAME are printed as open and do not fail the check
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file readable $pending_file]} {
+    set channel [open $pending_file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(floorplan-\S+)\s+(.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $channel
+}
+set open_keys {}
+
 proc item {ok name text} {
-    global passed missed
+    global passed missed pending open_keys
     set text [string map {\\ {}} $text]
     if {$ok} {
         incr passed
         puts [format "PASS  %-20s %s" $name $text]
+    } elseif {[dict exists $pending floorplan-$name]} {
+        lappend open_keys floorplan-$name
+        puts [format "OPEN  %-20s %s (pending: %s)" $name $text [dict get $pending floorplan-$name]]
     } else {
         incr missed
         puts [format "MISS  %-20s %s" $name $text]
@@ -525,5 +542,12 @@ set swire_layers [lsort -unique $swire_layers]
 item [expr {[llength [lsearch -all -inline -regexp $swire_layers {^(M8|M9|V7|V8)$}]] == 0}] grid_layers \
     "power grid on [expr {$swire_layers eq "" ? "no layer" : $swire_layers}]"
 
-puts "floorplan check: $passed passed, $missed missed"
+foreach key [dict keys $pending] {
+    if {[lsearch -exact $open_keys $key] < 0} {
+        incr missed
+        puts [format "MISS  %-20s %s" pending "$pending_file lists $key, under which nothing misses"]
+    }
+}
+
+puts "floorplan check: $passed passed, [llength $open_keys] open, $missed missed"
 exit [expr {$missed == 0 ? 0 : 1}]
