@@ -238,8 +238,8 @@ Outline and pins
 
 The outline is 191.592 x 121.5 um. Its pins lie on the edges as below, on the
 block's own tracks, each 0.024 um wide and reaching 0.084 um into the block.
-Release 2.0 keeps release 1.1's outline, pins, macro places and supply straps,
-so the parent's floorplan and grid serve both.
+Releases 2.0 and 2.1 keep release 1.1's outline, pins, macro places and supply
+straps, so the parent's floorplan and grid serve all three.
 
 =====  =====  =====  ==========================================================================================
 Side   Layer  Pins   Ports
@@ -298,17 +298,21 @@ the parent's tree must clock its port registers at that arrival. The
 read-back gives these insertion delays from the clock pins, as the midpoint of
 the early and late arrival with the SDC's 5% derate. They are the same in both
 grades, and the mean at each corner is the latency of the reference register
-that sign-off reports. The figures are those of release 2.0's final layout.
+that sign-off reports. The figures are those of release 2.1's final layout.
+They are about 48 ps later than release 2.0's (248.5 ps for core_clk and 101.8
+ps for cam_clk at SS), because nearly every register and every macro now sits
+below a clock gate, so a parent tree balanced to 2.0 must clock its port
+registers that much later.
 
 =========  ======  =========  ==============  =========  ==============
 Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
 =========  ======  =========  ==============  =========  ==============
-core_clk   SS      10,436     239.5 to 259.1  248.5      248.1 to 261.5
-core_clk   TT      10,436     175.6 to 193.2  182.4      182.5 to 194.8
-core_clk   FF      10,436     137.7 to 156.2  145.2      145.5 to 157.4
-cam_clk    SS      420        98.6 to 107.6   101.8
-cam_clk    TT      420        72.7 to 79.5    75.5
-cam_clk    FF      420        58.0 to 64.0    60.8
+core_clk   SS      10,436     285.6 to 308.0  296.7      290.0 to 305.6
+core_clk   TT      10,436     207.6 to 228.5  218.4      214.7 to 223.6
+core_clk   FF      10,436     162.4 to 183.7  173.8      171.1 to 176.7
+cam_clk    SS      420        146.1 to 153.3  150.7
+cam_clk    TT      420        107.1 to 112.5  110.1
+cam_clk    FF      420        84.5 to 89.7    87.3
 =========  ======  =========  ==============  =========  ==============
 
 Inputs are timed as driven by BUFx2_ASAP7_75t_R, and outputs into 10 fF on
@@ -410,7 +414,7 @@ whether it holds the complement of the bit shifted in and whether scan_out
 shows the complement of its state. It is traced in the final layout from each
 scan_in pin through SI and QN to its scan_out pin, with every scan flop's SE
 driven from scan_en, so a layout changed by an ECO is described as it stands.
-The chains of release 2.0's layout are these.
+The chains of release 2.1's layout are these, as in release 2.0.
 
 ======  ===========  ============  ========  =====  =================
 Chains  Input        Output        Clock     Flops  scan_out inverted
