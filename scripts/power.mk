@@ -64,7 +64,7 @@ power-breakdown-fault: scripts/power_breakdown.py
 	echo "power-breakdown-fault: the lost group and the missing file were refused as expected"
 
 # idle power: the netlist through both resets, then every input idle; the activity of the window
-# alone, on each sign-off folder's libraries, parasitics and port loads at its own period
+# alone, on each sign-off folder's libraries, parasitics and port loads at its configuration's functional period
 IDLE_SIGNOFF ?= build/signoff/rds build/signoff/rds-7500
 POWER_NETLIST ?= build/rds/final.v
 IDLE_WINDOW_NS ?= 1000
@@ -77,8 +77,9 @@ power-idle: tests/power/idle_tb.sv scripts/power_split.tcl scripts/power_breakdo
 	for folder in $(IDLE_SIGNOFF); do \
 	    name=$$(basename $$folder); \
 	    out=$(POWER_DIR)/idle-$$name; \
-	    period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["period_core_clk_ns"])' $$folder/report.json) || \
-	        { echo "power-idle: no core_clk period in $$folder/report.json"; status=1; continue; }; \
+	    period=$$(python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; print([float(m["vars"]["CORE_PERIOD_PS"]) for m in modes if m["name"] == "func"][0] / 1e3)' \
+	        $(call power_config,$$folder)) || \
+	        { echo "power-idle: no functional core_clk period in the configuration of $$folder"; status=1; continue; }; \
 	    rm -rf $$out; mkdir -p $$out; \
 	    echo "power-idle: $(POWER_NETLIST) at $$period ns, $(IDLE_CYCLES) cycles from $(IDLE_WINDOW_NS) ns"; \
 	    sim=0; \

@@ -245,13 +245,12 @@ def main():
     if signoff_dir:
         reference = figures["power_mw"]
         reference_label = "sign-off power_mw"
-        period = figures.get("period_core_clk_ns")
-        if period is None:
-            # a run of the power checks alone gives no period, so the mode's own is taken
-            modes = [mode for mode in config.get("mode", []) if mode.get("name") == window.get("mode", "func")]
-            if not modes or "CORE_PERIOD_PS" not in modes[0].get("vars", {}):
-                cannot_run(f"neither {report_path} nor {config_path} gives the core_clk period")
-            period = number(modes[0]["vars"]["CORE_PERIOD_PS"], config_path) / 1e3
+        # the power mode's own period; the report's period figure is that of the last mode timed,
+        # which in a whole run is the shift mode's
+        modes = [mode for mode in config.get("mode", []) if mode.get("name") == window.get("mode", "func")]
+        if not modes or "CORE_PERIOD_PS" not in modes[0].get("vars", {}):
+            cannot_run(f"{config_path} gives no core_clk period for the power mode")
+        period = number(modes[0]["vars"]["CORE_PERIOD_PS"], config_path) / 1e3
         if "from_ns" in window:
             span = f"window {window['from_ns']} to {window.get('to_ns', 'end')} ns"
         else:
