@@ -427,23 +427,51 @@ Chains  Input        Output        Clock     Flops  scan_out inverted
 Power and IR drop
 -----------------
 
-Both figures are estimates, because the macros have typical timing and power
-views only and no layout. On the workload test of the testbench at TT, run 16
-gave 69.2 mW at 800 MHz (55.3 mW in the macros) and 76.7 mW at 937.5 MHz
-(60.5 mW in the macros). The static IR drop from ideal supplies at the feed
-points, against the specification's 3% for each rail, was:
+Every figure below is an estimate, because the macros have typical timing and
+power views only and no layout. The macros' views charge a fixed energy on
+every edge of every clock pin, so each figure is given with that clock-pin
+share beside it, and the macros' own clock gating in silicon would lower it.
+Power is at TT on the workload test of the testbench, as the sign-off command
+computes it, with 1.5 mW added for each register file and 3 mW for each RAM.
+The tile window is the single-context tiling phase and the contexts window the
+phase with every context and both live inputs (see the plan, section Power).
+The figures are those of run 20, the release's layout.
 
-=====  =========  =======  =======  ==============================================
-Grade  Power      VDD      VSS      Worst place
-=====  =========  =======  =======  ==============================================
-6400   69.2 mW    2.56%    2.44%    VDD between reorder 0 and 1 under the mem_r
-                                    port buffers, VSS at reorder 0
-7500   76.7 mW    2.92%    2.76%    the same places
-=====  =========  =======  =======  ==============================================
+======  ===============  ==========  ===============  ===========  =========  =========
+Grade   Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
+======  ===============  ==========  ===============  ===========  =========  =========
+6400    whole run        32.6        6.1              7.0          1.27%      1.26%
+6400    tile             37.3        9.1              8.7          1.66%      1.59%
+6400    contexts         30.7        4.9              6.4          1.15%      1.14%
+7500    whole run        34.8        7.2              8.2          1.40%      1.37%
+7500    tile             40.4        10.7             10.1         1.86%      1.75%
+7500    contexts         32.6        5.8              7.4          1.26%      1.23%
+======  ===============  ==========  ===============  ===========  =========  =========
 
-A parent that runs the block at 937.5 MHz has 0.08 point of the rail's drop to
-spare at the block's worst place, so its own drop to the feed points is the
-figure to watch.
+Idle, with both clocks running, no job and no live traffic, the block takes
+21.6 mW at 800 MHz and 22.0 mW at 937.5 MHz, of which 19.3 mW are the macros'
+fixed power and leakage in their views and none their clock pins, which stay
+stopped (``make power-idle``, 4,000 idle cycles after both resets). The worst drop of both rails lies
+beside reorder macro 0, VDD 2.3 um from it at (108.0, 117.5) um and VSS on
+its own supply terminals, where the ring's clock pins and the fabric return
+draw. The drop is counted from the block's own feed points, so a
+parent's drop to them adds to it; at 937.5 MHz the busiest window leaves
+1.14 points of the 3% to the parent.
+
+Clock gates
+-----------
+
+The block gates its own clocks: 103 clock gates (ICGx2 cells), 18 of them on
+the macros' clock pins, each enabled by that macro port's access, and the rest
+on register groups; 9,612 of 10,856 registers are on a gated branch. Every gate is
+inside the block's tree, which balances the gated branches against the ungated
+registers, so a parent's tree sees only the clock pins core_clk and cam_clk
+with the insertion given under Port budgets, and builds nothing inside the
+block. In shift mode scan_en holds every gate open. The Liberty models carry
+no power, so a parent's power analysis takes the block's power from the table
+above, or from its own simulation of the netlist with the SPEF; a
+vectorless analysis that gives every gated clock the activity of its root
+clock overestimates the block's clock power by about the idle saving.
 
 Read-back
 ---------
@@ -466,33 +494,33 @@ It first refuses an SDC that reads an environment variable, sources a file or
 calls at_mean_arrival or mean_clock_arrival, and an SDC that does all four
 must be refused in this way.
 
-The read-back of release 2.0's final layout in both grades agrees with the
+The read-back of release 2.1's final layout in both grades agrees with the
 sign-off runs of both configurations, rds and rds-7500, on the same layout
-(run 16) for the worst setup and hold slack at every mode and corner.
+(run 20) for the worst setup and hold slack at every mode and corner.
 
 =====  =====  ======  ================  ===============  ===============  ==============
 Grade  Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
 =====  =====  ======  ================  ===============  ===============  ==============
-6400   func   SS      140.3 ps          140.3 ps         32.6 ps          32.6 ps
-6400   func   TT      213.0 ps          213.0 ps         28.4 ps          28.4 ps
-6400   func   FF      251.0 ps          251.0 ps         17.6 ps          17.6 ps
-6400   shift  SS      230.6 ps          230.6 ps         32.6 ps          32.6 ps
-6400   shift  TT      501.9 ps          501.9 ps         28.4 ps          28.4 ps
-6400   shift  FF      637.7 ps          637.7 ps         17.6 ps          17.6 ps
-7500   func   SS      81.6 ps           81.6 ps          32.6 ps          32.6 ps
-7500   func   TT      154.3 ps          154.3 ps         28.4 ps          28.4 ps
-7500   func   FF      192.4 ps          192.4 ps         17.6 ps          17.6 ps
-7500   shift  SS      230.6 ps          230.6 ps         32.6 ps          32.6 ps
-7500   shift  TT      501.9 ps          501.9 ps         28.4 ps          28.4 ps
-7500   shift  FF      637.7 ps          637.7 ps         17.6 ps          17.6 ps
+6400   func   SS      142.8 ps          142.8 ps         33.5 ps          33.5 ps
+6400   func   TT      211.1 ps          211.1 ps         24.8 ps          24.8 ps
+6400   func   FF      250.5 ps          250.5 ps         12.1 ps          12.1 ps
+6400   shift  SS      90.0 ps           90.0 ps          33.5 ps          33.5 ps
+6400   shift  TT      411.6 ps          411.6 ps         24.8 ps          24.8 ps
+6400   shift  FF      580.0 ps          580.0 ps         12.1 ps          12.1 ps
+7500   func   SS      84.1 ps           84.1 ps          33.5 ps          33.5 ps
+7500   func   TT      152.4 ps          152.4 ps         24.8 ps          24.8 ps
+7500   func   FF      191.8 ps          191.8 ps         12.1 ps          12.1 ps
+7500   shift  SS      90.0 ps           90.0 ps          33.5 ps          33.5 ps
+7500   shift  TT      411.6 ps          411.6 ps         24.8 ps          24.8 ps
+7500   shift  FF      580.0 ps          580.0 ps         12.1 ps          12.1 ps
 =====  =====  ======  ================  ===============  ===============  ==============
 
 At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF in
-both grades, the models and the block agree within 0.6 ps, with the budgets
-counted from the clock pin as the models count them. The exception is
-isp_tready hold at SS, where the model reads 3.2 ps less slack than the block,
-so the model is the safer of the two there. On release 1.1's layout the same
-read-back agreed with sign-off within 0.1 ps as well. Its views then had three
+both grades, the models and the block of release 2.1 agree within 1.0 ps, with
+the budgets counted from the clock pin as the models count them. The exception
+is isp_tready hold, where the model reads 2.3 to 4.6 ps less slack than the
+block, so the model is the safer of the two there. On release 1.1's layout the
+same read-back agreed with sign-off within 0.1 ps as well. Its views then had three
 gaps, each with a cause now removed: their SPEF came from the layout tool's own
 extraction, with the seven-layer rules and no cut resistance (func setup at SS
 49.8 ps against 61.1 ps); that tool's timer takes a -reference_pin register's

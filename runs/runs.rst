@@ -28,6 +28,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 17   727b712  power and drop by group  +81.6   0        +17.6  0         0    52,991  8,075  60.4 %
 18   46bc330  whole sign-off, FAIL     +78.8   0        +14.4  0         0    57,433  8,426  62.0 %
 19   630c77a  mutants, PASS            n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
+20   a29ce28  whole and release, PASS  +84.1   0        +12.1  0         0    57,398  8,428  62.1 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -43,8 +44,10 @@ holds. Run 13 times release 1.1's layout against the 937.5 MHz limits before any
 release 2.0; its TNS is in ps. Runs 14 and 15 are
 release 2.0's RTL round and its first layouts at 937.5 MHz, and run 16 is release 2.0, signed off
 in both grades; from run 14 on WNS is at 1,066.6 ps, and run 16's is +140.3 ps at 1,250 ps.
-``runs/signoff.csv`` holds run 16's figures for ``rds`` and ``rds-7500``, and 1.1's for ``rds-eco1``. Run 17 splits
+``runs/signoff.csv`` held run 16's figures for ``rds`` and ``rds-7500`` until run 20, and holds 1.1's for ``rds-eco1``. Run 17 splits
 run 16's power into groups at both grades and over the workload's two busiest windows, which is
 release 2.1's work list. Run 18 is the first
 gated layout, signed off at 937.5 MHz only. Run 19 holds the
-mutant checks of the gated RTL, on the first gated commit and at the freeze.
+mutant checks of the gated RTL, on the first gated commit and at the freeze. Run 20 is
+release 2.1, signed off in both grades with power and drop over the workload's windows.
+``runs/signoff.csv`` now holds run 20's figures for ``rds`` and ``rds-7500``.

@@ -6,19 +6,20 @@ rds,bench_start_busy_cycles,6
 rds,bench_start_refused_cycles,8
 rds,bench_start_ring_rule_cycles,87
 rds,bench_tile_cycles,1225
-rds,cell_area_um2,8074.7
+rds,cell_area_um2,8427.88
+rds,cell_power_mw,7.01726
 rds,core_area_um2,21969.8
 rds,die_area_um2,23278.4
-rds,excepted_endpoints,18582
+rds,excepted_endpoints,18686
 rds,exceptions,20
-rds,hold_slack_ns,0.01761
+rds,hold_slack_ns,0.012101
 rds,max_delays_ns,1.0666
-rds,period_ns,1.25
-rds,power_mw,69.1811
-rds,setup_slack_ns,0.14026
-rds,synth_cells,45165
-rds,timed_endpoints,45808
-rds,wire_length_um,357978
+rds,period_ns,10
+rds,power_mw,32.5763
+rds,setup_slack_ns,0.090032
+rds,synth_cells,46861
+rds,timed_endpoints,46000
+rds,wire_length_um,378548
 rds-7500,bench_cmd_tready_low_cycles,86
 rds-7500,bench_live_latency_cycles,1
 rds-7500,bench_start_accepted_cycles,86
@@ -26,19 +27,20 @@ rds-7500,bench_start_busy_cycles,6
 rds-7500,bench_start_refused_cycles,8
 rds-7500,bench_start_ring_rule_cycles,87
 rds-7500,bench_tile_cycles,1225
-rds-7500,cell_area_um2,8074.7
+rds-7500,cell_area_um2,8427.88
+rds-7500,cell_power_mw,8.16697
 rds-7500,core_area_um2,21969.8
 rds-7500,die_area_um2,23278.4
-rds-7500,excepted_endpoints,18582
+rds-7500,excepted_endpoints,18686
 rds-7500,exceptions,20
-rds-7500,hold_slack_ns,0.01761
+rds-7500,hold_slack_ns,0.012101
 rds-7500,max_delays_ns,1.0666
-rds-7500,period_ns,1.0666
-rds-7500,power_mw,76.7089
-rds-7500,setup_slack_ns,0.081572
-rds-7500,synth_cells,45165
-rds-7500,timed_endpoints,45808
-rds-7500,wire_length_um,357978
+rds-7500,period_ns,10
+rds-7500,power_mw,34.7599
+rds-7500,setup_slack_ns,0.084105
+rds-7500,synth_cells,46861
+rds-7500,timed_endpoints,46000
+rds-7500,wire_length_um,378548
 rds-eco1,bench_cmd_tready_low_cycles,86
 rds-eco1,bench_live_latency_cycles,1
 rds-eco1,bench_start_accepted_cycles,86
