@@ -69,7 +69,9 @@ IDLE_SIGNOFF ?= build/signoff/rds build/signoff/rds-7500
 POWER_NETLIST ?= build/rds/final.v
 IDLE_WINDOW_NS ?= 1000
 IDLE_CYCLES ?= 4000
-IDLE_FILES = tests/power/idle_tb.sv $(POWER_NETLIST) $(NETLIST_MODELS)
+# rds_deep's run passes IDLE_DEFINES="-D IDLE_TOP=rds_deep -D IDLE_ID_BITS=5"
+IDLE_DEFINES ?=
+IDLE_FILES = $(IDLE_DEFINES) tests/power/idle_tb.sv $(POWER_NETLIST) $(NETLIST_MODELS)
 
 power-idle: tests/power/idle_tb.sv scripts/power_split.tcl scripts/power_breakdown.py $(CELL_MODELS)
 	@test -f $(POWER_NETLIST) || { echo "power-idle: no netlist $(POWER_NETLIST)"; exit 1; }

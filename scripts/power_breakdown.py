@@ -77,8 +77,9 @@ def load_config(path):
     return merged
 
 
+# rds_deep holds rds as u_core, so its units are named one level down
 def unit_of(name):
-    match = re.match(r"^(u_[A-Za-z0-9_]+(\[\d+\])?)[./]", name)
+    match = re.match(r"^(?:u_core[./])?(u_[A-Za-z0-9_]+(\[\d+\])?)[./]", name)
     return match.group(1) if match else None
 
 

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// rds by default; rds_deep's run defines IDLE_TOP rds_deep and IDLE_ID_BITS 5
+`ifndef IDLE_TOP
+`define IDLE_TOP rds
+`endif
+`ifndef IDLE_ID_BITS
+`define IDLE_ID_BITS 4
+`endif
+
 module idle_tb;
 
   localparam real CAM_PERIOD = 1.876;
@@ -28,7 +36,7 @@ module idle_tb;
   wire [7:0] mem_arlen;
   wire [2:0] mem_arsize;
   wire [1:0] mem_arburst;
-  wire [3:0] mem_arid;
+  wire [`IDLE_ID_BITS-1:0] mem_arid;
   wire mem_rready;
   wire live0_tready;
   wire live1_tready;
@@ -40,7 +48,7 @@ module idle_tb;
   wire [9:0] scan_out;
 
   // functional mode, no valid input, every ready input high
-  rds dut (
+  `IDLE_TOP dut (
     .core_clk(core_clk),
     .cam_clk(cam_clk),
     .core_rst_n(core_rst_n),
@@ -65,7 +73,7 @@ module idle_tb;
     .mem_rvalid(1'b0),
     .mem_rlast(1'b0),
     .mem_rdata(256'd0),
-    .mem_rid(4'd0),
+    .mem_rid('0),
     .mem_rresp(2'd0),
     .live0_tvalid(1'b0),
     .live0_tlast(1'b0),
