@@ -12,6 +12,9 @@ except the live inputs, which run on cam_clk.
 The parameter ``NUM_CONTEXTS`` (default 4, legal 3 to 6) sets the number of
 frame contexts. The reference for how the block works inside is the Plan.
 
+A derivative with a deeper reorder ring, ``rds_deep``, has the same ports and
+behaviour except where section rds_deep states otherwise.
+
 Ports
 =====
 
@@ -61,6 +64,9 @@ test_mode          in    1                test mode, 0 in functional mode
 scan_in            in    10               scan chain inputs
 scan_out           out   10               scan chain outputs
 =================  ====  =====  ========  ============================================================
+
+In rds_deep the burst IDs are 5 bits wide (mem_arid[4:0], mem_rid[4:0]) and
+core_clk runs at 937.5 MHz only. Every other port is as above (see rds_deep).
 
 Every data and valid input is registered next to its pin, and every output
 comes straight from a flop, with two exceptions. mem_arsize and mem_arburst are
@@ -261,7 +267,8 @@ Rows are issued in the scheduler's grant order.
 
 IDs are used in turn, 0 to 15 and then 0 again. At most 16 bursts are
 outstanding, so an ID is used again only after every beat of its earlier burst
-has arrived. Bursts of different IDs may return in any order and with their
+has arrived. rds_deep uses 32 IDs and keeps up to 32 bursts outstanding (see
+rds_deep). Bursts of different IDs may return in any order and with their
 beats interleaved. Beats of one ID must arrive in order, as AXI requires.
 mem_rready stays high, because room for every beat is reserved when its burst
 is issued. A beat whose ID has no beat left to receive is dropped. Any other
@@ -417,3 +424,60 @@ cmd_irq set and IRQ_CLEAR in one cycle               cmd_irq stays set
 Read error in a job's last row                       included in its JOB_END flags
 Deadline passed while aborting                       DEADLINE_MISS sent, missed flag in JOB_END
 ===================================================  ================================================================================
+
+rds_deep
+========
+
+rds_deep is the block for a 7500 part whose fabric returns a read up to 400 ns
+after its AR transfer at the block's pins. It keeps up to 32 bursts
+outstanding and reorders them in a ring of 256 beats, so it holds the tile rate
+at fabric latencies where rds's ring of 128 beats limits the rate. It runs at
+the 7500 grade only.
+
+=========  ===  ===================  ===================
+Port       Dir  rds                  rds_deep
+=========  ===  ===================  ===================
+core_clk   in   800 or 937.5 MHz     937.5 MHz
+mem_arid   out  4 bits, IDs 0 to 15  5 bits, IDs 0 to 31
+mem_rid    in   4 bits               5 bits
+=========  ===  ===================  ===================
+
+Every other port, command, register, response, packet, reset rule and
+contention rule of this interface is rds's. For the same commands, fabric data
+and live traffic, the sequence of ISP packets on each stream ID is the one that
+rds sends. rds_deep can only be faster, and only where rds's rate is bound by
+its ring or its IDs. The interleaving of stream IDs on the ISP port, the order
+of bursts between contexts and the cycle of every transfer are therefore free
+within the rules above, and a job that misses its deadline in rds can meet it
+in rds_deep.
+
+Fabric read port
+----------------
+
+IDs are used in turn, 0 to 31 and then 0 again. At most 32 bursts are
+outstanding, and an ID is used again only after every beat of its earlier burst
+has arrived. Every beat of a burst has a place in the ring from the burst's
+issue, so mem_rready stays high as in rds. Bursts, 4 KB splits, error marking
+and dropped beats follow section Fabric read port. A core reset with 32 bursts
+outstanding ends them as any core reset does (see Resets at the ports).
+
+Reorder ring and cover
+----------------------
+
+The ring holds 256 beats of 256 bits in two banks of 128, and each burst takes
+a region of consecutive slots modulo 256, which may cross from one bank to the
+other (the Plan, section rds_deep). The ring is seen at the ports only in the
+rate. The cover is the fabric latency at the block's pins up to which a RAW16
+tile still arrives within 1,300 core_clk cycles with the ISP port free, at the
+strides for which the tile rate is stated (the Plan, section 4 KB crossings).
+
+=======================================================  ==========  ==========
+Cover at 937.5 MHz                                       Cycles      ns
+=======================================================  ==========  ==========
+rds, measured by the fetch engine's unit test            235         251
+rds_deep, specified minimum                              422         450
+rds_deep, measured by the fetch engine's unit test       to be set   to be set
+=======================================================  ==========  ==========
+
+rds_deep sends a tile in at most 1,300 cycles with the ISP port free at 375
+cycles (400 ns) of fabric latency.
