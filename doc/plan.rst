@@ -1067,6 +1067,349 @@ The workload run back-pressures the ring through the ISP port, and in
 latency220 the read side waits on each oldest burst and reads it at the first
 chance. reset_core resets the core with bursts outstanding, as the models do.
 
+rds_deep
+========
+
+rds_deep is the block for a 7500 part whose fabric's loaded read latency at the
+block's pins reaches 400 ns. rds's ring of 128 beats covers about 235 cycles of
+fabric latency at the tile rate, 251 ns at 937.5 MHz, and at 275 ns a RAW16
+tile already takes about 1,413 cycles (see Fabric latency). rds_deep doubles
+the ring to 256 beats in eight register files and keeps 32 bursts outstanding.
+It is a level of its own beside rds, signed off at 937.5 MHz in its own
+outline, with spare cells for fixes in metal alone. rds and its releases are
+unchanged, and 2.1 stays the release for the present fabric.
+
+The top module ``rds_deep`` has rds's ports except for 5-bit burst IDs, and
+holds one instance of rds, ``u_core``, with ``FETCH_IDS`` 32, ``FETCH_ROWS``
+32, ``FETCH_SLOTS`` 256 and exact enables on the fetch engine's entry gates.
+Every unit below it keeps rds's instance name behind the prefix ``u_core.``.
+What Interface states holds for rds_deep, except for what its section rds_deep
+lists.
+
+=================  =====================================  =================================================
+Item               rds (2.1)                              rds_deep (3.0)
+=================  =====================================  =================================================
+core_clk           800 and 937.5 MHz                      937.5 MHz only
+Burst IDs          16, mem_arid[3:0], mem_rid[3:0]        32, mem_arid[4:0], mem_rid[4:0], used in turn
+Row table          16 rows                                32 rows
+Reorder ring       128 beats, u_fetch.u_reorder[0:3]      256 beats in two banks, u_fetch.u_reorder[0:7]
+Macros             10 (8 register files, 2 RAMs)          14 (12 register files, 2 RAMs)
+Outline            191.592 x 121.50 um, 1.1's slot        its own, 1.6 : 1 at 52% start utilization
+Pins               1.1's slot                             rds's groups, sides and order on the new outline
+Spare cells        none                                   about 35 groups, about 1% of the cell area
+Sign-off           rds, rds-7500                          rds-deep
+=================  =====================================  =================================================
+
+The limits of rds-deep are rds's at 937.5 MHz (clocks, modes, corners,
+uncertainty, port budgets as shares of the period, IR drop, the M7 top layer
+and the macro powers) without rds's die goal, which belongs to rds's slot
+(Design review, DR-D4). rds_deep's die goal joins its configuration at its RTL
+freeze.
+
+Targets
+-------
+
+===========================================================  ==============================  ==============================================================
+Figure                                                       Target                          Measured by
+===========================================================  ==============================  ==============================================================
+Tile at 375 cycles (400 ns) of latency, ISP port free        at most 1,300 cycles            bench, ``FIGURE tile_cycles_400ns``, goal in the limits
+Tile and live latency on the workload                        at most 1,300 and 6 cycles      bench, ``FIGURE tile_cycles`` and ``live_latency_cycles``,
+                                                                                             goals in the limits
+Fabric latency cover at 937.5 MHz                            at least 422 cycles (450 ns)    the fetch engine's unit test
+Power at TT, whole workload run (power_mw)                   at most 41.8 mW                 goal in the configuration
+Standard-cell power, whole run (power_mw less the macros')   at most 8.6 mW                  goal in the configuration
+Static drop, each rail, whole run and busiest window         at most 2.6%                    window configurations with goals, as for rds
+Setup at SS, TT and FF in both modes, hold at SS, TT, FF     SIGNOFF PASS                    sign-off
+Start utilization                                            52 +/- 2%                       floorplan check
+Aspect                                                       1.6 : 1, long edge north        floorplan check
+SLVT                                                         at most 32% of cells            SLVT share check
+Grid                                                         at most 10, 20 and 30% of the   grid share check
+                                                             M5, M6 and M7 tracks
+===========================================================  ==============================  ==============================================================
+
+Power and drop figures are estimates and carry the macros' clock-pin share, as
+in 2.1.
+
+Ring and IDs
+------------
+
+A RAW16 middle row is one burst of at most 9 beats, and the tile rate takes
+about 0.505 beats a cycle. Covering a fabric latency of L cycles therefore
+needs about 0.505 L beats of ring and 0.505 L / 9 bursts in flight. At 375
+cycles (400 ns) that is about 190 beats and 21 bursts, beyond rds's 128 beats
+and 16 IDs. rds_deep has 256 slots and 32 IDs, and a row table of 32, since
+every row holds at least one burst. 32 bursts of 9 beats could fill 288 beats,
+so the ring binds first. As in section Fabric latency, the 648 beats of a RAW16
+tile in 1,300 cycles let the ring turn round in 256 x 1,300 / 648 = 514 cycles.
+Less the block's own request and return path of about 22 cycles, the ring
+covers about 490 cycles of fabric latency, 520 ns. The specified minimum of 422
+cycles (450 ns) keeps 50 ns above the fabric's 400 ns, and leaves room for a
+return path that is longer than rds's (see Timing of the new paths).
+
+The ring holds 28 rows of 9 beats. At the strides of section 4 KB crossings at
+most one row in 16 of a column crosses 4 KB, so 28 consecutive rows of one
+context, across two neighbouring tiles, need at most 31 bursts, or 32 where a
+mirrored halo row repeats a crossing row. Only where both tiles repeat a
+crossing row, at the end of one and at the start of the next (frames of 64 or
+66 rows, whose tiles have mirrored rows at both ends), can 33 bursts be wanted.
+One burst then waits for an ID for a short stretch, which leaves 27 rows, about
+460 cycles, of cover.
+
+Fetch engine
+------------
+
+``IDS``, ``ROWS`` and ``SLOTS`` set every width in the fetch engine. IDs take
+$clog2(IDS) bits and slots $clog2(SLOTS) bits, and ring_free, read_ptr and
+release_end are one bit wider. Regions are allocated contiguously modulo 256,
+as rds's are modulo 128, so a region may cross from slot 127 to 128 and from
+255 to 0. Ring space is returned beat by beat when a read is issued, as in rds.
+
+==========================  ====  ===========  ====================================
+Instances                   Bank  Slots        Bits
+==========================  ====  ===========  ====================================
+u_fetch.u_reorder[0:3]      0     0 to 127     u_reorder[k] holds 64k + 63 to 64k
+u_fetch.u_reorder[4:7]      1     128 to 255   u_reorder[4 + k] holds 64k + 63 to 64k
+==========================  ====  ===========  ====================================
+
+A slot s lies in row s mod 128 of bank s / 128. The bank of every write is bit
+7 of that beat's own write slot, and the bank of every read is bit 7 of its
+read slot, never bit 7 of the region's base (Design review, DR-D1). With the
+region's bank, a 9-beat burst allocated at slot 124 would write its beats 5 to
+9 into bank 0 rows 0 to 4, over slots that may still wait to be read, and slots
+128 to 132 would be read stale. Regions that never cross a bank would instead
+skip up to 8 slots a lap, and at rds's parameters they would move 2.1's
+allocation.
+
+Each macro clock pin keeps a gate of its own, enabled by that pin's own access
+including the bank. The write pins of bank b open on write_go with bit 7 of the
+write slot equal to b, and the read pins on read_go with bit 7 of the read slot
+equal to b. Each beat is written into the four macros of one bank and each
+release reads the four of one bank, so the macros' clock-pin energy a beat
+stays as in 2.1. The read data of the two banks meet in a 2 : 1 select steered
+by the registered bank bit of the read, and the selected word is registered
+next to the macros, ahead of the skid, as in rds.
+
+The return path is rds's. An R beat is registered at the north pins and written
+the next cycle at the next slot of its ID, which a 32-way select of the ID
+table by the registered mem_rid gives. 2.1's ID, row-table and AR entry gates
+open on register terms wider than their load conditions, because the exact
+enables arrived late at 16 entries. At 32 entries those terms cost twice as
+much clock power, so rds_deep uses the exact enables (the load condition
+itself) where their timing allows. A parameter of the fetch engine selects
+them, and rds keeps 2.1's gates. The register gates and their hold multiplexers
+otherwise stay as in 2.1. Removing the multiplexers would change rds's netlist
+and would make the gate proofs fail on a correct design (Design review, DR-D2).
+
+At rds's parameters (16, 16 and 128) the ring is one bank and the logic and
+instance names are 2.1's, so rds's synthesized netlist stays that of release
+2.1.
+
+Timing of the new paths
+-----------------------
+
+At 937.5 MHz a stage has about 820 ps for logic and wire (see The 7500 grade).
+The new paths are timed at the first synthesis. A long one is pipelined or
+pre-decoded in the RTL, never eased by a constraint.
+
+================================  =======================================================  =================================================
+Path                              Logic                                                    Where it is long
+================================  =======================================================  =================================================
+ID lookup of the registered beat  decode of the 5-bit ID, 32-way select of the slot and    the most likely new long path. The ID is then
+                                  remaining count, write_go, the macro write address and   pre-decoded, or the write takes a stage of its
+                                  the write gates' enables                                 own
+Bank read select                  macro clock to output (about 240 ps derated), the        the bank bit drives 256 multiplexers, so it is
+                                  wire between the bank rows, 2 : 1 select, register       buffered or registered in copies beside the pairs
+Bank gate enables                 write_go or read_go and bit 7 of the slot, to the        a late enable is moved earlier. ICGx1 setup at SS
+                                  gate's enable beside the macro                           is 57 to 155 ps
+Ring counts                       ring_free, alloc_slot, read_ptr and release_end, one     short, as in rds
+                                  bit wider
+Exact entry enables               alloc or write_go decoded for 32 ID, row and AR entries  used only where the first synthesis shows slack
+================================  =======================================================  =================================================
+
+A stage added on the write side adds a cycle to the ring's turn and takes a
+cycle of cover, and release still uses the registered done flag. The ring model
+then steps through that stage too. The 16 gates of the reorder macros' clock
+pins are balanced against the registers by the clock tree builder, and each
+macro pin meets the 60 ps clock slew, as in rds.
+
+Outline
+-------
+
+The outline is a 1.6 : 1 rectangle with its long edge north, sized for 52%
+start utilization from rds_deep's own synthesized cells, its spare cells and
+its 14 macros, with rds's core margins and row and site grid. It is fixed as
+numbers from the first synthesis, so that it does not move with each netlist.
+The plan's estimate, from 2.1's synthesized cells (about 6,850 um2) and the
+larger fetch tables, is a die near 207 x 130 um, about 27,000 um2. rds's die
+goal of 23,300 um2 would give about 59% start utilization (Design review,
+DR-D4).
+
+===============================================  ==================
+First synthesis of rds_deep                      Value
+===============================================  ==================
+Cells                                            to be set
+Standard-cell area                               to be set
+Spare cells, about 1% of the cell area           to be set
+Register files, 12 x 8.36 x 33.6 um              3,371 um2
+RAMs, 2 x 16.72 x 84.0 um                        2,809 um2
+Macro area                                       6,180 um2
+Core at 52% (W x H)                              to be set
+Die (W x H)                                      to be set
+===============================================  ==================
+
+Regions
+-------
+
+==========================  ==================================================================
+Region                      Contents
+==========================  ==================================================================
+North edge, west half       mem_ar* pins and the AR output registers
+North edge, east half       mem_r* pins with the read-data input registers below them
+North-centre                reorder block under the mem_r* pins, two rows of two facing pairs
+East                        unpacker, stitcher, the two stitch RAMs facing each other across the merge logic
+East strip                  output stage along the ISP pins
+Centre and south            contexts, scheduler, fetch control, command decoder near the cmd pins, scan ports
+West                        live macros as two facing pairs stacked near the live pins, cam_clk logic and line-mark queues
+Whole core                  spare-cell groups, denser in the centre
+==========================  ==================================================================
+
+The reorder block holds bank 0 in its north row and bank 1 in its south row, or
+one bank in each pair column if the return path's wires say so at the first
+placement. Each pair faces across a 10 um pin channel as in rds, so the block
+is about 62 um wide and 75 um high with halos, twice rds's 31 um width. Macros
+take R0 and MY only. The floorplan script finds macros and pins by query and
+derives every place from the outline. rds's slot file is not used, and
+rds_deep's own pin and macro table is generated from its first placed layout
+and checked on the final one.
+
+======  ======  ============================================================
+Edge    Pins    Groups
+======  ======  ============================================================
+North   326     mem_ar* (60), mem_r* (266)
+South   159     cmd_* (67), cmd_rsp_* (67), cmd_irq, scan ports (22), core_clk, core_rst_n
+West    138     live0_* (68), live1_* (68), cam_clk, cam_rst_n
+East    139     isp_*
+======  ======  ============================================================
+
+The pins keep rds's groups, edges, order and layers. Their positions follow the
+new outline.
+
+Power grid
+----------
+
+The grid follows rds's rules, derived from the new outline: M7 feed points on a
+30 um pitch for each rail, the same strap widths, and M5, M6 and M7 within 10,
+20 and 30% of their tracks. The M5 share is the one at risk. In rds the
+half-pitch straps over four reorder macros add 0.8 to 0.9 point to the planned
+8.9%, and 9.7% was measured. Over eight reorder macros in a core about 16%
+larger they add 1.4 to 1.6 points, about 10.3 to 10.5% in all, which is over
+the cap. The grid share check therefore runs on rds_deep's first grid. If M5 is
+over 10%, the pitch of the straps over the reorder macros is widened first,
+from half the core pitch, because each bank takes about half of the ring's
+accesses and draws less than an rds reorder macro, and the drop of the busiest
+window is checked again against 2.6%.
+
+Power
+-----
+
+=================================================  ===========  ============  =============
+Term at TT on the workload, 937.5 MHz (mW)         rds, 2.1     Added         rds_deep
+=================================================  ===========  ============  =============
+Macros, fixed (1.5 a register file, 3 a RAM)       18.0         6.0           24.0
+Macros, the kit's views                            8.6          about 0.6     about 9.2
+Standard cells                                     8.2          at most 0.4   at most 8.6
+Total (sign-off's power_mw)                        34.8         at most 7.0   at most 41.8
+=================================================  ===========  ============  =============
+
+The four added register files bring 6.0 mW of fixed power. Their view power
+does not double the ring's, because every beat still clocks four macros for its
+write and four for its read. The standard cells may grow by 0.4 mW for the
+larger ID, row and AR tables, paid for in part by the exact entry enables. The
+static drop is held to 2.6% on each rail over the whole run and over the
+workload's busiest window, as in 2.1, and its worst place is expected under the
+reorder block. Every figure is an estimate with the macros' clock-pin share
+beside it.
+
+Spare cells
+-----------
+
+Groups of spare cells take about 1% of the standard-cell area, on a grid of
+about 30 um over the core, denser in the control-heavy centre and kept off the
+macros and their halos. A group has a few NAND2, NOR2, INV, BUF, AO22, OAI21
+and XOR2 cells with their inputs tied through tie cells and their outputs open,
+and two scan flops (SDFHx1) with D tied. About 35 groups give about 70 spare
+flops.
+
+The spare flops are clocked by core_clk through one spare clock gate, whose
+functional enable is tied low and whose test enable is scan_en, so they clock
+only in shift. They are stitched into chains 0 to 7 like every other core_clk
+flop, so scan stays full and no flop is unclocked (Design review, DR-D3). A
+later fix can take a spare flop out of its chain. Spare cells are kept from
+optimization, placed and fixed before the logic, counted in the start
+utilization, and listed with their places in a spare-cell map among the
+hand-off views. The spare logic cells and tie cells carry a do-not-touch
+attribute. The spare flops carry none, because the clock tree builder refuses
+such a flop on its branch, and the map of the final layout shows that each of
+them is still in place.
+
+Verification
+------------
+
+rds_deep's bench is a bench top of its own in new files, written from this plan
+and Interface, since the locked bench drives 4-bit IDs and holds 16 bursts
+outstanding. Its design file lists at most twelve runs, which take under 40 s
+together in the compiled simulator (rds's locked bench takes 46 s).
+
+=============================================  ===================================================================
+Bench coverage                                 Checks
+=============================================  ===================================================================
+rds's checks                                   every check of rds's bench and of its checked bench top, on rds_deep
+IDs                                            32 bursts outstanding, IDs issued 0 to 31 and reused in turn
+Banks                                          bursts in both banks and across slots 127/128 and 255/0, the ring
+                                               wrapping several times, data checked end to end
+4 KB splits                                    split rows with 32 IDs outstanding
+Core reset                                     a reset with 32 bursts outstanding, then an exact first job
+Errors                                         nonzero mem_rresp and a wrong mem_rlast, flagged in JOB_END
+Workload                                       rds's workload, prints ``tile_cycles`` and ``live_latency_cycles``, and
+                                               gives the activity for power
+Latency 375                                    375 cycles of fabric latency with the ISP port free, prints
+                                               ``tile_cycles_400ns``
+=============================================  ===================================================================
+
+================================  ===============================================================  ====================================
+Check                             What it shows                                                    Fault case
+================================  ===============================================================  ====================================
+``make test-deep``                the bench's runs on rds_deep                                     ``check-deep-bench-fault``
+``make check-fetch-rate-deep``    the fetch engine alone at 117, 211, 258 and 375 cycles and at    ``check-fetch-rate-deep-fault``
+                                  its measured cover, the cover in cycles and ns
+``make model-deep``               ordering and ring rules, at the new sizes or at a scaled size    ``model-deep-fault``
+                                  with one ID to 8 slots, banks taken from each beat's own slot,
+                                  regions across the bank boundary and the ring end
+``make check-equiv-2.1``          the fetch engine and rds at rds's parameters equal at their      ``check-equiv-2.1-fault``
+                                  ports to 2.1's (a29ce28), cycle for cycle with the macro models
+``make check-formal``             2.1's gate proofs on rds and on rds_deep's fetch engine          the wrong enables of 2.1 and the
+                                                                                                   bank gate on the region's bank
+================================  ===============================================================  ====================================
+
+The fault cases of the bench, the unit test and the model take each beat's bank
+from its region, and each must fail. rds at head keeps every check of 2.1, and
+its locked bench and model pass at both grades. rds's synthesized netlist is
+compared with 2.1's, and a difference is explained in the run record. Mutants
+(default draw and seed 3) and coverage of rds_deep are judged at the release's
+terms, the design file's bench alone, on the first passing RTL and at the
+freeze. A survivor gets a better test, and one that only a release-time bench
+could catch is listed with its reason. On the layout, rds_deep has rds's own
+checks: the floorplan check, its pin and macro table check, scan shift through
+every chain with the spare flops, the four-state reset check, GDS layers with
+the M8 fault case, grid and SLVT shares, the spare-cell map and the power
+breakdown.
+
+================  ==============  ===================================================  =========  =========
+Model             Level           Size                                                 States     Time
+================  ==============  ===================================================  =========  =========
+ring, rds_deep    cycle by cycle  to be set                                            to be set  to be set
+================  ==============  ===================================================  =========  =========
+
 RTL freeze
 ==========
 
