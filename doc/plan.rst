@@ -7,7 +7,9 @@ network on chip and the ISP input of the application processor. It refetches
 raw frames from a ring buffer in DRAM for multi-frame HDR and denoise passes,
 cuts them into tiles of 128 x 64 pixels with a 4-pixel halo, and interleaves
 the tile rows with two live preview streams on the single ISP input. It is one
-flat block, ``rds``, built on ASAP7 with the metal stack cut at M7.
+flat block, ``rds``, built on ASAP7 with the metal stack cut at M7. A
+derivative with a deeper reorder ring, ``rds_deep``, is specified in section
+rds_deep.
 
 This plan is the specification of the block, with its floorplan and clocking.
 The ports, registers and packet formats are defined in Interface, and the rules
@@ -231,6 +233,10 @@ IDs are handed out in turn with no free list, because bursts are released in
 issue order. At most 16 bursts are outstanding and at most 16 rows are held
 between issue and the unpacker. The descriptor input takes one row every 2
 cycles.
+
+The sizes are parameters of the fetch engine, ``IDS``, ``ROWS`` and ``SLOTS``,
+which rds sets to 16, 16 and 128 through ``FETCH_IDS``, ``FETCH_ROWS`` and
+``FETCH_SLOTS``. rds_deep sets 32, 32 and 256 (see rds_deep).
 
 The reorder ring holds 128 beats of 256 bits in u_fetch.u_reorder[0:3], macro
 k holding bits 64k + 63 to 64k of every beat. Regions are allocated
@@ -944,8 +950,8 @@ Latency   in ns    Beats a cycle   Tile (cycles)
 275 ns, the highest latency that the 6400 grade covers with margin (220
 cycles), is 258 cycles at 937.5 MHz and lies outside the 7500 grade's cover,
 where a RAW16 tile takes about 1,413 cycles. A deeper reorder ring would be a
-derivative with other memories. The workload runs of the bench hold the
-latency in cycles (100 to 180, and 220 in latency220), so they carry the tile
+derivative with other memories (see rds_deep). The workload runs of the bench
+hold the latency in cycles (100 to 180, and 220 in latency220), so they carry the tile
 target in cycles at both periods. The bench measured ``tile_cycles`` 1,225 in
 the workload run and 1,249 in latency220.
 
