@@ -1152,14 +1152,14 @@ covers about 490 cycles of fabric latency, 520 ns. The specified minimum of 422
 cycles (450 ns) keeps 50 ns above the fabric's 400 ns, and leaves room for a
 return path that is longer than rds's (see Timing of the new paths).
 
-The ring holds 28 rows of 9 beats. At the strides of section 4 KB crossings at
-most one row in 16 of a column crosses 4 KB, so 28 consecutive rows of one
-context, across two neighbouring tiles, need at most 31 bursts, or 32 where a
-mirrored halo row repeats a crossing row. Only where both tiles repeat a
-crossing row, at the end of one and at the start of the next (frames of 64 or
-66 rows, whose tiles have mirrored rows at both ends), can 33 bursts be wanted.
-One burst then waits for an ID for a short stretch, which leaves 27 rows, about
-460 cycles, of cover.
+The ring holds 28 RAW16 rows of 9 beats. At the strides of section 4 KB
+crossings at most one row in 16 of a column crosses 4 KB, so 28 consecutive
+rows of one context, across two neighbouring tiles, need at most 31 bursts, or
+32 where a mirrored halo row repeats a crossing row. Only where both tiles
+repeat a crossing row, at the end of one and at the start of the next (frames
+of 64 or 66 rows, whose tiles have mirrored rows at both ends), can 33 bursts
+be wanted. One burst then waits for an ID for a short stretch, which leaves 27
+rows, about 460 cycles, of cover.
 
 Fetch engine
 ------------
