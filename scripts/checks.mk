@@ -5,6 +5,8 @@ CHECK_SCAN_REPORT ?= build/rds/reports/scan_chains.txt
 CHECKS := build/checks
 SCAN_DIR ?= $(CHECKS)/scan
 X_DIR ?= $(CHECKS)/xcheck
+# rds_deep's netlists need CHECK_DEFINES="-D CHECK_TOP=rds_deep -D CHECK_ID_BITS=5"
+CHECK_DEFINES ?=
 CHECK_TIMEOUT ?= 1200
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -49,7 +51,7 @@ check-scan: $(CELL_MODELS)
 	    > $(SCAN_DIR)/chains.txt || { cat $(SCAN_DIR)/chains.txt; echo "check-scan: the chains could not be read"; exit 1; }
 	@cat $(SCAN_DIR)/chains.txt
 	@start=$$(date +%s); status=0; \
-	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,scan_shift_tb,$(SCAN_DIR),tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(NETLIST_MODELS)) \
+	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,scan_shift_tb,$(SCAN_DIR),$(CHECK_DEFINES) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(NETLIST_MODELS)) \
 	    > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
 	grep '^SCAN' $(SCAN_DIR)/sim.log; \
 	test $$status -ne 124 || echo "check-scan: no result within $(CHECK_TIMEOUT) s"; \
@@ -63,7 +65,7 @@ check-x: $(CELL_MODELS)
 	@mkdir -p $(X_DIR)
 	@echo "check-x: $(CHECK_NETLIST)"
 	@start=$$(date +%s); status=0; \
-	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,xcheck_tb,$(X_DIR),tests/xcheck/xcheck_tb.sv $(CHECK_NETLIST) $(NETLIST_MODELS)) \
+	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,xcheck_tb,$(X_DIR),$(CHECK_DEFINES) tests/xcheck/xcheck_tb.sv $(CHECK_NETLIST) $(NETLIST_MODELS)) \
 	    > $(X_DIR)/sim.log 2>&1 || status=$$?; \
 	grep '^XCHECK' $(X_DIR)/sim.log; \
 	test $$status -ne 124 || echo "check-x: no result within $(CHECK_TIMEOUT) s"; \

@@ -15,7 +15,8 @@ import scan_chains  # noqa: E402
 
 SCAN_CHAIN = 4
 X_OUTPUT = "isp_tvalid"
-CLOCK_GATE = "u_context[0].u_context.u_clock_gate.u_icg"
+# rds_deep holds rds as u_core
+CLOCK_GATE = os.environ.get("INSTANCE_PREFIX", "") + "u_context[0].u_context.u_clock_gate.u_icg"
 INVERTER = "INVx1_ASAP7_75t_R"
 
 

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// rds by default; rds_deep's checks define CHECK_TOP rds_deep and CHECK_ID_BITS 5
+`ifndef CHECK_TOP
+`define CHECK_TOP rds
+`endif
+`ifndef CHECK_ID_BITS
+`define CHECK_ID_BITS 4
+`endif
+
 module xcheck_tb;
 
   localparam real CORE_PERIOD = 1.25;
@@ -44,7 +52,7 @@ module xcheck_tb;
   wire [7:0] mem_arlen;
   wire [2:0] mem_arsize;
   wire [1:0] mem_arburst;
-  wire [3:0] mem_arid;
+  wire [`CHECK_ID_BITS-1:0] mem_arid;
   wire mem_rready;
   wire isp_tvalid;
   wire isp_tlast;
@@ -54,7 +62,7 @@ module xcheck_tb;
   wire [9:0] scan_out;
 
   // functional mode with every ready input high, so that nothing waits on the testbench
-  rds dut (
+  `CHECK_TOP dut (
     .core_clk(core_clk),
     .cam_clk(cam_clk),
     .core_rst_n(core_rst_n),
@@ -79,7 +87,7 @@ module xcheck_tb;
     .mem_rlast(1'b0),
     .mem_rready(mem_rready),
     .mem_rdata(256'd0),
-    .mem_rid(4'd0),
+    .mem_rid('0),
     .mem_rresp(2'd0),
     .live0_tvalid(live_tvalid[0]),
     .live0_tlast(live_tlast[0]),
