@@ -1,7 +1,11 @@
 module rds
   import rds_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = DEFAULT_CONTEXTS
+  parameter int NUM_CONTEXTS = DEFAULT_CONTEXTS,
+  parameter int FETCH_IDS = 16,
+  parameter int FETCH_ROWS = 16,
+  parameter int FETCH_SLOTS = 128,
+  parameter bit FETCH_EXACT_GATES = 1'b0
 ) (
   input  logic core_clk,
   input  logic cam_clk,
@@ -24,12 +28,12 @@ module rds
   output logic [7:0] mem_arlen,
   output logic [2:0] mem_arsize,
   output logic [1:0] mem_arburst,
-  output logic [3:0] mem_arid,
+  output logic [$clog2(FETCH_IDS)-1:0] mem_arid,
   input  logic mem_rvalid,
   input  logic mem_rlast,
   output logic mem_rready,
   input  logic [255:0] mem_rdata,
-  input  logic [3:0] mem_rid,
+  input  logic [$clog2(FETCH_IDS)-1:0] mem_rid,
   input  logic [1:0] mem_rresp,
 
   input  logic live0_tvalid,
@@ -262,7 +266,12 @@ module rds
   logic beat_last;
   row_desc_t beat_desc;
 
-  rds_fetch u_fetch (
+  rds_fetch #(
+    .IDS(FETCH_IDS),
+    .ROWS(FETCH_ROWS),
+    .SLOTS(FETCH_SLOTS),
+    .EXACT_GATES(FETCH_EXACT_GATES)
+  ) u_fetch (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
     .scan_en(scan_en),

@@ -1,6 +1,11 @@
 module rds_fetch
   import rds_pkg::*;
-(
+#(
+  parameter int IDS = 16,
+  parameter int ROWS = 16,
+  parameter int SLOTS = 128,
+  parameter bit EXACT_GATES = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -15,12 +20,12 @@ module rds_fetch
   output logic [7:0] mem_arlen,
   output logic [2:0] mem_arsize,
   output logic [1:0] mem_arburst,
-  output logic [3:0] mem_arid,
+  output logic [$clog2(IDS)-1:0] mem_arid,
 
   input  logic mem_rvalid,
   output logic mem_rready,
   input  logic [255:0] mem_rdata,
-  input  logic [3:0] mem_rid,
+  input  logic [$clog2(IDS)-1:0] mem_rid,
   input  logic [1:0] mem_rresp,
   input  logic mem_rlast,
 
@@ -35,9 +40,13 @@ module rds_fetch
   output logic [2:0] rd_error_ctx
 );
 
-  localparam int IDS = 16;
-  localparam int ROWS = 16;
-  localparam int SLOTS = 128;
+  localparam int ID_WIDTH = $clog2(IDS);
+  localparam int ROW_WIDTH = $clog2(ROWS);
+  localparam int SLOT_WIDTH = $clog2(SLOTS);
+  localparam int BURST_COUNT_WIDTH = $clog2(IDS + 1);
+  localparam int ROW_COUNT_WIDTH = $clog2(ROWS + 1);
+  localparam int BANKS = SLOTS / 128;
+  localparam int MACROS = 4 * BANKS;
   localparam int SKID = 3;
 
   // descriptor register and last beat in the 4 KB page
@@ -146,11 +155,11 @@ module rds_fetch
   // allocation: next ID, ring region as long as the burst, row entry
   // IDs are taken in turn with no free list, because bursts are released in
   // issue order. Ring space comes back when a beat's read is issued.
-  logic [3:0] alloc_id;
-  logic [6:0] alloc_slot;
-  logic [7:0] ring_free;
-  logic [4:0] bursts;
-  logic [4:0] rows;
+  logic [ID_WIDTH-1:0] alloc_id;
+  logic [SLOT_WIDTH-1:0] alloc_slot;
+  logic [SLOT_WIDTH:0] ring_free;
+  logic [BURST_COUNT_WIDTH-1:0] bursts;
+  logic [ROW_COUNT_WIDTH-1:0] rows;
   logic [1:0] ar_count;
   logic [3:0] alloc_len_minus1;
   logic [4:0] alloc_len;
@@ -163,41 +172,41 @@ module rds_fetch
   assign alloc_len = burst_second ? burst_len1 : burst_len0;
   assign alloc_addr = burst_second ? {burst_addr1, 7'd0} : burst_addr0;
   assign alloc = burst_valid
-               && ({3'd0, alloc_len} <= ring_free)
-               && (bursts != 5'(IDS))
-               && (burst_second || rows != 5'(ROWS))
+               && ((SLOT_WIDTH + 1)'(alloc_len) <= ring_free)
+               && (bursts != BURST_COUNT_WIDTH'(IDS))
+               && (burst_second || rows != ROW_COUNT_WIDTH'(ROWS))
                && (ar_count != 2'd2);
 
   // ring space with and without this cycle's read credit
   // Both sums are formed from the register and read_go only selects one, because read_go
   // arrives late and also drives the reorder read gates.
-  logic [7:0] free_plus;
-  logic [7:0] free_kept;
-  logic [7:0] free_taken;
-  logic [7:0] free_plus_taken;
-  logic [7:0] free_left;
+  logic [SLOT_WIDTH:0] free_plus;
+  logic [SLOT_WIDTH:0] free_kept;
+  logic [SLOT_WIDTH:0] free_taken;
+  logic [SLOT_WIDTH:0] free_plus_taken;
+  logic [SLOT_WIDTH:0] free_left;
 
-  assign free_plus = ring_free + 8'd1;
+  assign free_plus = ring_free + (SLOT_WIDTH + 1)'(1);
   assign free_kept = read_go ? free_plus : ring_free;
-  assign free_taken = ring_free - {3'd0, alloc_len};
-  assign free_plus_taken = free_plus - {3'd0, alloc_len};
+  assign free_taken = ring_free - (SLOT_WIDTH + 1)'(alloc_len);
+  assign free_plus_taken = free_plus - (SLOT_WIDTH + 1)'(alloc_len);
   assign free_left = read_go ? free_plus_taken : free_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_id <= '0;
       alloc_slot <= '0;
-      ring_free <= 8'(SLOTS);
+      ring_free <= (SLOT_WIDTH + 1)'(SLOTS);
       bursts <= '0;
       rows <= '0;
     end else begin
       if (alloc) begin
-        alloc_id <= alloc_id + 4'd1;
-        alloc_slot <= alloc_slot + {2'd0, alloc_len};
+        alloc_id <= alloc_id + ID_WIDTH'(1);
+        alloc_slot <= alloc_slot + SLOT_WIDTH'(alloc_len);
       end
       ring_free <= alloc ? free_left : free_kept;
-      bursts <= bursts + {4'd0, alloc} - {4'd0, release_go};
-      rows <= rows + {4'd0, alloc && !burst_second} - {4'd0, row_pop};
+      bursts <= bursts + BURST_COUNT_WIDTH'(alloc) - BURST_COUNT_WIDTH'(release_go);
+      rows <= rows + ROW_COUNT_WIDTH'(alloc && !burst_second) - ROW_COUNT_WIDTH'(row_pop);
     end
   end
 
@@ -206,7 +215,7 @@ module rds_fetch
   logic [1:0] ar_read;
   logic [1:0][39:5] ar_queue_addr;
   logic [1:0][3:0] ar_queue_len;
-  logic [1:0][3:0] ar_queue_id;
+  logic [1:0][ID_WIDTH-1:0] ar_queue_id;
   logic ar_load;
 
   assign ar_load = (!mem_arvalid || mem_arready) && (ar_count != 2'd0);
@@ -223,16 +232,18 @@ module rds_fetch
     end
   end
 
-  // the gate opens while the burst waits, because alloc settles late
+  // the wide gate opens while the burst waits, because alloc settles late
   for (genvar i = 0; i < 2; i++) begin : g_ar_entry
     logic entry_write;
+    logic entry_open;
     logic entry_clock;
 
     assign entry_write = alloc && ar_write[i];
+    assign entry_open = EXACT_GATES ? entry_write : burst_valid && ar_write[i];
 
     rds_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(burst_valid && ar_write[i]),
+      .enable(entry_open),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -284,7 +295,7 @@ module rds_fetch
   // R pin register
   logic r_valid;
   logic [255:0] r_data;
-  logic [3:0] r_id;
+  logic [ID_WIDTH-1:0] r_id;
   logic r_bad;
   logic r_last;
   logic r_take;
@@ -320,16 +331,16 @@ module rds_fetch
   end
 
   // ID table; a beat for an ID with nothing left is dropped
-  logic [IDS-1:0][6:0] id_slot;
+  logic [IDS-1:0][SLOT_WIDTH-1:0] id_slot;
   logic [IDS-1:0][4:0] id_remaining;
   logic [IDS-1:0][4:0] id_len;
   logic [IDS-1:0][2:0] id_ctx;
   logic [IDS-1:0] id_bad;
   logic [IDS-1:0] id_row_end;
   logic [IDS-1:0] id_done;
-  logic [3:0] release_id;
+  logic [ID_WIDTH-1:0] release_id;
 
-  logic [6:0] write_slot;
+  logic [SLOT_WIDTH-1:0] write_slot;
   logic [4:0] write_remaining;
   logic write_go;
   logic write_final;
@@ -340,8 +351,9 @@ module rds_fetch
   assign write_final = write_remaining == 5'd1;
 
   // a clock gate an ID
-  // alloc, write_go and release_go settle late, so the gate opens on register terms that
-  // contain them, and the registers load only on the exact terms
+  // alloc, write_go and release_go settle late, so the wide gate opens on register terms
+  // that contain them, and the registers load only on the exact terms. The exact gate
+  // takes write_go and release_go from the entry's own registers, which avoids the lookup.
   for (genvar i = 0; i < IDS; i++) begin : g_id
     logic id_alloc;
     logic id_write;
@@ -349,11 +361,14 @@ module rds_fetch
     logic id_open;
     logic id_clock;
 
-    assign id_alloc = alloc && (alloc_id == 4'(i));
-    assign id_write = write_go && (r_id == 4'(i));
-    assign id_release = release_go && (release_id == 4'(i));
-    assign id_open = (burst_valid && alloc_id == 4'(i)) || (r_valid && r_id == 4'(i))
-                     || (id_done[i] && release_id == 4'(i));
+    assign id_alloc = alloc && (alloc_id == ID_WIDTH'(i));
+    assign id_write = write_go && (r_id == ID_WIDTH'(i));
+    assign id_release = release_go && (release_id == ID_WIDTH'(i));
+    assign id_open = EXACT_GATES
+                     ? id_alloc || (r_valid && r_id == ID_WIDTH'(i) && id_remaining[i] != 5'd0)
+                       || (id_done[i] && release_id == ID_WIDTH'(i) && bursts != '0)
+                     : (burst_valid && alloc_id == ID_WIDTH'(i)) || (r_valid && r_id == ID_WIDTH'(i))
+                       || (id_done[i] && release_id == ID_WIDTH'(i));
 
     rds_clock_gate u_id_gate (
       .clk(clk),
@@ -385,49 +400,74 @@ module rds_fetch
         id_bad[i] <= 1'b0;
         id_row_end[i] <= burst_second || !burst_split;
       end else if (id_write) begin
-        id_slot[i] <= write_slot + 7'd1;
+        id_slot[i] <= write_slot + SLOT_WIDTH'(1);
         id_bad[i] <= id_bad[i] || r_bad || (r_last != write_final);
       end
     end
   end
 
-  // reorder macros, u_reorder[k] holds bits 64k+63:64k
-  logic [6:0] read_slot;
+  // reorder macros, u_reorder[4b+k] holds bits 64k+63:64k of slots 128b to 128b+127
+  logic [SLOT_WIDTH-1:0] read_slot;
   logic [255:0] ring_data;
-  logic [3:0] reorder_write_clock;
-  logic [3:0] reorder_read_clock;
+  logic [BANKS-1:0][255:0] bank_data;
+  logic [MACROS-1:0] reorder_write;
+  logic [MACROS-1:0] reorder_read;
+  logic [MACROS-1:0] reorder_write_clock;
+  logic [MACROS-1:0] reorder_read_clock;
+
+  // the bank of a write or read is that beat's own slot, never its region's, since a
+  // region can cross from one bank into the other
+  if (BANKS == 1) begin : g_one_bank
+    assign reorder_write = {MACROS{write_go}};
+    assign reorder_read = {MACROS{read_go}};
+    assign ring_data = bank_data[0];
+  end else begin : g_banks
+    logic [SLOT_WIDTH-8:0] read_bank;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign reorder_write[4*b +: 4] = {4{write_go && write_slot[SLOT_WIDTH-1:7] == (SLOT_WIDTH - 7)'(b)}};
+      assign reorder_read[4*b +: 4] = {4{read_go && read_slot[SLOT_WIDTH-1:7] == (SLOT_WIDTH - 7)'(b)}};
+    end
+
+    // the macro words of the read come out a cycle after read_go, with its bank
+    always_ff @(posedge clk) begin
+      read_bank <= read_slot[SLOT_WIDTH-1:7];
+    end
+
+    assign ring_data = bank_data[read_bank];
+  end
 
   // one gate a macro clock pin, enabled by that port's own access
-  rds_clock_gate u_reorder_write_gate [3:0] (
+  rds_clock_gate u_reorder_write_gate [MACROS-1:0] (
     .clk(clk),
-    .enable(write_go),
+    .enable(reorder_write),
     .scan_en(scan_en),
     .gclk(reorder_write_clock)
   );
 
-  rds_clock_gate u_reorder_read_gate [3:0] (
+  rds_clock_gate u_reorder_read_gate [MACROS-1:0] (
     .clk(clk),
-    .enable(read_go),
+    .enable(reorder_read),
     .scan_en(scan_en),
     .gclk(reorder_read_clock)
   );
 
-  rds_regfile_128x64 u_reorder [3:0] (
+  rds_regfile_128x64 u_reorder [MACROS-1:0] (
     .wclk(reorder_write_clock),
     .rclk(reorder_read_clock),
-    .write(write_go),
-    .write_addr(write_slot),
-    .write_data(r_data),
-    .read(read_go),
-    .read_addr(read_slot),
-    .read_data(ring_data)
+    .write(reorder_write),
+    .write_addr(write_slot[6:0]),
+    .write_data({BANKS{r_data}}),
+    .read(reorder_read),
+    .read_addr(read_slot[6:0]),
+    .read_data(bank_data)
   );
 
   // in-order release
-  logic [7:0] release_end;
+  logic [SLOT_WIDTH:0] release_end;
   logic row_bad;
 
-  assign release_go = (bursts != 5'd0) && id_done[release_id];
+  assign release_go = (bursts != '0) && id_done[release_id];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,8 +479,8 @@ module rds_fetch
     end else begin
       rd_error_valid <= 1'b0;
       if (release_go) begin
-        release_id <= release_id + 4'd1;
-        release_end <= release_end + {3'd0, id_len[release_id]};
+        release_id <= release_id + ID_WIDTH'(1);
+        release_end <= release_end + (SLOT_WIDTH + 1)'(id_len[release_id]);
         if (id_row_end[release_id]) begin
           rd_error_valid <= row_bad || id_bad[release_id];
           rd_error_ctx <= id_ctx[release_id];
@@ -453,7 +493,7 @@ module rds_fetch
   end
 
   // row table: descriptor and beat count of each row in the ring
-  logic [3:0] row_write;
+  logic [ROW_WIDTH-1:0] row_write;
   row_desc_t [ROWS-1:0] row_table;
   logic [ROWS-1:0][3:0] row_table_minus1;
 
@@ -461,20 +501,22 @@ module rds_fetch
     if (!rst_n) begin
       row_write <= '0;
     end else if (alloc && !burst_second) begin
-      row_write <= row_write + 4'd1;
+      row_write <= row_write + ROW_WIDTH'(1);
     end
   end
 
-  // the gate opens while the burst waits, because alloc settles late
+  // the wide gate opens while the burst waits, because alloc settles late
   for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
     logic entry_write;
+    logic entry_open;
     logic entry_clock;
 
-    assign entry_write = alloc && !burst_second && (row_write == 4'(i));
+    assign entry_write = alloc && !burst_second && (row_write == ROW_WIDTH'(i));
+    assign entry_open = EXACT_GATES ? entry_write : burst_valid && !burst_second && row_write == ROW_WIDTH'(i);
 
     rds_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(burst_valid && !burst_second && row_write == 4'(i)),
+      .enable(entry_open),
       .scan_en(scan_en),
       .gclk(entry_clock)
     );
@@ -488,8 +530,8 @@ module rds_fetch
   end
 
   // read issue, credited against the skid so back-pressure loses no beat
-  logic [7:0] read_ptr;
-  logic [3:0] read_row;
+  logic [SLOT_WIDTH:0] read_ptr;
+  logic [ROW_WIDTH-1:0] read_row;
   logic [3:0] read_index;
   logic read_first;
   logic read_last;
@@ -498,7 +540,7 @@ module rds_fetch
   logic read_valid_last;
   logic [1:0] skid_count;
 
-  assign read_slot = read_ptr[6:0];
+  assign read_slot = read_ptr[SLOT_WIDTH-1:0];
   assign read_go = (read_ptr != release_end) && ({1'b0, skid_count} + {2'd0, read_valid} < 3'(SKID));
   assign read_first = read_index == 4'd0;
   assign read_last = read_index == row_table_minus1[read_row];
@@ -514,11 +556,11 @@ module rds_fetch
     end else begin
       read_valid <= read_go;
       if (read_go) begin
-        read_ptr <= read_ptr + 8'd1;
+        read_ptr <= read_ptr + (SLOT_WIDTH + 1)'(1);
         read_valid_first <= read_first;
         read_valid_last <= read_last;
         if (read_last) begin
-          read_row <= read_row + 4'd1;
+          read_row <= read_row + ROW_WIDTH'(1);
           read_index <= '0;
         end else begin
           read_index <= read_index + 4'd1;
@@ -594,7 +636,7 @@ module rds_fetch
   end
 
   // descriptor of the head beat's row, registered
-  logic [3:0] out_row;
+  logic [ROW_WIDTH-1:0] out_row;
   row_desc_t out_desc;
 
   assign row_pop = beat_pop && beat_last;
@@ -605,10 +647,10 @@ module rds_fetch
       out_row <= '0;
       out_desc <= '0;
     end else begin
-      if (row_pop) out_row <= out_row + 4'd1;
+      if (row_pop) out_row <= out_row + ROW_WIDTH'(1);
       if (row_pop) begin
-        if (rows > 5'd1) out_desc <= row_table[out_row + 4'd1];
-      end else if (rows != 5'd0) begin
+        if (rows > ROW_COUNT_WIDTH'(1)) out_desc <= row_table[out_row + ROW_WIDTH'(1)];
+      end else if (rows != '0) begin
         out_desc <= row_table[out_row];
       end
     end
