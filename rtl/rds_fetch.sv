@@ -166,6 +166,7 @@ module rds_fetch
   logic [39:5] alloc_addr;
   logic release_go;
   logic read_go;
+  logic read_credit;
   logic row_pop;
 
   assign alloc_len_minus1 = burst_second ? burst_len1_minus1 : burst_len0_minus1;
@@ -178,8 +179,8 @@ module rds_fetch
                && (ar_count != 2'd2);
 
   // ring space with and without this cycle's read credit
-  // Both sums are formed from the register and read_go only selects one, because read_go
-  // arrives late and also drives the reorder read gates.
+  // Both sums are formed from the register and the read credit only selects one, because
+  // read_go arrives late and also drives the reorder read gates.
   logic [SLOT_WIDTH:0] free_plus;
   logic [SLOT_WIDTH:0] free_kept;
   logic [SLOT_WIDTH:0] free_taken;
@@ -187,10 +188,10 @@ module rds_fetch
   logic [SLOT_WIDTH:0] free_left;
 
   assign free_plus = ring_free + (SLOT_WIDTH + 1)'(1);
-  assign free_kept = read_go ? free_plus : ring_free;
+  assign free_kept = read_credit ? free_plus : ring_free;
   assign free_taken = ring_free - (SLOT_WIDTH + 1)'(alloc_len);
   assign free_plus_taken = free_plus - (SLOT_WIDTH + 1)'(alloc_len);
-  assign free_left = read_go ? free_plus_taken : free_taken;
+  assign free_left = read_credit ? free_plus_taken : free_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -352,23 +353,34 @@ module rds_fetch
 
   // a clock gate an ID
   // alloc, write_go and release_go settle late, so the wide gate opens on register terms
-  // that contain them, and the registers load only on the exact terms. The exact gate
-  // takes write_go and release_go from the entry's own registers, which avoids the lookup.
+  // that contain them, and the registers load only on the exact terms. With exact gates an
+  // entry takes its write and release terms from its own registers, which are the looked-up
+  // values whenever r_id or release_id selects it, so the 32-way lookup stays off its
+  // gate and its load.
   for (genvar i = 0; i < IDS; i++) begin : g_id
     logic id_alloc;
     logic id_write;
     logic id_release;
     logic id_open;
     logic id_clock;
+    logic [SLOT_WIDTH-1:0] entry_slot;
+    logic [4:0] entry_remaining;
+    logic entry_final;
 
     assign id_alloc = alloc && (alloc_id == ID_WIDTH'(i));
-    assign id_write = write_go && (r_id == ID_WIDTH'(i));
-    assign id_release = release_go && (release_id == ID_WIDTH'(i));
+    assign id_write = EXACT_GATES
+                      ? r_valid && (r_id == ID_WIDTH'(i)) && (id_remaining[i] != 5'd0)
+                      : write_go && (r_id == ID_WIDTH'(i));
+    assign id_release = EXACT_GATES
+                        ? id_done[i] && (release_id == ID_WIDTH'(i)) && (bursts != '0)
+                        : release_go && (release_id == ID_WIDTH'(i));
     assign id_open = EXACT_GATES
-                     ? id_alloc || (r_valid && r_id == ID_WIDTH'(i) && id_remaining[i] != 5'd0)
-                       || (id_done[i] && release_id == ID_WIDTH'(i) && bursts != '0)
+                     ? id_alloc || id_write || id_release
                      : (burst_valid && alloc_id == ID_WIDTH'(i)) || (r_valid && r_id == ID_WIDTH'(i))
                        || (id_done[i] && release_id == ID_WIDTH'(i));
+    assign entry_slot = EXACT_GATES ? id_slot[i] : write_slot;
+    assign entry_remaining = EXACT_GATES ? id_remaining[i] : write_remaining;
+    assign entry_final = EXACT_GATES ? id_remaining[i] == 5'd1 : write_final;
 
     rds_clock_gate u_id_gate (
       .clk(clk),
@@ -384,8 +396,8 @@ module rds_fetch
       end else if (id_alloc) begin
         id_remaining[i] <= alloc_len;
       end else if (id_write) begin
-        id_remaining[i] <= write_remaining - 5'd1;
-        if (write_final) id_done[i] <= 1'b1;
+        id_remaining[i] <= entry_remaining - 5'd1;
+        if (entry_final) id_done[i] <= 1'b1;
       end else if (id_release) begin
         id_done[i] <= 1'b0;
       end
@@ -400,8 +412,8 @@ module rds_fetch
         id_bad[i] <= 1'b0;
         id_row_end[i] <= burst_second || !burst_split;
       end else if (id_write) begin
-        id_slot[i] <= write_slot + SLOT_WIDTH'(1);
-        id_bad[i] <= id_bad[i] || r_bad || (r_last != write_final);
+        id_slot[i] <= entry_slot + SLOT_WIDTH'(1);
+        id_bad[i] <= id_bad[i] || r_bad || (r_last != entry_final);
       end
     end
   end
@@ -542,6 +554,10 @@ module rds_fetch
 
   assign read_slot = read_ptr[SLOT_WIDTH-1:0];
   assign read_go = (read_ptr != release_end) && ({1'b0, skid_count} + {2'd0, read_valid} < 3'(SKID));
+
+  // the two-bank ring takes a read's slot back a cycle late, from read_valid, which keeps
+  // read_go and its wider compare off the ring_free sums; one bank keeps the direct credit
+  assign read_credit = BANKS > 1 ? read_valid : read_go;
   assign read_first = read_index == 4'd0;
   assign read_last = read_index == row_table_minus1[read_row];
 
