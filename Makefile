@@ -18,6 +18,7 @@ include tools/tools.mk
 -include scripts/reports.mk
 -include scripts/power.mk
 -include tests/formal/formal.mk
+-include tests/equiv/equiv.mk
 -include tests/verification.mk
 -include flow/eco_stages.mk
 

@@ -1,0 +1,63 @@
+EQUIV_DIR ?= build/equiv
+EQUIV_UNIT_SYNTH ?= $(SYNTH_TOOL) tools/eqcheck/unit_synth.tcl
+EQUIV_UNIT ?= bash tools/eqcheck/unit.sh
+
+# release 2.1's RTL, written from the repository at its commit
+RELEASE_2_1 := a29ce28
+RELEASE_2_1_DIR := $(EQUIV_DIR)/2.1
+RELEASE_2_1_NAMES := rds_pkg rds rds_clock_gate rds_cmd rds_context rds_deadline_order rds_fetch rds_isp_out \
+    rds_live rds_regfile_128x64 rds_reset_sync rds_ring_check rds_sched rds_sram_256x128 rds_stitch rds_sync rds_unpack
+RELEASE_2_1_RTL := $(addprefix $(RELEASE_2_1_DIR)/,$(addsuffix .sv,$(RELEASE_2_1_NAMES)))
+RELEASE_2_1_FETCH := $(addprefix $(RELEASE_2_1_DIR)/,rds_pkg.sv rds_fetch.sv rds_clock_gate.sv rds_regfile_128x64.sv)
+
+$(RELEASE_2_1_DIR)/%.sv:
+	@mkdir -p $(dir $@)
+	git show $(RELEASE_2_1):rtl/$*.sv > $@.tmp
+	@mv $@.tmp $@
+
+# the fetch engine alone at its default parameters, as rds instantiates it
+FETCH_UNIT_RTL := rtl/rds_pkg.sv rtl/rds_fetch.sv rtl/rds_clock_gate.sv rtl/rds_regfile_128x64.sv
+
+# $(call unit_synth,TOP,NETLIST,SOURCES)
+define unit_synth
+	@mkdir -p $(dir $(2))
+	@rm -rf $(dir $(2))synth_stages
+	$(EQUIV_UNIT_SYNTH) $(1) $(2) tests/equiv/fetch.sdc $(dir $(2))synth_stages $(3) > $(dir $(2))synth.log 2>&1 || \
+	    { tail -n 20 $(dir $(2))synth.log; exit 1; }
+endef
+
+$(EQUIV_DIR)/fetch/synth.v: $(FETCH_UNIT_RTL) tests/equiv/fetch.sdc tools/eqcheck/unit_synth.tcl flow/settings.tcl
+	$(call unit_synth,rds_fetch,$@,$(FETCH_UNIT_RTL))
+
+# a fetch engine whose late read credit also reaches the one-bank ring
+$(EQUIV_DIR)/fault/rds_fetch.sv: tests/equiv/read_credit_fault.sed rtl/rds_fetch.sv
+	@mkdir -p $(dir $@)
+	sed -f $< rtl/rds_fetch.sv > $@.tmp
+	@test "$$(diff rtl/rds_fetch.sv $@.tmp | grep -c '^>')" -eq 1 || { echo "$@: the edit did not apply"; exit 1; }
+	@mv $@.tmp $@
+
+$(EQUIV_DIR)/fault/synth.v: $(EQUIV_DIR)/fault/rds_fetch.sv $(FETCH_UNIT_RTL) tests/equiv/fetch.sdc tools/eqcheck/unit_synth.tcl
+	$(call unit_synth,rds_fetch,$@,$(filter-out rtl/rds_fetch.sv,$(FETCH_UNIT_RTL)) $<)
+
+# rds at head against release 2.1, cycle for cycle at the ports from any common start state, with the
+# reorder, live and stitch macros compared at their pins: the fetch engine synthesized alone at its default
+# parameters against 2.1's RTL of the unit, then rds synthesized as make synth does against 2.1's RTL of
+# the whole level. Both are sequential equivalence checks of the netlist against the RTL by the
+# equivalence checker (mode replace, registers free); see tools/eqcheck/unit.sh.
+.PHONY: check-equiv-2.1 check-equiv-2.1-fault
+check-equiv-2.1: $(EQUIV_DIR)/fetch/synth.v build/rds/synth.v $(RELEASE_2_1_RTL)
+	$(EQUIV_UNIT) $(EQUIV_DIR)/fetch_job rds_fetch clk $(EQUIV_DIR)/fetch/synth.v $(EQUIV_DIR)/fetch/synth_stages \
+	    $(RELEASE_2_1_FETCH) > $(EQUIV_DIR)/fetch_job.log 2>&1 || { tail -n 5 $(EQUIV_DIR)/fetch_job.log; exit 1; }
+	@tail -n 2 $(EQUIV_DIR)/fetch_job.log
+	$(EQUIV_UNIT) $(EQUIV_DIR)/rds_job rds 'core_clk cam_clk' build/rds/synth.v build/rds/synth_stages \
+	    $(RELEASE_2_1_RTL) > $(EQUIV_DIR)/rds_job.log 2>&1 || { tail -n 5 $(EQUIV_DIR)/rds_job.log; exit 1; }
+	@tail -n 2 $(EQUIV_DIR)/rds_job.log
+
+# the same proof of the fetch engine must find the difference, and only a difference (exit 1) passes
+check-equiv-2.1-fault: $(EQUIV_DIR)/fault/synth.v $(RELEASE_2_1_FETCH)
+	@status=0; \
+	$(EQUIV_UNIT) $(EQUIV_DIR)/fault_job rds_fetch clk $(EQUIV_DIR)/fault/synth.v $(EQUIV_DIR)/fault/synth_stages \
+	    $(RELEASE_2_1_FETCH) > $(EQUIV_DIR)/fault_job.log 2>&1 || status=$$?; \
+	tail -n 2 $(EQUIV_DIR)/fault_job.log; \
+	test $$status -eq 1 || { echo "check-equiv-2.1-fault: exit $$status, not a difference"; exit 1; }; \
+	echo "check-equiv-2.1-fault: the edited fetch engine differs from 2.1, as expected"
