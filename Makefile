@@ -8,6 +8,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 # the layout closes the 937.5 MHz grade, whose every setup bound is tighter than the 800 MHz one's
 export CORE_PERIOD_PS ?= 1066.6
 
+# the level that the flow builds, rds or rds_deep, each in build/DESIGN
+export DESIGN ?= rds
+ifeq ($(filter $(DESIGN),rds rds_deep),)
+$(error DESIGN is $(DESIGN), rds or rds_deep wanted)
+endif
+FLOW_SETTINGS := flow/settings.tcl $(if $(filter rds_deep,$(DESIGN)),flow/settings_deep.tcl)
+
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tb/bench.mk
@@ -22,15 +29,19 @@ include tools/tools.mk
 -include flow/eco_stages.mk
 
 PLATFORM := build/platform
-RDS := build/rds
-LOGS := $(RDS)/logs
-REPORTS := $(RDS)/reports
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+REPORTS := $(RESULTS)/reports
 
-RTL_SOURCES := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv,$(sort $(wildcard rtl/rds*.sv)))
+# rds_deep is rds inside a wrapper of its own, so it reads every file of rds and its own top
+RTL_SOURCES := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv rtl/rds_deep.sv,$(sort $(wildcard rtl/rds*.sv)))
+ifeq ($(DESIGN),rds_deep)
+RTL_SOURCES += rtl/rds_deep.sv
+endif
 SDC_FUNC := constraints/rds_func.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC) $(PLATFORM)/tech.lef
+FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(PLATFORM)/tech.lef
 
-.PHONY: all platform synth floorplan pdn scan_swap global_place scan_stitch place picture clean
+.PHONY: all platform synth floorplan pdn spares scan_swap global_place scan_stitch place picture clean
 
 all: place
 
@@ -55,56 +66,67 @@ $(PLATFORM)/tech.lef: flow/platform.tcl
 $(addprefix $(PLATFORM)/,layers.map layers.tcl tracks.tcl setRC.tcl rcx_patterns.rules): $(PLATFORM)/tech.lef ;
 
 # synthesis
-synth: $(RDS)/synth.v
+synth: $(RESULTS)/synth.v
 
-$(RDS)/synth.v: $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(SDC_FUNC) $(PLATFORM)/tech.lef
+$(RESULTS)/synth.v: $(RTL_SOURCES) tools/synth.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(PLATFORM)/tech.lef
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -rf $(RDS)/synth_stages
+	@rm -rf $(RESULTS)/synth_stages
 	@start=$$(date +%s); \
-	if $(SYNTH) rds $@ $(SDC_FUNC) $(RDS)/synth_stages $(RTL_SOURCES) > $(LOGS)/synth.log 2>&1; then \
+	if $(SYNTH) $(DESIGN) $@ $(SDC_FUNC) $(RESULTS)/synth_stages $(RTL_SOURCES) > $(LOGS)/synth.log 2>&1; then \
 	    echo "synth: $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/synth.time; \
 	else \
 	    tail -n 30 $(LOGS)/synth.log; echo "synthesis failed, see $(LOGS)/synth.log"; exit 1; \
 	fi
 
 # layout stages
-floorplan: $(RDS)/floorplan.odb
-pdn: $(RDS)/pdn.odb
-scan_swap: $(RDS)/scan_swap.odb
-global_place: $(RDS)/global_place.odb
-scan_stitch: $(RDS)/scan_stitch.odb
-place: $(RDS)/place.odb $(REPORTS)/place_timing.txt $(REPORTS)/place.png
+floorplan: $(RESULTS)/floorplan.odb
+pdn: $(RESULTS)/pdn.odb
+scan_swap: $(RESULTS)/scan_swap.odb
+global_place: $(RESULTS)/global_place.odb
+scan_stitch: $(RESULTS)/scan_stitch.odb
+place: $(RESULTS)/place.odb $(REPORTS)/place_timing.txt $(REPORTS)/place.png
 
-$(RDS)/floorplan.odb: flow/floorplan.tcl $(RDS)/synth.v $(FLOW_COMMON)
+$(RESULTS)/floorplan.odb: flow/floorplan.tcl $(RESULTS)/synth.v $(FLOW_COMMON)
 	$(call run_stage,floorplan)
 
-$(RDS)/pdn.odb: flow/pdn.tcl $(RDS)/floorplan.odb $(FLOW_COMMON)
+$(RESULTS)/pdn.odb: flow/pdn.tcl $(RESULTS)/floorplan.odb $(FLOW_COMMON)
 	$(call run_stage,pdn)
 
-$(RDS)/scan_swap.odb: flow/scan_swap.tcl $(RDS)/pdn.odb $(FLOW_COMMON)
+# rds_deep places its spare cells on the grid before any logic, so they count in the start utilization
+ifeq ($(DESIGN),rds_deep)
+SCAN_SWAP_INPUT := $(RESULTS)/spares.odb
+spares: $(RESULTS)/spares.odb
+
+$(RESULTS)/spares.odb: flow/spare_cells.tcl $(RESULTS)/pdn.odb $(FLOW_COMMON)
+	$(call run_stage,spare_cells)
+else
+SCAN_SWAP_INPUT := $(RESULTS)/pdn.odb
+endif
+
+$(RESULTS)/scan_swap.odb: flow/scan_swap.tcl $(SCAN_SWAP_INPUT) $(FLOW_COMMON)
 	$(call run_stage,scan_swap)
 
-$(RDS)/global_place.odb: flow/global_place.tcl flow/checks.tcl $(RDS)/scan_swap.odb $(FLOW_COMMON)
+$(RESULTS)/global_place.odb: flow/global_place.tcl flow/checks.tcl $(RESULTS)/scan_swap.odb $(FLOW_COMMON)
 	$(call run_stage,global_place)
 
-$(RDS)/scan_stitch.odb: flow/scan_stitch.tcl $(RDS)/global_place.odb $(FLOW_COMMON)
+$(RESULTS)/scan_stitch.odb: flow/scan_stitch.tcl $(RESULTS)/global_place.odb $(FLOW_COMMON)
 	$(call run_stage,scan_stitch)
 
-$(RDS)/place.odb: flow/place.tcl flow/checks.tcl $(RDS)/scan_stitch.odb $(FLOW_COMMON)
+$(RESULTS)/place.odb: flow/place.tcl flow/checks.tcl $(RESULTS)/scan_stitch.odb $(FLOW_COMMON)
 	$(call run_stage,place)
 
-$(REPORTS)/place_timing.txt: flow/report_placed.tcl $(RDS)/place.odb $(FLOW_COMMON)
+$(REPORTS)/place_timing.txt: flow/report_placed.tcl $(RESULTS)/place.odb $(FLOW_COMMON)
 	$(call run_stage,report_placed)
 
 # pictures come from the DEF, which the open tool reads
 picture: $(REPORTS)/place.png
 
-$(REPORTS)/place.png: flow/picture.tcl $(RDS)/place.odb
+$(REPORTS)/place.png: flow/picture.tcl $(RESULTS)/place.odb
 	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
 clean:
-	rm -rf $(RDS) $(PLATFORM)
+	rm -rf $(RESULTS) $(PLATFORM)
 
 # whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff signoff-checks

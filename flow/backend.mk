@@ -1,8 +1,8 @@
-BACKEND_RESULTS := build/rds
-BACKEND_REPORTS := build/rds/reports
-BACKEND_LOGS := build/rds/logs
-BACKEND_SCRATCH := build/backend
-BACKEND_COMMON := $(BACKEND_HOOKS) flow/backend_settings.tcl flow/settings.tcl constraints/rds_func.sdc build/platform/tech.lef
+BACKEND_RESULTS := build/$(DESIGN)
+BACKEND_REPORTS := $(BACKEND_RESULTS)/reports
+BACKEND_LOGS := $(BACKEND_RESULTS)/logs
+BACKEND_SCRATCH := $(if $(filter rds,$(DESIGN)),build/backend,$(BACKEND_RESULTS)/scratch)
+BACKEND_COMMON := $(BACKEND_HOOKS) flow/backend_settings.tcl $(FLOW_SETTINGS) constraints/rds_func.sdc build/platform/tech.lef
 
 # the GDS merge and the layer check run in a Python that has the klayout module
 export PYTHON_EXE ?= python3

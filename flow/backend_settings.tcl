@@ -1,6 +1,9 @@
 source flow/settings.tcl
 
 set backend_dir build/backend
+if {$design ne "rds"} {
+    set backend_dir $result_dir/scratch
+}
 if {[info exists ::env(RESULT_DIR)]} {
     set backend_dir $::env(RESULT_DIR)/scratch
 }

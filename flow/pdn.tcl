@@ -11,6 +11,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every fifth M7 strap of a rail stands on a column of its feed points, which are 30 um apart. The
 # ring in the core margin joins the ends of the M6 and M7 straps, so the rows above the last feed
 # row and below the first are fed from all sides.
+# On an outline of its own the feed columns, VDD and VSS in turn at half the feed pitch, are
+# centred in the core, so the outermost columns stand equally far from the east and west edges.
+if {$m7_strap_offset eq "centred"} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core_width [expr {double([$core dx]) / $dbu}]
+    set column_pitch [expr {$feed_pitch / 2}]
+    set columns [expr {int(floor($core_width / $column_pitch))}]
+    set first_column [expr {($core_width - ($columns - 1) * $column_pitch) / 2}]
+    set m7_strap_offset [expr {0.001 * round(1000 * $first_column)}]
+    puts [format "pdn: %d feed columns %.1f um apart, the first %.3f um into the core, M7 strap offset %.3f um" \
+              $columns $column_pitch $first_column $m7_strap_offset]
+}
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_ring -grid core_grid -layers {M6 M7} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_offset

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage pdn
+load_stage $pre_scan_stage
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -12,7 +12,8 @@ set swapped 0
 set unscanned {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match DFF* $name] && ![string match SDF* $name]} continue
+    # flops that are scan flops already, such as spare flops, keep their master
+    if {![string match DFF* $name]} continue
     if {![string match $flop_prefix* $name]} {
         lappend unscanned $inst
         continue

@@ -1,7 +1,10 @@
 set design rds
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+    set design $::env(DESIGN)
+}
 set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
 set platform_dir build/platform
-set result_dir build/rds
+set result_dir build/$design
 if {[info exists ::env(RESULT_DIR)]} {
     set result_dir $::env(RESULT_DIR)
 }
@@ -40,6 +43,8 @@ set flop_prefix DFFHQNx1_ASAP7_75t_
 set scan_prefix SDFHx1_ASAP7_75t_
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
+# instance names below the top, which rds_deep's wrapper prefixes
+set instance_prefix ""
 set thread_count 8
 if {[info exists ::env(THREADS)]} {
     set thread_count $::env(THREADS)
@@ -49,7 +54,10 @@ if {[info exists ::env(THREADS)]} {
 set sdc_file constraints/rds_func.sdc
 
 # floorplan
+# rds keeps the outline and pins of its slot; a level with an outline of its own takes the slot's
+# pins in their order and scales their places to its edges
 set slot_table flow/slot.txt
+set slot_outline 1
 set core_utilization 0.52
 set core_margin 2.0
 set macro_halo 2.0
@@ -57,6 +65,8 @@ set reorder_channel 10.0
 set stitch_channel 8.0
 set live_channel 10.0
 set pair_gap 10.0
+set reorder_pairs_per_row 1
+set reorder_column_gap 10.0
 set isp_strip 12.0
 set unpack_gap 12.0
 set live_gap 10.0
@@ -84,9 +94,16 @@ set reorder_strap_pitch 2.16
 set reorder_strap_offset 0.54
 set m6_m7_cut_pitch {0.34 0.08}
 
+# the stage that the scan swap starts from
+set pre_scan_stage pdn
+
 # placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
 set scan_core_chains 8
 set scan_cam_chains 2
 set scan_band 5.0
+
+if {$design eq "rds_deep"} {
+    source flow/settings_deep.tcl
+}

@@ -1,0 +1,19 @@
+# rds_deep holds rds as u_core, with the reorder ring in eight register files
+set instance_prefix u_core.
+
+# floorplan
+# The core is sized from the synthesized cells, about 1 % of spare cells and the 14 macros at the
+# start utilization, 1.6 : 1 with the long edge north.
+set slot_outline 0
+set core_aspect 1.6
+set spare_area_share 0.01
+set reorder_pairs_per_row 2
+set pin_grid 0.048
+set pin_pitch 0.096
+
+# the stage that the scan swap starts from
+set pre_scan_stage spares
+
+# power grid
+set feed_pitch 30.0
+set m7_strap_offset centred
