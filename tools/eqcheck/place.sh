@@ -5,6 +5,7 @@ layout=${1:?usage: tools/eqcheck/place.sh PLACED.def SYNTH_STAGES RTL..}
 stages=${2:?no synthesis stage folder}
 shift 2
 sources="$*"
+top=${DESIGN:-rds}
 test -f "$layout"
 test -d "$stages"
 test -n "$sources"
@@ -28,7 +29,7 @@ lib_options=""
 for lib in $libs; do
     lib_options="$lib_options --lib $lib"
 done
-gatesyn ref --threads 4 --top rds $lib_options --remove-port scan_out \
+gatesyn ref --threads 4 --top "$top" $lib_options --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources
 
 # placed netlist, without the scan outputs and the taps
@@ -36,7 +37,8 @@ LAYOUT="$layout" LEFS="$lefs" NETLIST="$work/in/place.v" \
     laypnr -no_init -no_splash -threads 4 -exit tools/eqcheck/netlist.tcl
 
 # job
-cp tools/eqcheck/place.job "$work/job.yaml"
+sed -e "s/^\(verilog_design[12]_top:\) 'rds'\$/\1 '$top'/" tools/eqcheck/place.job > "$work/job.yaml"
+grep -q "verilog_design2_top: '$top'" "$work/job.yaml"
 echo "liberty_files: [$(printf "'%s', " $libs | sed 's/, $//')]" >> "$work/job.yaml"
 cp -r "$stages" "$work/in/stages"
 echo "hints: ['in/stages']" >> "$work/job.yaml"
