@@ -1,12 +1,14 @@
 CI_THREADS = 8
 CI_STEPS = ci-function ci-formal check-survivors check-ring-fault check-fetch-rate check-fetch-rate-fault \
 	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
-	ci-scan check-slot check-slot-fault
+	ci-scan check-slot check-slot-fault $(CI_DEEP_STEPS)
+CI_DEEP_STEPS = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
+	ci-scan-deep check-table-deep check-table-deep-fault
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
 
-.PHONY: ci $(CI_STEPS) power-sources
+.PHONY: ci $(CI_STEPS) power-sources equiv-placed
 
 # the three groups of proofs side by side
 ci-formal:
@@ -70,6 +72,64 @@ check-floorplan-fault:
 	echo "check-floorplan-fault: the faulty case was refused as expected"
 
 # feed points for the drop analysis, from the power grid
-power-sources: build/rds/pdn.def
-	GRID_DEF=build/rds/pdn.def LEF_FILES="$(CHECK_LEFS)" SOURCES_FILE=signoff/power_sources.toml \
+POWER_SOURCES_FILE := signoff/$(if $(filter rds_deep,$(DESIGN)),power_sources_deep.toml,power_sources.toml)
+power-sources: build/$(DESIGN)/pdn.def
+	GRID_DEF=$< LEF_FILES="$(CHECK_LEFS)" SOURCES_FILE=$(POWER_SOURCES_FILE) \
 	openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl
+
+# rds_deep's flow through placement and the checks of its placed layout
+ci-flow-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep place THREADS=$(CI_THREADS)
+
+# the spare cells are constant with scan_en low, so the placed netlist stays equal to the RTL
+ci-equiv-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep equiv-placed
+
+equiv-placed:
+	EQCHECK_WORK=build/ci/eqcheck_$(DESIGN) $(EQUIV_PLACED) build/$(DESIGN)/place.def build/$(DESIGN)/synth_stages \
+	    $(RTL_SOURCES)
+
+ci-early-deep:
+	env -u CORE_PERIOD_PS signoff run signoff/rds_deep.toml --early build/rds_deep/place.def \
+	    --out build/signoff/ci-early-deep -j $(CI_THREADS)
+
+ci-scan-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep check-scan check-scan-fault check-scan-fault-gate \
+	    CHECK_NETLIST=build/rds_deep/place.v CHECK_SCAN_REPORT=build/rds_deep/reports/scan_chains.txt \
+	    CHECKS=build/ci/checks_deep
+
+# the start utilization counts the spare cells, which are placed before any logic
+DEEP_SETTINGS = flow/settings.tcl flow/settings_deep.tcl $(filter-out flow/settings.tcl,$(CHECK_SETTINGS))
+check-floorplan-deep:
+	PLACED_DEF=build/rds_deep/place.def FLOORPLAN_DEF=build/rds_deep/spares.def \
+	LEF_FILES="$(CHECK_LEFS)" SETTINGS_FILES="$(DEEP_SETTINGS)" \
+	openroad -no_init -no_splash -threads $(CI_THREADS) -exit scripts/check_floorplan.tcl
+
+# rds_deep's own floorplan with half its rows taken off, a reorder macro turned R180 and a command
+# pin moved north, checked against settings that route on M8
+DEEP_FAULT_CASE = tests/cases/floorplan_fault_deep
+check-floorplan-deep-fault: build/rds_deep/spares.def
+	@mkdir -p build/ci/floorplan_fault_deep
+	python3 $(DEEP_FAULT_CASE)/make_def.py $< build/ci/floorplan_fault_deep/floorplan.def
+	@status=0; \
+	PLACED_DEF=build/ci/floorplan_fault_deep/floorplan.def FLOORPLAN_DEF=build/ci/floorplan_fault_deep/floorplan.def \
+	LEF_FILES="$(CHECK_LEFS)" SETTINGS_FILES="flow/settings_deep.tcl $(FAULT_CASE)/layers.tcl" \
+	openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	    > build/ci/floorplan_fault_deep/check.log 2>&1 || status=$$?; \
+	cat build/ci/floorplan_fault_deep/check.log; \
+	test $$status -eq 1 || { echo "check-floorplan-deep-fault: exit $$status, 1 wanted"; exit 1; }; \
+	for line in 'MISS  outline +core .* ratio 3\.' \
+	            'MISS  utilization +start 1[0-9][0-9]\.' \
+	            'MISS  orientation +u_core\.u_fetch\.u_reorder\[5\]\.u_macro R180' \
+	            'MISS  pin_side +cmd_\* 1 of 1[0-9]+ pins off the south edge: cmd_tdata\[7\] on north' \
+	            'MISS  settings_layers +flow settings name M8'; do \
+	    grep -Eq "^$$line" build/ci/floorplan_fault_deep/check.log || \
+	        { echo "check-floorplan-deep-fault: no line '$$line'"; exit 1; }; \
+	done; \
+	echo "check-floorplan-deep-fault: the faulty case was refused as expected"
+
+check-table-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep check-slot
+
+check-table-deep-fault:
+	$(MAKE) --no-print-directory DESIGN=rds_deep check-slot-fault CHECKS=build/ci/checks_deep

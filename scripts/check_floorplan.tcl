@@ -441,9 +441,15 @@ foreach inst [$block getInsts] {
         lappend plain_flops [$inst getName]
     }
 }
+# instance names below the top, as the last setting gives them
+set instance_prefix ""
+foreach {line prefix} [regexp -all -inline {set\s+instance_prefix\s+(\S+)} $settings] {
+    set instance_prefix [string trim $prefix \"]
+}
+regsub -all {[][{}()*+?.\\^$|]} $instance_prefix {\\&} prefix_pattern
 set unexpected {}
 foreach name $plain_flops {
-    if {![regexp {^u_(core|cam)_reset_sync[./]} $name]} {
+    if {![regexp "^${prefix_pattern}u_(core|cam)_reset_sync\[./\]" $name]} {
         lappend unexpected $name
     }
 }

@@ -114,10 +114,20 @@ check-x-fault: $(CELL_MODELS)
 	grep -q '^XCHECK FAIL isp_tvalid is x' $(CHECKS)/x_fault/check.log || { echo "check-x-fault: isp_tvalid was not found unknown"; exit 1; }; \
 	echo "check-x-fault: the unknown isp_tvalid was found as expected"
 
-# outline, pins and macros against the slot of release 1.1
-SLOT_TABLE := flow/slot.txt
-SLOT_DEF ?= build/rds/place.def
+# outline, pins and macros against the slot of release 1.1, or against rds_deep's own table
+SLOT_TABLE := $(if $(filter rds_deep,$(DESIGN)),flow/deep_table.txt,flow/slot.txt)
+SLOT_DEF ?= build/$(DESIGN)/place.def
 SLOT_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
+
+# rds_deep's table is written once, from its first placed layout, and committed with the commit
+# of the layout's scripts and RTL
+.PHONY: deep-table
+deep-table:
+	test "$(DESIGN)" = rds_deep || { echo "deep-table: run with DESIGN=rds_deep"; exit 1; }
+	test -z "$$(git status --porcelain -- rtl flow constraints tools)" || \
+	    { echo "deep-table: rtl, flow, constraints or tools differ from the commit"; exit 1; }
+	python3 scripts/slot_table.py "the first placed layout of rds_deep" $$(git rev-parse --short HEAD) \
+	    build/rds_deep/place.def $(SLOT_TABLE) $(SLOT_LEFS)
 
 check-slot:
 	python3 scripts/check_slot.py $(SLOT_TABLE) $(SLOT_DEF) $(SLOT_LEFS)
@@ -125,7 +135,7 @@ check-slot:
 check-slot-final: $(BACKEND_RESULTS)/final.def
 	python3 scripts/check_slot.py $(SLOT_TABLE) $< $(SLOT_LEFS)
 
-# a DEF of the slot with isp_tready moved north must be refused with that pin named
+# a DEF of the table with isp_tready moved north must be refused with that pin named
 check-slot-fault:
 	@mkdir -p $(CHECKS)/slot_fault
 	python3 tests/cases/slot_fault/make_def.py $(SLOT_TABLE) $(CHECKS)/slot_fault/slot.def
