@@ -101,7 +101,7 @@ ci-scan-deep:
 # the start utilization counts the spare cells, which are placed before any logic
 DEEP_SETTINGS = flow/settings.tcl flow/settings_deep.tcl $(filter-out flow/settings.tcl,$(CHECK_SETTINGS))
 check-floorplan-deep:
-	PLACED_DEF=build/rds_deep/place.def FLOORPLAN_DEF=build/rds_deep/spares.def \
+	PLACED_DEF=build/rds_deep/place.def FLOORPLAN_DEF=build/rds_deep/spares.def PENDING_KEY=deep-floorplan \
 	LEF_FILES="$(CHECK_LEFS)" SETTINGS_FILES="$(DEEP_SETTINGS)" \
 	openroad -no_init -no_splash -threads $(CI_THREADS) -exit scripts/check_floorplan.tcl
 
@@ -113,6 +113,7 @@ check-floorplan-deep-fault: build/rds_deep/spares.def
 	python3 $(DEEP_FAULT_CASE)/make_def.py $< build/ci/floorplan_fault_deep/floorplan.def
 	@status=0; \
 	PLACED_DEF=build/ci/floorplan_fault_deep/floorplan.def FLOORPLAN_DEF=build/ci/floorplan_fault_deep/floorplan.def \
+	PENDING_KEY=deep-floorplan \
 	LEF_FILES="$(CHECK_LEFS)" SETTINGS_FILES="flow/settings_deep.tcl $(FAULT_CASE)/layers.tcl" \
 	openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
 	    > build/ci/floorplan_fault_deep/check.log 2>&1 || status=$$?; \

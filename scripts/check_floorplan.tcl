@@ -1,13 +1,15 @@
 set passed 0
 set missed 0
 
-# misses that signoff/pending lists under floorplan-NAME are printed as open and do not fail the check
+# misses that signoff/pending lists under floorplan-NAME (rds_deep's under deep-floorplan-NAME, as
+# PENDING_KEY gives) are printed as open and do not fail the check
 set pending {}
 set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending_key [expr {[info exists ::env(PENDING_KEY)] ? $::env(PENDING_KEY) : "floorplan"}]
 if {[file readable $pending_file]} {
     set channel [open $pending_file r]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^(floorplan-\S+)\s+(.*)$} $line -> key reason]} {
+        if {[regexp "^(${pending_key}-\\S+)\\s+(.*)\$" $line -> key reason]} {
             dict set pending $key $reason
         }
     }
@@ -16,14 +18,14 @@ if {[file readable $pending_file]} {
 set open_keys {}
 
 proc item {ok name text} {
-    global passed missed pending open_keys
+    global passed missed pending open_keys pending_key
     set text [string map {\\ {}} $text]
     if {$ok} {
         incr passed
         puts [format "PASS  %-20s %s" $name $text]
-    } elseif {[dict exists $pending floorplan-$name]} {
-        lappend open_keys floorplan-$name
-        puts [format "OPEN  %-20s %s (pending: %s)" $name $text [dict get $pending floorplan-$name]]
+    } elseif {[dict exists $pending $pending_key-$name]} {
+        lappend open_keys $pending_key-$name
+        puts [format "OPEN  %-20s %s (pending: %s)" $name $text [dict get $pending $pending_key-$name]]
     } else {
         incr missed
         puts [format "MISS  %-20s %s" $name $text]
