@@ -68,7 +68,7 @@ $(addprefix $(PLATFORM)/,layers.map layers.tcl tracks.tcl setRC.tcl rcx_patterns
 # synthesis
 synth: $(RESULTS)/synth.v
 
-$(RESULTS)/synth.v: $(RTL_SOURCES) tools/synth.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(PLATFORM)/tech.lef
+$(RESULTS)/synth.v: $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(SDC_FUNC) $(PLATFORM)/tech.lef
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -rf $(RESULTS)/synth_stages
 	@start=$$(date +%s); \

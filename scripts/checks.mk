@@ -40,6 +40,7 @@ $(CHECKS)/cells/physical_cells.v:
 	done > $@
 
 # scan shift through every chain
+SCAN_DEFINES := $(if $(filter rds_deep,$(DESIGN)),+define+SCAN_TOP=rds_deep +define+SCAN_ID_WIDTH=5)
 check-scan: $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "check-scan: no netlist $(CHECK_NETLIST)"; exit 1; }
 	@test -f $(CHECK_SCAN_REPORT) || { echo "check-scan: no stitching report $(CHECK_SCAN_REPORT)"; exit 1; }
@@ -49,7 +50,7 @@ check-scan: $(CELL_MODELS)
 	    > $(SCAN_DIR)/chains.txt || { cat $(SCAN_DIR)/chains.txt; echo "check-scan: the chains could not be read"; exit 1; }
 	@cat $(SCAN_DIR)/chains.txt
 	@start=$$(date +%s); status=0; \
-	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,scan_shift_tb,$(SCAN_DIR),tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(NETLIST_MODELS)) \
+	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,scan_shift_tb,$(SCAN_DIR),$(SCAN_DEFINES) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(NETLIST_MODELS)) \
 	    > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
 	grep '^SCAN' $(SCAN_DIR)/sim.log; \
 	test $$status -ne 124 || echo "check-scan: no result within $(CHECK_TIMEOUT) s"; \
@@ -89,7 +90,7 @@ check-scan-fault: $(CELL_MODELS)
 check-scan-fault-gate: $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "check-scan-fault-gate: no netlist $(CHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS)/scan_fault_gate
-	python3 tests/cases/netlist_fault.py gate $(CHECK_NETLIST) $(CHECKS)/scan_fault_gate/netlist.v > $(CHECKS)/scan_fault_gate/fault.txt
+	INSTANCE_PREFIX=$(if $(filter rds_deep,$(DESIGN)),u_core.) python3 tests/cases/netlist_fault.py gate $(CHECK_NETLIST) $(CHECKS)/scan_fault_gate/netlist.v > $(CHECKS)/scan_fault_gate/fault.txt
 	@cat $(CHECKS)/scan_fault_gate/fault.txt
 	@status=0; \
 	$(CHECKS_MAKE) check-scan CHECK_NETLIST=$(CHECKS)/scan_fault_gate/netlist.v SCAN_DIR=$(CHECKS)/scan_fault_gate \

@@ -3,6 +3,7 @@
 
 scan ties SI of the middle flop of chain 4 low, xcheck ties D of the flop behind isp_tvalid to x,
 gate inverts SE of context 0's clock gate and prints the chains whose flops that gate clocks.
+INSTANCE_PREFIX names the wrapper above the units, u_core. in rds_deep.
 """
 
 import os
@@ -15,7 +16,7 @@ import scan_chains  # noqa: E402
 
 SCAN_CHAIN = 4
 X_OUTPUT = "isp_tvalid"
-CLOCK_GATE = "u_context[0].u_context.u_clock_gate.u_icg"
+CLOCK_GATE = os.environ.get("INSTANCE_PREFIX", "") + "u_context[0].u_context.u_clock_gate.u_icg"
 INVERTER = "INVx1_ASAP7_75t_R"
 
 

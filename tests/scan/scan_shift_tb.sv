@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// rds_deep's netlist is shifted with +define+SCAN_TOP=rds_deep +define+SCAN_ID_WIDTH=5
+`ifndef SCAN_TOP
+`define SCAN_TOP rds
+`endif
+`ifndef SCAN_ID_WIDTH
+`define SCAN_ID_WIDTH 4
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -25,7 +33,7 @@ module scan_shift_tb;
   wire [7:0] mem_arlen;
   wire [2:0] mem_arsize;
   wire [1:0] mem_arburst;
-  wire [3:0] mem_arid;
+  wire [`SCAN_ID_WIDTH-1:0] mem_arid;
   wire mem_rready;
   wire live0_tready;
   wire live1_tready;
@@ -36,7 +44,7 @@ module scan_shift_tb;
   wire [3:0] isp_tuser;
 
   // the resets stay released, because test_mode takes them past the synchronizers
-  rds dut (
+  `SCAN_TOP dut (
     .core_clk(core_clk),
     .cam_clk(cam_clk),
     .core_rst_n(1'b1),
@@ -61,7 +69,7 @@ module scan_shift_tb;
     .mem_rlast(1'b0),
     .mem_rready(mem_rready),
     .mem_rdata(256'd0),
-    .mem_rid(4'd0),
+    .mem_rid('0),
     .mem_rresp(2'd0),
     .live0_tvalid(1'b0),
     .live0_tlast(1'b0),
