@@ -1,11 +1,11 @@
 `timescale 1ns/1ps
 
-// rds_deep's netlist is shifted with +define+SCAN_TOP=rds_deep +define+SCAN_ID_WIDTH=5
-`ifndef SCAN_TOP
-`define SCAN_TOP rds
+// rds by default; rds_deep's checks define CHECK_TOP rds_deep and CHECK_ID_BITS 5
+`ifndef CHECK_TOP
+`define CHECK_TOP rds
 `endif
-`ifndef SCAN_ID_WIDTH
-`define SCAN_ID_WIDTH 4
+`ifndef CHECK_ID_BITS
+`define CHECK_ID_BITS 4
 `endif
 
 module scan_shift_tb;
@@ -33,7 +33,7 @@ module scan_shift_tb;
   wire [7:0] mem_arlen;
   wire [2:0] mem_arsize;
   wire [1:0] mem_arburst;
-  wire [`SCAN_ID_WIDTH-1:0] mem_arid;
+  wire [`CHECK_ID_BITS-1:0] mem_arid;
   wire mem_rready;
   wire live0_tready;
   wire live1_tready;
@@ -44,7 +44,7 @@ module scan_shift_tb;
   wire [3:0] isp_tuser;
 
   // the resets stay released, because test_mode takes them past the synchronizers
-  `SCAN_TOP dut (
+  `CHECK_TOP dut (
     .core_clk(core_clk),
     .cam_clk(cam_clk),
     .core_rst_n(1'b1),
