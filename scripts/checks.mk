@@ -5,8 +5,8 @@ CHECK_SCAN_REPORT ?= build/rds/reports/scan_chains.txt
 CHECKS := build/checks
 SCAN_DIR ?= $(CHECKS)/scan
 X_DIR ?= $(CHECKS)/xcheck
-# rds_deep's netlists need CHECK_DEFINES="-D CHECK_TOP=rds_deep -D CHECK_ID_BITS=5"
-CHECK_DEFINES ?=
+# rds_deep's netlists need CHECK_DEFINES="-D CHECK_TOP=rds_deep -D CHECK_ID_BITS=5", which DESIGN=rds_deep sets
+CHECK_DEFINES ?= $(if $(filter rds_deep,$(DESIGN)),-D CHECK_TOP=rds_deep -D CHECK_ID_BITS=5)
 CHECK_TIMEOUT ?= 1200
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -91,7 +91,7 @@ check-scan-fault: $(CELL_MODELS)
 check-scan-fault-gate: $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "check-scan-fault-gate: no netlist $(CHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS)/scan_fault_gate
-	python3 tests/cases/netlist_fault.py gate $(CHECK_NETLIST) $(CHECKS)/scan_fault_gate/netlist.v > $(CHECKS)/scan_fault_gate/fault.txt
+	INSTANCE_PREFIX=$(if $(filter rds_deep,$(DESIGN)),u_core.) python3 tests/cases/netlist_fault.py gate $(CHECK_NETLIST) $(CHECKS)/scan_fault_gate/netlist.v > $(CHECKS)/scan_fault_gate/fault.txt
 	@cat $(CHECKS)/scan_fault_gate/fault.txt
 	@status=0; \
 	$(CHECKS_MAKE) check-scan CHECK_NETLIST=$(CHECKS)/scan_fault_gate/netlist.v SCAN_DIR=$(CHECKS)/scan_fault_gate \
@@ -116,10 +116,20 @@ check-x-fault: $(CELL_MODELS)
 	grep -q '^XCHECK FAIL isp_tvalid is x' $(CHECKS)/x_fault/check.log || { echo "check-x-fault: isp_tvalid was not found unknown"; exit 1; }; \
 	echo "check-x-fault: the unknown isp_tvalid was found as expected"
 
-# outline, pins and macros against the slot of release 1.1
-SLOT_TABLE := flow/slot.txt
-SLOT_DEF ?= build/rds/place.def
+# outline, pins and macros against the slot of release 1.1, or against rds_deep's own table
+SLOT_TABLE := $(if $(filter rds_deep,$(DESIGN)),flow/deep_table.txt,flow/slot.txt)
+SLOT_DEF ?= build/$(DESIGN)/place.def
 SLOT_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
+
+# rds_deep's table is written once, from its first placed layout, and committed with the commit
+# of the layout's scripts and RTL
+.PHONY: deep-table
+deep-table:
+	test "$(DESIGN)" = rds_deep || { echo "deep-table: run with DESIGN=rds_deep"; exit 1; }
+	test -z "$$(git status --porcelain -- rtl flow constraints tools)" || \
+	    { echo "deep-table: rtl, flow, constraints or tools differ from the commit"; exit 1; }
+	python3 scripts/slot_table.py "the first placed layout of rds_deep" $$(git rev-parse --short HEAD) \
+	    build/rds_deep/place.def $(SLOT_TABLE) $(SLOT_LEFS)
 
 check-slot:
 	python3 scripts/check_slot.py $(SLOT_TABLE) $(SLOT_DEF) $(SLOT_LEFS)
@@ -127,7 +137,7 @@ check-slot:
 check-slot-final: $(BACKEND_RESULTS)/final.def
 	python3 scripts/check_slot.py $(SLOT_TABLE) $< $(SLOT_LEFS)
 
-# a DEF of the slot with isp_tready moved north must be refused with that pin named
+# a DEF of the table with isp_tready moved north must be refused with that pin named
 check-slot-fault:
 	@mkdir -p $(CHECKS)/slot_fault
 	python3 tests/cases/slot_fault/make_def.py $(SLOT_TABLE) $(CHECKS)/slot_fault/slot.def
