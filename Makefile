@@ -10,6 +10,7 @@ export CORE_PERIOD_PS ?= 1066.6
 
 include tools/tools.mk
 -include model/murphi/model.mk
+-include model/murphi_deep/model.mk
 -include tb/bench.mk
 -include ci.mk
 -include flow/backend.mk
