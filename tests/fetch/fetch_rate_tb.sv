@@ -1,4 +1,9 @@
-module fetch_rate_tb;
+module fetch_rate_tb #(
+  parameter int IDS = 16,
+  parameter int ROWS = 16,
+  parameter int SLOTS = 128,
+  parameter bit EXACT_GATES = 1'b0
+);
 
   import rds_pkg::*;
 
@@ -7,6 +12,7 @@ module fetch_rate_tb;
   int latency;
   int tiles;
   int corrupt_beat;
+  int tile_limit;
 
   // one tile of one middle column of a RAW16 frame 1,920 pixels wide
   localparam int STRIDE = 3840;
@@ -14,7 +20,8 @@ module fetch_rate_tb;
   localparam int TILE_BEATS = TILE_ROWS * ROW_BEATS;
   localparam int OUTPUT_BEATS = TILE_ROWS * 17;
   localparam int TARGET_CYCLES = 1300;
-  localparam int RING_BEATS = 128;
+  localparam int RING_BEATS = SLOTS;
+  localparam int ID_WIDTH = $clog2(IDS);
   localparam logic [39:0] FRAME_BASE = 40'h01_2340_0000;
 
   logic clk = 1'b0;
@@ -31,11 +38,11 @@ module fetch_rate_tb;
   logic [7:0] mem_arlen;
   logic [2:0] mem_arsize;
   logic [1:0] mem_arburst;
-  logic [3:0] mem_arid;
+  logic [ID_WIDTH-1:0] mem_arid;
   logic mem_rvalid;
   logic mem_rready;
   logic [255:0] mem_rdata;
-  logic [3:0] mem_rid;
+  logic [ID_WIDTH-1:0] mem_rid;
   logic [1:0] mem_rresp;
   logic mem_rlast;
 
@@ -47,7 +54,12 @@ module fetch_rate_tb;
   logic rd_error_valid;
   logic [2:0] rd_error_ctx;
 
-  rds_fetch dut (
+  rds_fetch #(
+    .IDS(IDS),
+    .ROWS(ROWS),
+    .SLOTS(SLOTS),
+    .EXACT_GATES(EXACT_GATES)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
@@ -132,7 +144,7 @@ module fetch_rate_tb;
   // read slave, every burst answered a fixed number of cycles after its AR,
   // beats in the order of the ARs
   typedef struct {
-    logic [3:0] id;
+    logic [ID_WIDTH-1:0] id;
     logic [39:0] address;
     int beats;
     longint ready_cycle;
@@ -226,6 +238,7 @@ module fetch_rate_tb;
     if (!$value$plusargs("latency=%d", latency)) latency = 220;
     if (!$value$plusargs("tiles=%d", tiles)) tiles = 6;
     if (!$value$plusargs("corrupt_beat=%d", corrupt_beat)) corrupt_beat = -1;
+    if (!$value$plusargs("tile_limit=%d", tile_limit)) tile_limit = 0;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     watchdog = longint'(tiles) * 4 * TARGET_CYCLES + 2000;
@@ -248,6 +261,8 @@ module fetch_rate_tb;
       $display("FIGURE tile_ns %0.0f", tile_cycles * period_ns);
       $display("FIGURE cover_cycles %0.0f", cover_cycles);
       $display("FIGURE cover_ns %0.0f", cover_cycles * period_ns);
+      // the tile figure is rounded, so a search for the cover needs the exact margin
+      if (tile_limit > 0) $display("FIGURE tile_margin_cycles %0.2f", real'(tile_limit) - tile_cycles);
       $display("%0d rows, %0d beats checked, %0d output beats a tile", row_out, beats_out, OUTPUT_BEATS);
       $display("BENCH PASS");
     end else begin
