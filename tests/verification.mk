@@ -2,7 +2,8 @@ VERIFY_DIR ?= build/verify
 VERIFY_PERIOD_NS ?= 1.0666
 VERIFY_RTL := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv,$(sort $(wildcard rtl/rds*.sv)))
 
-.PHONY: check-fetch-rate check-fetch-rate-fault check-ring-fault check-bench-checkers-fault
+.PHONY: check-fetch-rate check-fetch-rate-fault check-fetch-rate-deep check-fetch-rate-deep-fault check-ring-fault \
+    check-bench-checkers-fault
 
 # fetch engine alone at fixed fabric latencies
 FETCH_BENCH := $(VERIFY_DIR)/fetch
@@ -17,10 +18,10 @@ $(FETCH_BENCH)/obj/Vfetch_rate_tb: $(FETCH_SOURCES)
 	    --Mdir $(FETCH_BENCH)/obj $(FETCH_SOURCES) > $(FETCH_BENCH)/build.log 2>&1 \
 	    || { tail -n 20 $(FETCH_BENCH)/build.log; exit 1; }
 
-# one run of the fetch bench; passes only when its last line is BENCH PASS
-# $(call fetch_run,PLUSARGS,LOG)
+# one run of the fetch bench, rds's unless BENCH is given; passes only when its last line is BENCH PASS
+# $(call fetch_run,PLUSARGS,LOG[,BENCH])
 define fetch_run
-$(FETCH_BENCH)/obj/Vfetch_rate_tb $(1) +period_ns=$(VERIFY_PERIOD_NS) > $(2) 2>&1; \
+$(or $(3),$(FETCH_BENCH)/obj/Vfetch_rate_tb) $(1) +period_ns=$(VERIFY_PERIOD_NS) > $(2) 2>&1; \
 code=$$?; \
 last=$$(grep -v -e '^- ' -e '^FIGURE ' $(2) | grep -v '^\s*$$' | tail -n 1); \
 test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2)
@@ -51,6 +52,107 @@ check-fetch-rate-fault: $(FETCH_BENCH)/obj/Vfetch_rate_tb
 	grep -m 3 'BENCH FAIL' $$log; \
 	grep -q 'data .*expected' $$log || { echo "check-fetch-rate-fault: no data error, see $$log"; exit 1; }; \
 	echo "check-fetch-rate-fault: the corrupted beat was refused as expected"
+
+# the fetch engine at rds_deep's sizes; a run takes 16 tiles, because at these latencies the tile
+# interval repeats only every seven tiles, which the four intervals of a 6-tile run do not span
+FETCH_DEEP := $(VERIFY_DIR)/fetch_deep
+FETCH_DEEP_SIZES := -GIDS=32 -GROWS=32 -GSLOTS=256 -GEXACT_GATES=1
+FETCH_DEEP_LATENCIES ?= 117 211 258 375
+FETCH_DEEP_RUN := +tiles=16 +tile_limit=1300
+FETCH_DEEP_LIMIT_LATENCY := 375
+FETCH_DEEP_COVER_GOAL := 422
+FETCH_DEEP_SEARCH_TOP := 750
+
+# $(call fetch_deep_bench,FOLDER,RTL_FETCH)
+define fetch_deep_bench
+$(1)/obj/Vfetch_rate_tb: $(subst rtl/rds_fetch.sv,$(2),$(FETCH_SOURCES))
+	@mkdir -p $(1)
+	$$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module fetch_rate_tb $(FETCH_DEEP_SIZES) \
+	    -j $$(BENCH_JOBS) --Mdir $(1)/obj $$^ > $(1)/build.log 2>&1 \
+	    || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+$(eval $(call fetch_deep_bench,$(FETCH_DEEP),rtl/rds_fetch.sv))
+
+# $(call fetch_deep_row,LATENCY,LOG,TABLE): one run and its row; sets result
+define fetch_deep_row
+if $(call fetch_run,$(FETCH_DEEP_RUN) +latency=$(1),$(2),$(FETCH_DEEP)/obj/Vfetch_rate_tb); then \
+    result=PASS; else result="FAIL see $(2)"; failed=1; fi; \
+printf '%-8s %-8s %-10s %-8s %-8s %-8s %-8s %-8s %s\n' $(1) $(call figure,latency_ns,$(2)) \
+    $(call figure,beats_per_cycle,$(2)) $(call figure,tile_cycles,$(2)) $(call figure,tile_ns,$(2)) \
+    $(call figure,tile_margin_cycles,$(2)) $(call figure,cover_cycles,$(2)) $(call figure,cover_ns,$(2)) \
+    "$$result" >> $(3)
+endef
+
+# runs at fixed latencies, then the measured cover: the largest latency whose tile is at most
+# 1,300 cycles, found by halving between the limit run and a latency far beyond the ring
+check-fetch-rate-deep: $(FETCH_DEEP)/obj/Vfetch_rate_tb
+	@failed=0; \
+	table=$(FETCH_DEEP)/rate.txt; \
+	printf '%-8s %-8s %-10s %-8s %-8s %-8s %-8s %-8s %s\n' latency ns beats/cyc tile tile_ns margin cover cover_ns result \
+	    > $$table; \
+	for latency in $(FETCH_DEEP_LATENCIES); do \
+	    log=$(FETCH_DEEP)/latency$$latency.log; \
+	    $(call fetch_deep_row,$$latency,$$log,$$table); \
+	done; \
+	within() { test -n "$$1" && case "$$1" in -*) false ;; *) true ;; esac; }; \
+	limit_margin=$(call figure,tile_margin_cycles,$(FETCH_DEEP)/latency$(FETCH_DEEP_LIMIT_LATENCY).log); \
+	low=$(FETCH_DEEP_LIMIT_LATENCY); \
+	high=$(FETCH_DEEP_SEARCH_TOP); \
+	log=$(FETCH_DEEP)/search$$high.log; \
+	if ! $(call fetch_run,$(FETCH_DEEP_RUN) +latency=$$high,$$log,$(FETCH_DEEP)/obj/Vfetch_rate_tb); then \
+	    echo "run at $$high cycles failed, see $$log"; failed=1; \
+	elif within $$(sed -n 's/^FIGURE tile_margin_cycles //p' $$log); then \
+	    echo "the tile is within 1,300 cycles even at $$high cycles of latency"; failed=1; \
+	fi; \
+	if ! within "$$limit_margin"; then \
+	    echo "the tile at $(FETCH_DEEP_LIMIT_LATENCY) cycles is above 1,300 cycles"; failed=1; \
+	fi; \
+	while [ $$failed -eq 0 -a $$((high - low)) -gt 1 ]; do \
+	    middle=$$(( (low + high) / 2 )); \
+	    log=$(FETCH_DEEP)/search$$middle.log; \
+	    if ! $(call fetch_run,$(FETCH_DEEP_RUN) +latency=$$middle,$$log,$(FETCH_DEEP)/obj/Vfetch_rate_tb); then \
+	        echo "run at $$middle cycles failed, see $$log"; failed=1; \
+	    elif within $$(sed -n 's/^FIGURE tile_margin_cycles //p' $$log); then \
+	        low=$$middle; \
+	    else \
+	        high=$$middle; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    for latency in $$low $$high; do \
+	        log=$(FETCH_DEEP)/latency$$latency.log; \
+	        $(call fetch_deep_row,$$latency,$$log,$$table); \
+	    done; \
+	fi; \
+	cat $$table; \
+	cover_ns=$(call figure,latency_ns,$(FETCH_DEEP)/latency$$low.log); \
+	if [ $$failed -eq 0 ]; then \
+	    echo "cover $$low cycles ($$cover_ns ns), the next latency's tile is above 1,300 cycles"; \
+	    if [ $$low -lt $(FETCH_DEEP_COVER_GOAL) ]; then \
+	        echo "the cover is below $(FETCH_DEEP_COVER_GOAL) cycles"; failed=1; \
+	    fi; \
+	fi; \
+	exit $$failed
+
+# the fetch engine whose reorder write gates take the bank from the region's base slot, not from
+# the beat's own slot; a region across slots 127/128 or 255/0 then writes part of its burst into
+# the other bank, and the run must fail on the data
+FETCH_DEEP_FAULT := $(VERIFY_DIR)/fetch_deep_fault
+
+$(FETCH_DEEP_FAULT)/rds_fetch.sv: tests/fetch/bank_from_region.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+$(eval $(call fetch_deep_bench,$(FETCH_DEEP_FAULT),$(FETCH_DEEP_FAULT)/rds_fetch.sv))
+
+check-fetch-rate-deep-fault: $(FETCH_DEEP_FAULT)/obj/Vfetch_rate_tb
+	@log=$(FETCH_DEEP_FAULT)/bank.log; \
+	if $(call fetch_run,$(FETCH_DEEP_RUN) +latency=$(FETCH_DEEP_LIMIT_LATENCY),$$log,$<); then \
+	    echo "check-fetch-rate-deep-fault: the bank taken from the region passed, see $$log"; exit 1; \
+	fi; \
+	grep -m 3 'BENCH FAIL' $$log; \
+	grep -q 'data .*expected' $$log || { echo "check-fetch-rate-deep-fault: no data error, see $$log"; exit 1; }; \
+	echo "check-fetch-rate-deep-fault: the bank taken from the region was refused as expected"
 
 # ring assertion fault case: the bench on a copy of the RTL whose START takes a job that reads past
 # its ring end, as release 1.0 did; passes only when the ring assertion fails the run

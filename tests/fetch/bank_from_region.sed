@@ -1,0 +1,1 @@
+s/{4{write_go \&\& write_slot\[SLOT_WIDTH-1:7\] == (SLOT_WIDTH - 7)'(b)}}/{4{write_go \&\& (SLOT_WIDTH'(write_slot + SLOT_WIDTH'(write_remaining) - SLOT_WIDTH'(id_len[r_id])) >> 7) == SLOT_WIDTH'(b)}}/
