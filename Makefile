@@ -17,6 +17,7 @@ FLOW_SETTINGS := flow/settings.tcl $(if $(filter rds_deep,$(DESIGN)),flow/settin
 
 include tools/tools.mk
 -include model/murphi/model.mk
+-include model/murphi_deep/model.mk
 -include tb/bench.mk
 -include ci.mk
 -include flow/backend.mk
