@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/power.mk
 -include tests/formal/formal.mk
 -include tests/verification.mk
+-include tests/deep/deep.mk
 -include flow/eco_stages.mk
 
 PLATFORM := build/platform

@@ -1,0 +1,203 @@
+package rds_deep_tests;
+
+  import rds_pkg::*;
+  import rds_ref_pkg::*;
+  import rds_tb_pkg::*;
+  import rds_tb_tests::*;
+  import rds_deep_pkg::*;
+
+  localparam int TILE_CYCLES_400NS_LIMIT = 1300;
+  localparam int LATENCY_400NS_CYCLES = 375;
+
+  class deep_tests extends bench_tests;
+
+    function void require(bit condition, string message);
+      if (!condition)
+        fail(message);
+    endfunction
+
+    task wait_in_flight(int count, int limit, string what);
+      int waited;
+      waited = 0;
+      while (in_flight < count && waited < limit) begin
+        @(core_tick);
+        waited++;
+      end
+      if (in_flight < count)
+        fail($sformatf("%s: %0d bursts in flight after %0d cycles, expected %0d", what, in_flight, limit, count));
+    endtask
+
+    task wait_rows(int c, int rows, int limit);
+      int waited;
+      waited = 0;
+      while (jobs[c] != null && jobs[c].rows_fetched < rows && waited < limit) begin
+        @(core_tick);
+        waited++;
+      end
+    endtask
+
+    // runs
+
+    task run_latency375();
+      bench_job job;
+      int cycles;
+      latency_min = LATENCY_400NS_CYCLES;
+      latency_max = LATENCY_400NS_CYCLES;
+      launch(0, frame(40'h01_0000_0000, 64, 1280, 7, 512, 64, PACK_RAW16, 32'd1_000_000));
+      job = jobs[0];
+      wait_quiet(20000, "latency375");
+      cycles = job.largest_tile_interval(1);
+      $display("FIGURE tile_cycles_400ns %0d", cycles);
+      if (job.tile_first_cycle.size() < 3)
+        fail($sformatf("latency375: only %0d tiles seen, too few to measure", job.tile_first_cycle.size()));
+      if (cycles > TILE_CYCLES_400NS_LIMIT)
+        fail($sformatf("latency375: tile_cycles_400ns %0d over %0d", cycles, TILE_CYCLES_400NS_LIMIT));
+    endtask
+
+    // wide frames in each packing with overlapping last column and band, the rings wrapping inside
+    // the frame
+    task run_frames();
+      launch(0, frame(40'h10_0000_0000, 1080, tight_stride(1928, PACK_RAW10), 1050, 1928, 72, PACK_RAW10, 32'hffff_ffff));
+      launch(1, frame(40'h20_0000_0000, 1100, tight_stride(1928, PACK_RAW12) + 32, 1090, 1928, 72, PACK_RAW12,
+                      32'hffff_ffff));
+      launch(2, frame(40'h30_0000_0000, 1080, tight_stride(1928, PACK_RAW16), 1079, 1928, 72, PACK_RAW16, 32'hffff_ffff));
+      wait_quiet(300_000, "frames");
+      require(split_rows > 0, "frames: no row was split at 4 KB");
+    endtask
+
+    task run_all_resets();
+      run_resets(1'b1, 1'b0);
+      run_resets(1'b0, 1'b1);
+      run_resets(1'b1, 1'b1);
+    endtask
+
+    // 32 bursts in flight, IDs in turn, regions across both bank boundaries, out-of-order returns
+    task deep_in_flight();
+      latency_min = 300;
+      latency_max = 700;
+      launch(0, frame(40'h06_0000_0000, 140, 192, 3, 128, 128, PACK_RAW10, 32'd1_000_000));
+      wait_in_flight(DEEP_IDS, 2000, "short rows at long latency");
+      launch(1, frame(40'h06_1000_0000, 66, 288, 9, 136, 64, PACK_RAW16, 32'd1_000_000));
+      launch(2, frame(40'h06_2000_0000, 64, 224, 5, 128, 64, PACK_RAW12, 32'd1_000_000));
+      wait_quiet(30000, "32 bursts in flight");
+    endtask
+
+    // split rows whose two bursts take IDs 31 and 0, with 32 IDs in use
+    task deep_splits();
+      latency_min = 500;
+      latency_max = 700;
+
+      // one row of this frame is split, so 73 bursts in all make the next ID odd
+      if (next_id % 2 == 0) begin
+        launch(0, frame(40'h07_0000_0000 + 40'd4064, 70, 4128, 0, 128, 64, PACK_RAW16, 32'd1_000_000));
+        wait_quiet(20000, "odd burst count");
+      end
+      require(next_id % 2 == 1, $sformatf("next ID %0d after the odd burst count, expected an odd one", next_id));
+
+      // every row crosses 4 KB 128 bytes in, as two bursts of 4 beats
+      launch(1, frame(40'h07_1000_0000 + 40'd3968, 140, 4096, 0, 128, 128, PACK_RAW16, 32'd1_000_000));
+      wait_in_flight(DEEP_IDS, 2000, "split rows at long latency");
+      wait_rows(1, 40, 10000);
+      error_job_context = 1;
+      wait_quiet(30000, "split rows");
+      command(op_word(OP_STATUS, 1));
+    endtask
+
+    // error beats of each kind in one burst of a job while another context runs clean
+    task deep_errors();
+      int c;
+      int clean;
+      latency_min = 300;
+      latency_max = 600;
+      for (int kind = 0; kind < int'(ERROR_KINDS); kind++) begin
+        c = kind % CONTEXTS;
+        clean = (kind + 1) % CONTEXTS;
+        launch(c, frame(40'h08_0000_0000 + 40'(c) * 40'h100_0000, 70, 192, kind, 128, 64, PACK_RAW10, 32'd1_000_000));
+        launch(clean, frame(40'h08_0000_0000 + 40'(clean) * 40'h100_0000, 66, 288, kind, 136, 64, PACK_RAW16,
+                            32'd1_000_000));
+        wait_rows(c, 10 + 9 * kind, 10000);
+        error_next_kind = error_kind_t'(kind);
+        error_job_context = c;
+        wait_rows(c, 30 + 9 * kind, 10000);
+        command(op_word(OP_STATUS, c));
+        wait_quiet(30000, "error beats");
+        command(op_word(OP_STATUS, c));
+        command(op_word(OP_STATUS, clean));
+      end
+    endtask
+
+    task run_deep();
+      deep_in_flight();
+      deep_splits();
+      deep_errors();
+      require(in_flight_largest == DEEP_IDS, $sformatf("at most %0d bursts were in flight, expected %0d", in_flight_largest,
+                                                      DEEP_IDS));
+      require(id_wraps >= 20, $sformatf("IDs wrapped from 31 to 0 only %0d times", id_wraps));
+      require(split_wraps >= 2, $sformatf("%0d split rows took IDs 31 and 0, expected at least 2", split_wraps));
+      require(split_rows_deep >= 50, $sformatf("%0d split rows with all but two IDs in flight, expected 50", split_rows_deep));
+      require(bank_crossings >= 20 && ring_crossings >= 20,
+              $sformatf("%0d regions across slots 127/128 and %0d across 255/0, expected 20 of each", bank_crossings,
+                        ring_crossings));
+      require(out_of_order_bursts >= 200, $sformatf("only %0d bursts finished out of order", out_of_order_bursts));
+      for (int kind = 0; kind < int'(ERROR_KINDS); kind++)
+        require(error_kind_count[kind] > 0, $sformatf("no burst with error kind %0d", kind));
+    endtask
+
+    // core resets with every ID outstanding; beats of the dropped bursts still come back, and the job
+    // started in the first cycle after the reset must be exact
+    task run_reset_deep();
+      real phase;
+      int delay;
+      job_config_t first;
+      stale_returns = 1;
+      for (int i = 0; i < 6; i++) begin
+        latency_min = 300;
+        latency_max = 600;
+        launch(0, frame(40'h09_0000_0000, 140, 192, i, 128, 128, PACK_RAW10, 32'd1_000_000));
+        launch(1, frame(40'h09_1000_0000, 66, 288, i, 136, 64, PACK_RAW16, 32'd1_000_000));
+        wait_in_flight(DEEP_IDS, 3000, "before the core reset");
+        delay = i < 3 ? i : 150 * (i - 2);
+        wait_cycles(delay);
+        phase = core_period_ns * (i % 4) / 4.0 + 0.05;
+        #(phase);
+        $display("core reset with %0d bursts in flight", in_flight);
+        reset_pulse(1'b1, 1'b0, 0.0);
+
+        latency_min = 20 + 40 * i;
+        latency_max = 200 + 40 * i;
+        first = frame(40'h09_2000_0000 + 40'(i) * 40'h10_0000, 66, i % 2 == 0 ? 192 : 288, i, i % 2 == 0 ? 128 : 136,
+                      64, i % 2 == 0 ? PACK_RAW10 : PACK_RAW16, 32'd1_000_000);
+        launch(i % CONTEXTS, first);
+        wait_job_end(i % CONTEXTS, 20000);
+        command(op_word(OP_STATUS, i % CONTEXTS));
+        wait_quiet(2000, "first job after a core reset");
+      end
+      stale_returns = 0;
+      require(resets_at_full >= 3, $sformatf("only %0d core resets came with %0d bursts outstanding", resets_at_full, DEEP_IDS));
+      require(stale_beats_sent >= 200, $sformatf("only %0d stale beats were offered after the resets", stale_beats_sent));
+    endtask
+
+    task run(string test);
+      case (test)
+        "workload": run_workload();
+        "latency375": run_latency375();
+        "packing": run_packing();
+        "frames": run_frames();
+        "ring": run_ring();
+        "deadline": run_deadline();
+        "live": run_live();
+        "commands": run_commands();
+        "resets": run_all_resets();
+        "ring_rules": run_ring_rules();
+        "deep": run_deep();
+        "reset_deep": run_reset_deep();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+      wait_quiet(20000, "end of run");
+      if (row_order.size() != 0)
+        fail($sformatf("%0d issued rows never reached the ISP port", row_order.size()));
+    endtask
+
+  endclass
+
+endpackage
