@@ -8,10 +8,10 @@ DEEP_CELLS := tb/cells/icg_model.sv tb/cells/inv_model.sv tb/cells/ao22_model.sv
 DEEP_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DEEP_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 DEEP_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DEEP_DESIGN)"))["clocks"][0]["period_ns"])')
 
-# file list of the design file, with one source replaced by another where asked
-# $(call deep_file_list,SOURCE,REPLACEMENT)
-deep_file_list = python3 -c 'import json; d = json.load(open("$(DEEP_DESIGN)")); \
-    print("\n".join([{"$(1)": "$(2)"}.get(f, f) for f in d["files"]] + "$(DEEP_CELLS)".split() + d["bench"]["files"]))'
+# file list of the design file; DEEP_SWAP=SOURCE=COPY in the environment puts a copy in place of a source
+DEEP_FILE_LIST := python3 -c 'import json, os; d = json.load(open("$(DEEP_DESIGN)")); \
+    swap = dict([os.environ["DEEP_SWAP"].split("=")]) if os.environ.get("DEEP_SWAP") else {}; \
+    print("\n".join([swap.get(f, f) for f in d["files"]] + "$(DEEP_CELLS)".split() + d["bench"]["files"]))'
 
 # $(call deep_build,FOLDER)
 define deep_build
@@ -49,10 +49,40 @@ DEEP_PLUSARGS := python3 -c 'import json; print("\n".join(json.load(open("$(DEEP
 
 $(DEEP_BENCH)/files.f: $(DEEP_DESIGN) tests/deep/deep.mk
 	@mkdir -p $(DEEP_BENCH)
-	$(call deep_file_list,,) > $@
+	$(DEEP_FILE_LIST) > $@
 
 $(DEEP_BENCH)/obj/Vrds_deep_tb: $(DEEP_BENCH)/files.f $(DEEP_SOURCES) $(DEEP_CELLS)
 	$(call deep_build,$(DEEP_BENCH))
 
 test-deep: $(DEEP_BENCH)/obj/Vrds_deep_tb
 	$(call deep_runs,$(DEEP_BENCH)/obj/Vrds_deep_tb,$(DEEP_BENCH),$(DEEP_PLUSARGS))
+
+# fault cases, each a source, the sed script that breaks a copy of it and the run that must then fail
+DEEP_FAULTS := \
+    rtl/rds_fetch.sv:bank_from_region:deep \
+    rtl/rds_fetch.sv:stale_beat_taken:reset_deep \
+    rtl/rds_fetch.sv:rlast_ignored:deep \
+    rtl/rds_deep.sv:sixteen_ids:deep
+
+check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(addprefix tests/deep/,$(addsuffix .sed,bank_from_region stale_beat_taken rlast_ignored sixteen_ids))
+	@status=0; \
+	for fault in $(DEEP_FAULTS); do \
+	    source=$${fault%%:*}; rest=$${fault#*:}; name=$${rest%%:*}; run=$${rest#*:}; \
+	    folder=build/deep_fault/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    sed -f tests/deep/$$name.sed $$source > $$folder/$$(basename $$source); \
+	    if cmp -s $$source $$folder/$$(basename $$source); then \
+	        echo "$$name: the sed script changed nothing in $$source"; status=1; continue; \
+	    fi; \
+	    DEEP_SWAP=$$source=$$folder/$$(basename $$source) $(DEEP_FILE_LIST) > $$folder/files.f; \
+	    $(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rds_deep_tb -j $(DEEP_JOBS) \
+	        --Mdir $$folder/obj -f $$folder/files.f > $$folder/build.log 2>&1 || { echo "$$name: build failed"; status=1; continue; }; \
+	    $$folder/obj/Vrds_deep_tb +test=$$run +period_ns=$(DEEP_PERIOD_NS) > $$folder/run.log 2>&1; \
+	    last=$$(grep -v -e '^- ' -e '^FIGURE ' $$folder/run.log | grep -v '^\s*$$' | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ]; then \
+	        echo "$$name: run $$run passed on the faulty copy"; status=1; \
+	    else \
+	        echo "$$name: run $$run failed as it must: $$(grep -m 1 -o 'fail: cycle [0-9]*: .*' $$folder/run.log)"; \
+	    fi; \
+	done; \
+	exit $$status

@@ -36,8 +36,16 @@ module rds_deep_memory (
     int kind;
   endclass
 
+  typedef enum int {
+    ID_UNUSED,
+    ID_BUSY,
+    ID_DONE
+  } id_state_t;
+
   burst outstanding[$];
   burst stale[$];
+  id_state_t id_state[DEEP_IDS];
+  longint id_done_cycle[DEEP_IDS];
   burst current;
   bit current_stale;
   longint issued;
@@ -59,6 +67,8 @@ module rds_deep_memory (
     current = null;
     current_stale = 0;
     issued = 0;
+    id_state = '{default: ID_UNUSED};
+    id_done_cycle = '{default: 0};
     highest_offered = -1;
     reset_before = 1'b0;
     previous_arvalid = 1'b0;
@@ -87,19 +97,24 @@ module rds_deep_memory (
     return 0;
   endfunction
 
-  // a stale burst may only return while its ID has not been issued since the reset: any ID before a
-  // job has started, later only IDs well ahead of the last one offered, as margin for an AR queue
-  // ahead of the pins
+  // a stale beat is legal only while its ID has no beat left to receive: before the ID's first burst
+  // since the reset, or a few cycles after that burst's last beat. Once a job has started, the ID must
+  // also be at least 8 places from the next in turn, since the fetch engine may take it for a burst
+  // before the burst's AR reaches the pins.
+  function automatic bit stale_allowed(int id);
+    int distance;
+    distance = (id - next_id + DEEP_IDS) % DEEP_IDS;
+    case (id_state[id])
+      ID_UNUSED: return (highest_offered < 0 && !job_started()) || distance >= 8;
+      ID_DONE: return core_cycle >= id_done_cycle[id] + 4 && distance >= 8;
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic int pick_stale();
     int candidates[$];
-    bit any_id;
-    if (highest_offered >= DEEP_IDS - 12) begin
-      stale.delete();
-      return -1;
-    end
-    any_id = highest_offered < 0 && !job_started();
     for (int i = 0; i < stale.size(); i++)
-      if (any_id || int'(stale[i].id) > highest_offered + 12)
+      if (stale_allowed(int'(stale[i].id)))
         candidates.push_back(i);
     if (candidates.size() == 0)
       return -1;
@@ -205,6 +220,8 @@ module rds_deep_memory (
     foreach (outstanding[i])
       if (outstanding[i].order < entry.order)
         older_waiting = 1;
+    id_state[entry.id] = ID_DONE;
+    id_done_cycle[entry.id] = core_cycle;
     if (older_waiting)
       out_of_order_bursts++;
   endfunction
@@ -232,6 +249,7 @@ module rds_deep_memory (
       outstanding.delete();
       current = null;
       highest_offered = -1;
+      id_state = '{default: ID_UNUSED};
       deep_core_reset();
       arready <= 1'b0;
       rvalid <= 1'b0;
@@ -244,6 +262,8 @@ module rds_deep_memory (
           fail("mem_ar request changed or withdrawn before mem_arready");
       if (arvalid && int'(arid) > highest_offered)
         highest_offered = int'(arid);
+      if (arvalid)
+        id_state[arid] = ID_BUSY;
       if (arvalid && arready)
         accept_burst();
       previous_arvalid <= arvalid;
@@ -260,6 +280,8 @@ module rds_deep_memory (
         current.sent++;
         if (current_stale) begin
           stale_beats_sent++;
+          if (id_state[current.id] == ID_DONE)
+            stale_beats_after_done++;
           if (current.sent == current.beats)
             foreach (stale[i])
               if (stale[i] == current) begin

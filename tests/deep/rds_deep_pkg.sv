@@ -46,6 +46,7 @@ package rds_deep_pkg;
   // stale returns after a core reset
   bit stale_returns;
   int stale_beats_sent;
+  int stale_beats_after_done;
   int stale_bursts_held;
   int resets_at_full;
 
@@ -69,6 +70,7 @@ package rds_deep_pkg;
     error_beats = 0;
     stale_returns = 0;
     stale_beats_sent = 0;
+    stale_beats_after_done = 0;
     stale_bursts_held = 0;
     resets_at_full = 0;
   endfunction
@@ -107,8 +109,8 @@ package rds_deep_pkg;
     $display("ring: %0d laps, %0d regions across slots 127/128, %0d across 255/0", ring_laps, bank_crossings, ring_crossings);
     $display("returns: %0d bursts finished ahead of an older one, %0d bursts begun while another was part-way",
              out_of_order_bursts, interleaved_bursts);
-    $display("errors: %0d bursts with error beats or a wrong rlast, %0d error beats; stale beats after core resets %0d",
-             error_kind_count.sum(), error_beats, stale_beats_sent);
+    $display("errors: %0d bursts with error beats or a wrong rlast, %0d error beats; stale beats after core resets %0d (%0d after their ID's new burst)",
+             error_kind_count.sum(), error_beats, stale_beats_sent, stale_beats_after_done);
   endfunction
 
 endpackage

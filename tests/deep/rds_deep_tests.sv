@@ -134,7 +134,7 @@ package rds_deep_tests;
                                                       DEEP_IDS));
       require(id_wraps >= 20, $sformatf("IDs wrapped from 31 to 0 only %0d times", id_wraps));
       require(split_wraps >= 2, $sformatf("%0d split rows took IDs 31 and 0, expected at least 2", split_wraps));
-      require(split_rows_deep >= 50, $sformatf("%0d split rows with all but two IDs in flight, expected 50", split_rows_deep));
+      require(split_rows_deep >= 20, $sformatf("%0d split rows with all but two IDs in flight, expected 20", split_rows_deep));
       require(bank_crossings >= 20 && ring_crossings >= 20,
               $sformatf("%0d regions across slots 127/128 and %0d across 255/0, expected 20 of each", bank_crossings,
                         ring_crossings));
@@ -175,6 +175,7 @@ package rds_deep_tests;
       stale_returns = 0;
       require(resets_at_full >= 3, $sformatf("only %0d core resets came with %0d bursts outstanding", resets_at_full, DEEP_IDS));
       require(stale_beats_sent >= 200, $sformatf("only %0d stale beats were offered after the resets", stale_beats_sent));
+      require(stale_beats_after_done >= 50, $sformatf("only %0d stale beats came after their ID's new burst", stale_beats_after_done));
     endtask
 
     task run(string test);

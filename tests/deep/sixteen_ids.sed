@@ -1,0 +1,1 @@
+s/^    \.FETCH_IDS(32),$/    .FETCH_IDS(16),/
