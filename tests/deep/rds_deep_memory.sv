@@ -33,6 +33,7 @@ module rds_deep_memory (
     longint order;
     bit error;
     bit early_last;
+    bit split_first;
     int kind;
   endclass
 
@@ -150,6 +151,7 @@ module rds_deep_memory (
     entry.ready_cycle = core_cycle + longint'($urandom_range(latency_max, latency_min));
     entry.order = issued++;
     entry.kind = -1;
+    entry.split_first = 0;
     end_address = longint'(araddr) + 32 * longint'(entry.beats);
     if (arsize != 3'd5)
       fail($sformatf("burst at %h: arsize %0d, expected 5", araddr, arsize));
@@ -179,16 +181,23 @@ module rds_deep_memory (
       job = jobs[c];
       // the first burst of a split row leaves the job waiting for the row's second part
       if (job.fetch_part == 1) begin
+        entry.split_first = 1;
         if (arid == 5'(DEEP_IDS - 1))
           split_wraps++;
-        if (outstanding.size() >= DEEP_IDS - 2)
-          split_rows_deep++;
       end
       if (error_job_context == c)
         mark_error(c, rows_before, entry);
     end
     bursts_accepted++;
     outstanding.push_back(entry);
+    if (outstanding.size() == DEEP_IDS) begin
+      int splits;
+      splits = 0;
+      foreach (outstanding[i])
+        splits += int'(outstanding[i].split_first);
+      if (splits >= 8)
+        full_with_splits++;
+    end
   endfunction
 
   function automatic logic [1:0] beat_response(burst entry);

@@ -24,7 +24,7 @@ package rds_deep_pkg;
   int in_flight_largest;
   int id_wraps;
   int split_wraps;
-  int split_rows_deep;
+  int full_with_splits;
   bit split_first_pending;
 
   // ring regions as the fetch engine allocates them, from slot 0 after a core reset
@@ -56,7 +56,7 @@ package rds_deep_pkg;
     in_flight_largest = 0;
     id_wraps = 0;
     split_wraps = 0;
-    split_rows_deep = 0;
+    full_with_splits = 0;
     split_first_pending = 0;
     slot_next = 0;
     bank_crossings = 0;
@@ -104,8 +104,8 @@ package rds_deep_pkg;
   endfunction
 
   function automatic void print_deep_summary();
-    $display("fabric: largest number in flight %0d, ID wraps %0d, split rows %0d (%0d across ID 31 to 0, %0d with all but two IDs in flight)",
-             in_flight_largest, id_wraps, split_rows, split_wraps, split_rows_deep);
+    $display("fabric: largest number in flight %0d, ID wraps %0d, split rows %0d (%0d across ID 31 to 0), every ID in flight with 8 or more split rows %0d times",
+             in_flight_largest, id_wraps, split_rows, split_wraps, full_with_splits);
     $display("ring: %0d laps, %0d regions across slots 127/128, %0d across 255/0", ring_laps, bank_crossings, ring_crossings);
     $display("returns: %0d bursts finished ahead of an older one, %0d bursts begun while another was part-way",
              out_of_order_bursts, interleaved_bursts);

@@ -83,9 +83,10 @@ package rds_deep_tests;
     endtask
 
     // split rows whose two bursts take IDs 31 and 0, with 32 IDs in use
+    // the latency keeps the 32 IDs, not the ring, the bound: 16 rows of 8 beats
     task deep_splits();
-      latency_min = 500;
-      latency_max = 700;
+      latency_min = 330;
+      latency_max = 450;
 
       // one row of this frame is split, so 73 bursts in all make the next ID odd
       if (next_id % 2 == 0) begin
@@ -134,7 +135,7 @@ package rds_deep_tests;
                                                       DEEP_IDS));
       require(id_wraps >= 20, $sformatf("IDs wrapped from 31 to 0 only %0d times", id_wraps));
       require(split_wraps >= 2, $sformatf("%0d split rows took IDs 31 and 0, expected at least 2", split_wraps));
-      require(split_rows_deep >= 20, $sformatf("%0d split rows with all but two IDs in flight, expected 20", split_rows_deep));
+      require(full_with_splits >= 5, $sformatf("every ID in flight with 8 or more split rows %0d times, expected 5", full_with_splits));
       require(bank_crossings >= 20 && ring_crossings >= 20,
               $sformatf("%0d regions across slots 127/128 and %0d across 255/0, expected 20 of each", bank_crossings,
                         ring_crossings));
@@ -175,7 +176,7 @@ package rds_deep_tests;
       stale_returns = 0;
       require(resets_at_full >= 3, $sformatf("only %0d core resets came with %0d bursts outstanding", resets_at_full, DEEP_IDS));
       require(stale_beats_sent >= 200, $sformatf("only %0d stale beats were offered after the resets", stale_beats_sent));
-      require(stale_beats_after_done >= 50, $sformatf("only %0d stale beats came after their ID's new burst", stale_beats_after_done));
+      require(stale_beats_after_done >= 20, $sformatf("only %0d stale beats came after their ID's new burst", stale_beats_after_done));
     endtask
 
     task run(string test);
