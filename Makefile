@@ -28,6 +28,7 @@ include tools/tools.mk
 -include tests/formal/formal.mk
 -include tests/equiv/equiv.mk
 -include tests/verification.mk
+-include tests/deep/deep.mk
 -include flow/eco_stages.mk
 
 PLATFORM := build/platform
