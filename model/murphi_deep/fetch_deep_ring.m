@@ -5,9 +5,11 @@
 -- A beat carries the slot that its region gives it, and a macro word holds the
 -- slot of the beat written into it. A word is undefined once it has been read,
 -- so a read that does not find its own slot's fresh beat is an error.
--- As in rds's ring model the fabric sees an AR in the cycle after allocation,
--- and read errors, rows of two bursts, the descriptor and row tables and the
--- register gates are left out. Bursts are 1 to 3 beats long.
+-- The fabric sees an AR in the cycle after allocation, before the AR queue
+-- would let it, and a slot is free again when its read is issued, a cycle
+-- before the design takes it back, so ring reuse is checked with less slack
+-- than the design has. Read errors, rows of two bursts, the descriptor and row
+-- tables and the register gates are left out. Bursts are 1 to 3 beats long.
 
 const
   IDS: 2;
@@ -309,6 +311,9 @@ cover "region crosses the ring end"
 
 cover "ring full"
   used = SLOTS;
+
+cover "allocation waits for ring space"
+  pending_valid & bursts < IDS & used + pending_len > SLOTS;
 
 -- deadlock freedom: every state can drain
 liveness "drains"

@@ -2,7 +2,7 @@ MODEL_DEEP_DIR := build/model_deep
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODEL_DEEP := fetch_deep_ring
-MODEL_DEEP_COVERS := 3
+MODEL_DEEP_COVERS := 4
 
 .PHONY: model-deep model-deep-fault
 
