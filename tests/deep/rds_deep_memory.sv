@@ -131,6 +131,8 @@ module rds_deep_memory (
     error_kind_count[entry.kind]++;
     error_next_kind = error_kind_t'((int'(error_next_kind) + 1) % int'(ERROR_KINDS));
     error_job_context = -1;
+    error_id[c] = -1;
+    error_ids_seen[entry.id] = 1'b1;
     if (!job.read_error) begin
       job.read_error = 1;
       job.error_row = rows_before;
@@ -182,10 +184,14 @@ module rds_deep_memory (
       // the first burst of a split row leaves the job waiting for the row's second part
       if (job.fetch_part == 1) begin
         entry.split_first = 1;
+        if (error_split_context == c) begin
+          error_split_context = -1;
+          mark_error(c, rows_before, entry);
+        end
         if (arid == 5'(DEEP_IDS - 1))
           split_wraps++;
       end
-      if (error_job_context == c)
+      if (error_job_context == c || error_id[c] == int'(arid))
         mark_error(c, rows_before, entry);
     end
     bursts_accepted++;

@@ -37,8 +37,12 @@ package rds_deep_pkg;
   int out_of_order_bursts;
   int interleaved_bursts;
 
-  // error injection: the next burst of error_job_context gets error_next_kind
+  // error injection: the next burst of error_job_context, the next first half of a split row of
+  // error_split_context, or the next burst of context c with ID error_id[c] gets error_next_kind
   int error_job_context;
+  int error_split_context;
+  int error_id[CONTEXTS];
+  logic [DEEP_IDS-1:0] error_ids_seen;
   error_kind_t error_next_kind;
   int error_kind_count[ERROR_KINDS];
   int error_beats;
@@ -65,6 +69,9 @@ package rds_deep_pkg;
     out_of_order_bursts = 0;
     interleaved_bursts = 0;
     error_job_context = -1;
+    error_split_context = -1;
+    error_id = '{default: -1};
+    error_ids_seen = '0;
     error_next_kind = ERROR_SLVERR_FIRST;
     error_kind_count = '{default: 0};
     error_beats = 0;

@@ -77,7 +77,9 @@ package rds_deep_tests;
       latency_max = 700;
       launch(0, frame(40'h06_0000_0000, 140, 192, 3, 128, 128, PACK_RAW10, 32'd1_000_000));
       wait_in_flight(DEEP_IDS, 2000, "short rows at long latency");
-      launch(1, frame(40'h06_1000_0000, 66, 288, 9, 136, 64, PACK_RAW16, 32'd1_000_000));
+      // a budget that takes the deadline just past 2^32, so that its sum carries through every bit
+      launch(1, frame(40'h06_1000_0000, 66, 288, 9, 136, 64, PACK_RAW16,
+                      32'hffff_ffff - 32'(core_cycle - core_released_cycle + CHECK_CYCLES) + 32'd64));
       launch(2, frame(40'h06_2000_0000, 64, 224, 5, 128, 64, PACK_RAW12, 32'd1_000_000));
       wait_quiet(30000, "32 bursts in flight");
     endtask
@@ -102,29 +104,35 @@ package rds_deep_tests;
       error_job_context = 1;
       wait_quiet(30000, "split rows");
       command(op_word(OP_STATUS, 1));
+
+      // error beats on a split row's first burst alone still mark the row
+      launch(1, frame(40'h07_1000_0000 + 40'd3968, 140, 4096, 7, 128, 64, PACK_RAW16, 32'd1_000_000));
+      wait_rows(1, 20, 10000);
+      error_next_kind = ERROR_DECERR_MIDDLE;
+      error_split_context = 1;
+      wait_quiet(30000, "split rows with an error in the first half");
+      require(error_split_context < 0, "no split row took the error beats in its first half");
     endtask
 
-    // error beats of each kind in one burst of a job while another context runs clean
+    // every context's job gets error beats in one burst, on another ID each round, so that an error
+    // reported to the wrong context is missing from its own JOB_END
     task deep_errors();
-      int c;
-      int clean;
       latency_min = 300;
       latency_max = 600;
-      for (int kind = 0; kind < int'(ERROR_KINDS); kind++) begin
-        c = kind % CONTEXTS;
-        clean = (kind + 1) % CONTEXTS;
-        launch(c, frame(40'h08_0000_0000 + 40'(c) * 40'h100_0000, 70, 192, kind, 128, 64, PACK_RAW10, 32'd1_000_000));
-        launch(clean, frame(40'h08_0000_0000 + 40'(clean) * 40'h100_0000, 66, 288, kind, 136, 64, PACK_RAW16,
-                            32'd1_000_000));
-        wait_rows(c, 10 + 9 * kind, 10000);
-        error_next_kind = error_kind_t'(kind);
-        error_job_context = c;
-        wait_rows(c, 30 + 9 * kind, 10000);
-        command(op_word(OP_STATUS, c));
+      for (int round = 0; round < DEEP_IDS / CONTEXTS; round++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          launch(c, frame(40'h08_0000_0000 + 40'(c) * 40'h100_0000, 70, 192, round + c, 128, 64, PACK_RAW10, 32'd1_000_000));
+          error_id[c] = round * CONTEXTS + c;
+        end
+        command(op_word(OP_STATUS, round % CONTEXTS));
         wait_quiet(30000, "error beats");
-        command(op_word(OP_STATUS, c));
-        command(op_word(OP_STATUS, clean));
+        command(op_word(OP_STATUS, (round + 1) % CONTEXTS));
+        for (int c = 0; c < CONTEXTS; c++)
+          if (error_id[c] >= 0)
+            fail($sformatf("context %0d: no burst with ID %0d to carry error beats", c, error_id[c]));
+        error_id = '{default: -1};
       end
+      require(&error_ids_seen, $sformatf("error beats on IDs %b only", error_ids_seen));
     endtask
 
     task run_deep();
