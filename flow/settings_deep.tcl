@@ -21,3 +21,23 @@ set pre_scan_stage spares
 # power grid
 set feed_pitch 30.0
 set m7_strap_offset centred
+
+# spare cells
+set spare_pitch 30.0
+set spare_flavour _ASAP7_75t_R
+set spare_masters {
+    nand2 NAND2x1 nor2 NOR2x1 inv INVx1 buf BUFx2 ao22 AO22x1 oai21 OAI21x1 xor2 XOR2x1
+    flop_0 SDFHx1 flop_1 SDFHx1 tie_low TIELOx1 tie_high TIEHIx1
+}
+set spare_rows {
+    {tie_low nand2 inv buf ao22 oai21 xor2}
+    {tie_high nor2 flop_0 flop_1}
+}
+# A NAND's off transistors are in series with its inputs low and a NOR's with them high, which
+# keeps the leakage of an idle spare low.
+set spare_high_inputs {nor2}
+set spare_clock_gate ICGx1
+set spare_clock_port core_clk
+set spare_scan_port scan_en
+# the tree stage sizes every clock gate up, so the spare gate keeps room for the largest plain ICG
+set spare_clock_gate_room ICGx5
