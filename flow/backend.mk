@@ -146,9 +146,10 @@ clock-report: $(BACKEND_RESULTS)/final.odb
 
 # floorplan picture of the README, drawn in Python from the cells and nets that the open tool lists
 FLOORPLAN_DATA := $(BACKEND_SCRATCH)/floorplan_picture.txt
-doc-picture: doc/layout.png
+DOC_PICTURE := doc/$(if $(filter rds_deep,$(DESIGN)),layout_deep.png,layout.png)
+doc-picture: $(DOC_PICTURE)
 
-doc/layout.png: flow/picture_floorplan.tcl flow/picture_floorplan.py $(BACKEND_RESULTS)/final.def
+$(DOC_PICTURE): flow/picture_floorplan.tcl flow/picture_floorplan.py $(BACKEND_RESULTS)/final.def
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_SCRATCH)
 	PICTURE_STAGE=final PICTURE_DATA=$(FLOORPLAN_DATA) openroad -no_init -no_splash -threads $(THREADS) \
 	    -exit flow/picture_floorplan.tcl > $(BACKEND_LOGS)/picture_doc.log 2>&1 \

@@ -16,15 +16,19 @@ puts $dump "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 set core [$block getCoreArea]
 puts $dump "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 
-# cells and macros, fill left out
+# cells and macros, fill left out, named as below rds's top
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
     if {$type == "CORE_SPACER"} {
         continue
     }
+    set name [$inst getName]
+    if {$instance_prefix ne "" && [string first $instance_prefix $name] == 0} {
+        set name [string range $name [string length $instance_prefix] end]
+    }
     set box [$inst getBBox]
-    puts $dump "inst [$inst getId] [$inst getName] [$master getName] $type\
+    puts $dump "inst [$inst getId] $name [$master getName] $type\
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
