@@ -318,7 +318,7 @@ if {$place eq ""} {
 }
 lassign $place x y orients
 set tie [odb::dbInst_create $block $tie_master spare_clock_tie_high]
-set enable_flop [odb::dbInst_create $block $flop_master spare_clock_enable]
+set enable_flop [odb::dbInst_create $block $flop_master spare_enable_flop]
 set gate [odb::dbInst_create $block $gate_master spare_clock_gate]
 foreach inst [list $tie $enable_flop $gate] {
     $inst setOrient [lindex $orients 0]

@@ -174,7 +174,7 @@ dict for {name inst} $spares {
         if {$tie eq "" || [spare_group $tie] ne $group} {
             miss $name "D is not tied by its group's tie cell"
         }
-        set wanted [expr {$name eq "spare_clock_enable" ? "core_clk" : "$gate/GCLK"}]
+        set wanted [expr {$name eq "spare_enable_flop" ? "core_clk" : "$gate/GCLK"}]
         set origin [clock_origin [$inst findITerm CLK]]
         if {$origin ne $wanted} {
             miss $name "clocked from '$origin', not $wanted"
@@ -183,8 +183,8 @@ dict for {name inst} $spares {
     }
     if {[string match ICG* $master]} {
         set driver [driver_of [[$inst findITerm ENA] getNet]]
-        if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_clock_enable"} {
-            miss $name "the enable does not come from spare_clock_enable"
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_enable_flop"} {
+            miss $name "the enable does not come from spare_enable_flop"
         }
         set origin [clock_origin [$inst findITerm CLK]]
         if {$origin ne "core_clk"} {
