@@ -1,38 +1,66 @@
 CI_THREADS = 8
-CI_STEPS = ci-function ci-formal check-survivors check-ring-fault check-fetch-rate check-fetch-rate-fault \
-	check-bench-checkers-fault ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault \
-	ci-scan check-slot check-slot-fault $(CI_DEEP_STEPS)
-CI_DEEP_STEPS = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
-	ci-scan-deep check-table-deep check-table-deep-fault
+
+# four lanes run side by side, each a list of steps in order; a lane's later steps read what its
+# earlier ones built
+CI_LANE_FUNCTION = ci-function check-ring-fault check-fetch-rate check-fetch-rate-fault check-fetch-rate-deep \
+	check-fetch-rate-deep-fault check-bench-checkers-fault check-deep-bench-fault
+CI_LANE_PROOFS = ci-formal check-survivors
+CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci-scan check-slot check-slot-fault
+CI_LANE_DEEP = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
+	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep
+CI_LANES = FUNCTION PROOFS RDS DEEP
+CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
 CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/tracks.tcl build/platform/setRC.tcl
 
-.PHONY: ci $(CI_STEPS) power-sources equiv-placed
+.PHONY: ci ci-lane $(CI_STEPS) power-sources equiv-placed
 
 # the three groups of proofs side by side
 ci-formal:
 	$(MAKE) --no-print-directory -j 3 check-formal
 
-# every step runs, so one failure does not hide the others
-ci:
+# every step runs, so one failure does not hide the others; each lane keeps its own log, printed
+# whole at the end
+ci: platform
 	@mkdir -p build/ci
-	@rm -f build/ci/steps.txt
-	@for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
-	    echo "$$step $$result $$(( $$(date +%s) - start )) s" >> build/ci/steps.txt; \
-	done
+	@rm -f build/ci/steps_*.txt build/ci/lane_*.log
+	@pids=""; \
+	for lane in $(CI_LANES); do \
+	    $(MAKE) --no-print-directory ci-lane CI_LANE=$$lane > build/ci/lane_$$lane.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done
+	@for lane in $(CI_LANES); do echo "==== lane $$lane"; cat build/ci/lane_$$lane.log; done
 	@echo
-	@cat build/ci/steps.txt
-	@passed=$$(grep -c ' pass ' build/ci/steps.txt || true); \
-	failed=$$(grep -c ' fail ' build/ci/steps.txt || true); \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@cat build/ci/steps_*.txt
+	@passed=$$(cat build/ci/steps_*.txt | grep -c ' pass ' || true); \
+	failed=$$(cat build/ci/steps_*.txt | grep -c ' fail ' || true); \
+	steps=$$(echo $(CI_STEPS) | wc -w); \
+	echo "$$passed passed, $$failed failed, of $$steps steps"; \
+	test $$failed -eq 0 && test $$passed -eq $$steps
 
+ci-lane:
+	@for step in $(CI_LANE_$(CI_LANE)); do \
+	    start=$$(date +%s); \
+	    echo "---- $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start )) s" >> build/ci/steps_$(CI_LANE).txt; \
+	done
+
+# the function checks of the three configurations side by side; coverage and mutants are judged
+# on rds_deep, whose fetch engine is the one that changed
 ci-function:
-	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_THREADS)
-	env -u CORE_PERIOD_PS signoff run signoff/rds.toml --only lock,design,bench --out build/signoff/ci-function-800 -j $(CI_THREADS)
+	@status=0; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds_deep.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-function-deep -j 4 > build/ci/function_deep.log 2>&1 & deep=$$!; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml --only lock,design,bench \
+	    --out build/signoff/ci-function -j 2 > build/ci/function_7500.log 2>&1 || status=1; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds.toml --only lock,design,bench \
+	    --out build/signoff/ci-function-800 -j 2 > build/ci/function_800.log 2>&1 || status=1; \
+	wait $$deep || status=1; \
+	for config in 800 7500 deep; do echo "== $$config"; cat build/ci/function_$$config.log; done; \
+	exit $$status
 
 ci-flow:
 	$(MAKE) place THREADS=$(CI_THREADS)
@@ -134,3 +162,7 @@ check-table-deep:
 
 check-table-deep-fault:
 	$(MAKE) --no-print-directory DESIGN=rds_deep check-slot-fault CHECKS=build/ci/checks_deep
+
+# the spare cells of the placed layout against the spare stage's own map
+ci-spares-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep check-spares check-spares-fault SPARE_LAYOUT=build/rds_deep/place.odb
