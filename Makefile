@@ -131,29 +131,48 @@ $(REPORTS)/place.png: flow/picture.tcl $(RESULTS)/place.odb
 clean:
 	rm -rf $(RESULTS) $(PLATFORM)
 
-# whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
-.PHONY: signoff signoff-checks
+# whole sign-off: each level's layout to GDS, its views and the project's own checks, then the sign-off
+# command; rds is signed off for both grades on one layout, rds_deep for the 7500 part
+.PHONY: signoff signoff-checks signoff-checks-deep signoff-level-rds signoff-level-deep
 signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal \
-	check-formal-long check-ring-fault check-fetch-rate check-fetch-rate-fault check-bench-checkers-fault
+	check-formal-long check-ring-fault check-fetch-rate check-fetch-rate-fault check-bench-checkers-fault \
+	check-equiv-2.1 check-equiv-2.1-fault
 
-# one layout signed off for both grades; both runs go ahead even if the first fails, and each takes
-# the core period from its own configuration
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# rds_deep's own checks, made with DESIGN=rds_deep; the proofs of check-formal cover both levels' units
+signoff-checks-deep: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault \
+	check-spares check-spares-fault check-fetch-rate-deep check-fetch-rate-deep-fault check-deep-bench-fault \
+	model-deep model-deep-fault
+
+signoff-level-rds:
+	$(MAKE) --no-print-directory DESIGN=rds final views views-readback signoff-checks
+
+signoff-level-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep final views views-readback signoff-checks-deep
+
+# every configuration goes ahead even if one fails, and each takes the core period from its own file
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: final views views-readback signoff-checks
+SIGNOFF_CONFIGS := rds rds_7500 rds_deep
+signoff:
 	@status=0; \
-	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-level-rds || status=1; \
+	$(MAKE) --no-print-directory signoff-level-deep || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    env -u CORE_PERIOD_PS signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory signoff-windows || status=1; \
 	$(MAKE) --no-print-directory power-breakdown \
-	    POWER_SIGNOFF="build/signoff/rds build/signoff/rds-7500 $(addprefix build/signoff/window-,$(SIGNOFF_WINDOWS))" || status=1; \
+	    POWER_SIGNOFF="build/signoff/rds build/signoff/rds-7500 build/signoff/rds-deep $(addprefix build/signoff/window-,$(SIGNOFF_WINDOWS))" \
+	    || status=1; \
 	$(MAKE) --no-print-directory power-breakdown-fault || status=1; \
 	$(MAKE) --no-print-directory power-idle || status=1; \
+	$(MAKE) --no-print-directory power-idle IDLE_SIGNOFF=build/signoff/rds-deep POWER_NETLIST=build/rds_deep/final.v \
+	    IDLE_DEFINES="-D IDLE_TOP=rds_deep -D IDLE_ID_BITS=5" || status=1; \
 	exit $$status
 
-# power and drop over the workload's busiest windows, four runs side by side on the same layout; the bench
+# power and drop over the workload's busiest windows, six runs side by side on the two layouts; the bench
 # and placement checks give the figures that the locked goals bound
-SIGNOFF_WINDOWS := rds_tile rds_contexts rds_7500_tile rds_7500_contexts
+SIGNOFF_WINDOWS := rds_tile rds_contexts rds_7500_tile rds_7500_contexts rds_deep_tile rds_deep_contexts
 WINDOW_THREADS ?= 2
 .PHONY: signoff-windows
 signoff-windows:

@@ -1,7 +1,7 @@
 include tools/checks.mk
 
-CHECK_NETLIST ?= build/rds/final.v
-CHECK_SCAN_REPORT ?= build/rds/reports/scan_chains.txt
+CHECK_NETLIST ?= build/$(DESIGN)/final.v
+CHECK_SCAN_REPORT ?= build/$(DESIGN)/reports/scan_chains.txt
 CHECKS := build/checks
 SCAN_DIR ?= $(CHECKS)/scan
 X_DIR ?= $(CHECKS)/xcheck

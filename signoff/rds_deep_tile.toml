@@ -1,0 +1,13 @@
+# the workload's single-context tile phase, from its first ISP beat to the last beat of its eighth tile
+include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "signoff/rds_deep_layout.toml"]
+name = "rds-deep-tile"
+design = "design_deep.json"
+
+[power]
+from_ns = 555
+to_ns = 11011
+
+# release 3.0: the drop in the busiest window is held to 2.6% of the supply
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.6
