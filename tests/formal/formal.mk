@@ -7,6 +7,7 @@ RING_PHASE_PROOF := tests/formal/ring_check_phase
 ORDER_PROOF := tests/formal/deadline_order
 SUM_PROOF := tests/formal/fast_sum
 FETCH_PROOF := tests/formal/fetch_gate
+FETCH_DEEP_PROOF := tests/formal/fetch_deep_gate
 LIVE_PROOF := tests/formal/live_gate
 STITCH_PROOF := tests/formal/stitch_gate
 UNPACK_PROOF := tests/formal/unpack_gate
@@ -17,6 +18,7 @@ RING_PHASE_SBY = $(RING_PHASE_PROOF)/ring_check_phase.sby
 ORDER_SBY = $(ORDER_PROOF)/deadline_order.sby
 SUM_SBY = $(SUM_PROOF)/fast_sum.sby
 FETCH_SBY = $(FETCH_PROOF)/fetch_gate.sby
+FETCH_DEEP_SBY = $(FETCH_DEEP_PROOF)/fetch_deep_gate.sby
 LIVE_SBY = $(LIVE_PROOF)/live_gate.sby
 STITCH_SBY = $(STITCH_PROOF)/stitch_gate.sby
 UNPACK_SBY = $(UNPACK_PROOF)/unpack_gate.sby
@@ -102,6 +104,13 @@ $(FORMAL_DIR)/write_fault/rds_fetch.sv: $(FETCH_PROOF)/write_fault.sed rtl/rds_f
 $(FORMAL_DIR)/write_fault/rds_fetch_copy.sv: $(FETCH_PROOF)/se_inverted.sed $(FORMAL_DIR)/write_fault/rds_fetch.sv
 	$(call open_copy,$<,$(FORMAL_DIR)/write_fault/rds_fetch.sv,$@)
 
+# reorder write gates of bank 1 enabled by the writes of bank 0, at rds_deep's sizes
+$(FORMAL_DIR)/bank_fault/rds_fetch.sv: $(FETCH_DEEP_PROOF)/bank_fault.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+$(FORMAL_DIR)/bank_fault/rds_fetch_copy.sv: $(FETCH_PROOF)/se_inverted.sed $(FORMAL_DIR)/bank_fault/rds_fetch.sv
+	$(call open_copy,$<,$(FORMAL_DIR)/bank_fault/rds_fetch.sv,$@)
+
 # live buffer write gates that leave out the zero pad
 $(FORMAL_DIR)/pad_fault/rds_live.sv: $(LIVE_PROOF)/pad_fault.sed rtl/rds_live.sv
 	$(call edited_copy,$<,rtl/rds_live.sv,$@)
@@ -140,6 +149,7 @@ $(FORMAL_DIR)/answer_fault/rds_cmd_copy.sv: $(CMD_PROOF)/se_inverted.sed $(FORMA
 GATE_COPIES := $(addprefix $(FORMAL_DIR)/,rds_clock_gate_se_inverted.sv \
     rds_fetch_copy.sv rds_live_copy.sv rds_stitch_copy.sv rds_unpack_copy.sv rds_isp_out_copy.sv rds_cmd_copy.sv \
     read_fault/rds_fetch.sv read_fault/rds_fetch_copy.sv write_fault/rds_fetch.sv write_fault/rds_fetch_copy.sv \
+    bank_fault/rds_fetch.sv bank_fault/rds_fetch_copy.sv \
     pad_fault/rds_live.sv pad_fault/rds_live_copy.sv entry_fault/rds_isp_out.sv entry_fault/rds_isp_out_copy.sv \
     read_fault/rds_stitch.sv read_fault/rds_stitch_copy.sv window_fault/rds_unpack.sv window_fault/rds_unpack_copy.sv \
     answer_fault/rds_cmd.sv answer_fault/rds_cmd_copy.sv)
@@ -188,8 +198,9 @@ define counterexample
 endef
 
 # CI runs the short proofs, each with the counterexample that its faulty input leads to
-# the proofs and their fault cases in three groups of about the same length, which make -j runs
-# side by side; a fault case of a group follows its proof
+# the proofs and their fault cases in five groups of about the same length, which make -j runs
+# side by side; a fault case of a group follows its proof, and the fetch engine's proof at
+# rds_deep's sizes has two groups, since it and each of its fault cases take about four minutes
 define formal_live_context
 	$(call proof,$(GATE_SBY),prove,context_gate)
 	$(call proof,$(GATE_SBY),line_reset,context_line_reset)
@@ -203,6 +214,18 @@ define formal_fetch
 	$(call proof,$(FETCH_SBY),prove,fetch_gate)
 	$(call counterexample,$(FETCH_SBY),read_fault,fetch_gate_read_fault,$(FETCH_PROOF)/fetch_gate_harness.sv,beat_data\[0\])
 	$(call counterexample,$(FETCH_SBY),write_fault,fetch_gate_write_fault,$(FETCH_PROOF)/fetch_gate_harness.sv,beat_data\[0\])
+endef
+
+# the fetch engine at rds_deep's sizes; every other unit of rds_deep is the same module with the same
+# parameters as in rds, so the proofs above cover it
+define formal_fetch_deep
+	$(call proof,$(FETCH_DEEP_SBY),prove,fetch_deep_gate)
+	$(call counterexample,$(FETCH_DEEP_SBY),bank_fault,fetch_deep_gate_bank_fault,$(FETCH_DEEP_PROOF)/fetch_deep_gate_harness.sv,u_reorder\[k\]\.u_macro)
+endef
+
+define formal_fetch_deep_faults
+	$(call counterexample,$(FETCH_DEEP_SBY),read_fault,fetch_deep_gate_read_fault,$(FETCH_DEEP_PROOF)/fetch_deep_gate_harness.sv,u_reorder\[k\]\.u_macro)
+	$(call counterexample,$(FETCH_DEEP_SBY),write_fault,fetch_deep_gate_write_fault,$(FETCH_DEEP_PROOF)/fetch_deep_gate_harness.sv,u_reorder\[k\]\.u_macro)
 endef
 
 define formal_other
@@ -233,6 +256,9 @@ define formal_faults
 	$(call counterexample,$(RING_PHASE_SBY),fault,ring_check_phase_fault,$(RING_PHASE_PROOF)/ring_check_phase_harness.sv,pass)
 	$(call counterexample,$(FETCH_SBY),read_fault,fetch_gate_read_fault,$(FETCH_PROOF)/fetch_gate_harness.sv,beat_data\[0\])
 	$(call counterexample,$(FETCH_SBY),write_fault,fetch_gate_write_fault,$(FETCH_PROOF)/fetch_gate_harness.sv,beat_data\[0\])
+	$(call counterexample,$(FETCH_DEEP_SBY),read_fault,fetch_deep_gate_read_fault,$(FETCH_DEEP_PROOF)/fetch_deep_gate_harness.sv,u_reorder\[k\]\.u_macro)
+	$(call counterexample,$(FETCH_DEEP_SBY),write_fault,fetch_deep_gate_write_fault,$(FETCH_DEEP_PROOF)/fetch_deep_gate_harness.sv,u_reorder\[k\]\.u_macro)
+	$(call counterexample,$(FETCH_DEEP_SBY),bank_fault,fetch_deep_gate_bank_fault,$(FETCH_DEEP_PROOF)/fetch_deep_gate_harness.sv,u_reorder\[k\]\.u_macro)
 	$(call counterexample,$(LIVE_SBY),pad_fault,live_gate_pad_fault,$(LIVE_PROOF)/live_gate_harness.sv,l_data\[0\])
 	$(call counterexample,$(STITCH_SBY),read_fault,stitch_gate_read_fault,$(STITCH_PROOF)/stitch_gate_harness.sv,t_data\[0\])
 	$(call counterexample,$(UNPACK_SBY),window_fault,unpack_gate_window_fault,$(UNPACK_PROOF)/unpack_gate_harness.sv,pix_data\[0\])
@@ -245,15 +271,21 @@ define formal_long_faults
 	$(call counterexample,$(GATE_SBY),ring_fault,context_gate_ring_fault,$(GATE_PROOF)/context_gate_harness.sv,ack_valid)
 endef
 
-.PHONY: formal-live-context formal-fetch formal-other
+.PHONY: formal-live-context formal-fetch formal-fetch-deep formal-fetch-deep-faults formal-other
 
-check-formal: formal-live-context formal-fetch formal-other
+check-formal: formal-live-context formal-fetch formal-fetch-deep formal-fetch-deep-faults formal-other
 
 formal-live-context: $(FORMAL_COPIES)
 	$(formal_live_context)
 
 formal-fetch: $(FORMAL_COPIES)
 	$(formal_fetch)
+
+formal-fetch-deep: $(FORMAL_COPIES)
+	$(formal_fetch_deep)
+
+formal-fetch-deep-faults: $(FORMAL_COPIES)
+	$(formal_fetch_deep_faults)
 
 formal-other: $(FORMAL_COPIES)
 	$(formal_other)

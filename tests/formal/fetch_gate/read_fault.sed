@@ -1,1 +1,1 @@
-s/^    \.enable(read_go),$/    .enable(release_go),/
+s/^    \.enable(reorder_read),$/    .enable({MACROS{release_go}}),/

@@ -1,1 +1,1 @@
-s/^    \.enable(write_go),$/    .enable(mem_rvalid),/
+s/^    \.enable(reorder_write),$/    .enable({MACROS{mem_rvalid}}),/
