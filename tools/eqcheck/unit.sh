@@ -39,6 +39,12 @@ echo "clock: [$(printf "'%s', " $clocks | sed 's/, $//')]" >> "$work/job.yaml"
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
     echo "control_rule: off" >> "$work/job.yaml"
 fi
+
+# UNIT_GATES_AS_ENABLES=1: designs whose clock gates differ, compared as the enables of their flip-flops
+if [ "${UNIT_GATES_AS_ENABLES:-0}" = 1 ]; then
+    echo "clock_gates: as_enables" >> "$work/job.yaml"
+    grep -q '^control_rule:' "$work/job.yaml" || echo "control_rule: off" >> "$work/job.yaml"
+fi
 echo "liberty_files: [$(printf "'%s', " $libs | sed 's/, $//')]" >> "$work/job.yaml"
 
 # only exit 0 is a proof, 1 a difference; 2 means no answer
