@@ -39,6 +39,21 @@ $(EQUIV_DIR)/fault/rds_fetch.sv: tests/equiv/read_credit_fault.sed rtl/rds_fetch
 $(EQUIV_DIR)/fault/synth.v: $(EQUIV_DIR)/fault/rds_fetch.sv $(FETCH_UNIT_RTL) tests/equiv/fetch.sdc tools/eqcheck/unit_synth.tcl
 	$(call unit_synth,rds_fetch,$@,$(filter-out rtl/rds_fetch.sv,$(FETCH_UNIT_RTL)) $<)
 
+# the fetch engine at rds_deep's sizes with exact entry gates, and a copy whose exact write term leaves out
+# the remaining count
+$(EQUIV_DIR)/exact/synth.v: $(FETCH_UNIT_RTL) tests/equiv/fetch_deep_exact.sv tests/equiv/fetch.sdc tools/eqcheck/unit_synth.tcl
+	$(call unit_synth,fetch_deep,$@,$(FETCH_UNIT_RTL) tests/equiv/fetch_deep_exact.sv)
+
+$(EQUIV_DIR)/exact_fault/rds_fetch.sv: tests/equiv/local_write_fault.sed rtl/rds_fetch.sv
+	@mkdir -p $(dir $@)
+	sed -f $< rtl/rds_fetch.sv > $@.tmp
+	@test "$$(diff rtl/rds_fetch.sv $@.tmp | grep -c '^>')" -eq 1 || { echo "$@: the edit did not apply"; exit 1; }
+	@mv $@.tmp $@
+
+$(EQUIV_DIR)/exact_fault/synth.v: $(EQUIV_DIR)/exact_fault/rds_fetch.sv $(FETCH_UNIT_RTL) tests/equiv/fetch_deep_exact.sv \
+		tests/equiv/fetch.sdc tools/eqcheck/unit_synth.tcl
+	$(call unit_synth,fetch_deep,$@,$(filter-out rtl/rds_fetch.sv,$(FETCH_UNIT_RTL)) $< tests/equiv/fetch_deep_exact.sv)
+
 # rds at head against release 2.1, cycle for cycle at the ports from any common start state, with the
 # reorder, live and stitch macros compared at their pins: the fetch engine synthesized alone at its default
 # parameters against 2.1's RTL of the unit, then rds synthesized as make synth does against 2.1's RTL of
@@ -61,3 +76,22 @@ check-equiv-2.1-fault: $(EQUIV_DIR)/fault/synth.v $(RELEASE_2_1_FETCH)
 	tail -n 2 $(EQUIV_DIR)/fault_job.log; \
 	test $$status -eq 1 || { echo "check-equiv-2.1-fault: exit $$status, not a difference"; exit 1; }; \
 	echo "check-equiv-2.1-fault: the edited fetch engine differs from 2.1, as expected"
+
+# the fetch engine at rds_deep's sizes with exact entry gates, whose entries take their write and release
+# terms from their own registers, against the same RTL with 2.1's wide gates and looked-up loads: the same
+# sequential check, with the clock gates compared as the enables of their flip-flops (about 2 minutes)
+.PHONY: check-equiv-exact check-equiv-exact-fault
+check-equiv-exact: $(EQUIV_DIR)/exact/synth.v
+	UNIT_GATES_AS_ENABLES=1 $(EQUIV_UNIT) $(EQUIV_DIR)/exact_job fetch_deep clk $(EQUIV_DIR)/exact/synth.v \
+	    $(EQUIV_DIR)/exact/synth_stages $(FETCH_UNIT_RTL) tests/equiv/fetch_deep_wide.sv \
+	    > $(EQUIV_DIR)/exact_job.log 2>&1 || { tail -n 5 $(EQUIV_DIR)/exact_job.log; exit 1; }
+	@tail -n 2 $(EQUIV_DIR)/exact_job.log
+
+check-equiv-exact-fault: $(EQUIV_DIR)/exact_fault/synth.v
+	@status=0; \
+	UNIT_GATES_AS_ENABLES=1 $(EQUIV_UNIT) $(EQUIV_DIR)/exact_fault_job fetch_deep clk $(EQUIV_DIR)/exact_fault/synth.v \
+	    $(EQUIV_DIR)/exact_fault/synth_stages $(FETCH_UNIT_RTL) tests/equiv/fetch_deep_wide.sv \
+	    > $(EQUIV_DIR)/exact_fault_job.log 2>&1 || status=$$?; \
+	tail -n 2 $(EQUIV_DIR)/exact_fault_job.log; \
+	test $$status -eq 1 || { echo "check-equiv-exact-fault: exit $$status, not a difference"; exit 1; }; \
+	echo "check-equiv-exact-fault: the edited fetch engine differs, as expected"

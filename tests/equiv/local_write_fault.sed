@@ -1,0 +1,1 @@
+s/^                      ? r_valid && (r_id == ID_WIDTH'(i)) && (id_remaining\[i\] != 5'd0)$/                      ? r_valid \&\& (r_id == ID_WIDTH'(i))/
