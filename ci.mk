@@ -4,7 +4,7 @@ CI_THREADS = 8
 # earlier ones built
 CI_LANE_FUNCTION = ci-function check-ring-fault check-fetch-rate check-fetch-rate-fault check-fetch-rate-deep \
 	check-fetch-rate-deep-fault check-bench-checkers-fault check-deep-bench-fault
-CI_LANE_PROOFS = ci-formal check-survivors
+CI_LANE_PROOFS = ci-formal check-survivors check-equiv-exact check-equiv-exact-fault
 CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci-scan check-slot check-slot-fault
 CI_LANE_DEEP = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
 	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep
@@ -16,9 +16,9 @@ CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/trac
 
 .PHONY: ci ci-lane $(CI_STEPS) power-sources equiv-placed
 
-# the three groups of proofs side by side
+# the five groups of proofs side by side
 ci-formal:
-	$(MAKE) --no-print-directory -j 3 check-formal
+	$(MAKE) --no-print-directory -j 5 check-formal
 
 # every step runs, so one failure does not hide the others; each lane keeps its own log, printed
 # whole at the end
