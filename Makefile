@@ -149,25 +149,45 @@ signoff-level-rds:
 signoff-level-deep:
 	$(MAKE) --no-print-directory DESIGN=rds_deep final views views-readback signoff-checks-deep
 
-# every configuration goes ahead even if one fails, and each takes the core period from its own file
+# every configuration goes ahead even if one fails, and each takes the core period from its own file;
+# the levels are built side by side, rds_deep's sign-off runs beside rds's two, and the breakdowns and
+# idle runs go in three and two streams, each step keeping its log in build/signoff
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := rds rds_7500 rds_deep
+SIGNOFF_RUN_THREADS ?= 6
+POWER_STREAMS := "build/signoff/rds build/signoff/window-rds_tile build/signoff/window-rds_contexts" \
+	"build/signoff/rds-7500 build/signoff/window-rds_7500_tile build/signoff/window-rds_7500_contexts" \
+	"build/signoff/rds-deep build/signoff/window-rds_deep_tile build/signoff/window-rds_deep_contexts"
 signoff:
+	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level-rds || status=1; \
-	$(MAKE) --no-print-directory signoff-level-deep || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    env -u CORE_PERIOD_PS signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-level-rds > build/signoff/level-rds.log 2>&1 & rds=$$!; \
+	$(MAKE) --no-print-directory signoff-level-deep > build/signoff/level-deep.log 2>&1 & deep=$$!; \
+	wait $$rds || status=1; wait $$deep || status=1; \
+	cat build/signoff/level-rds.log build/signoff/level-deep.log; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds_deep.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
+	    > build/signoff/run-rds_deep.log 2>&1 & deep=$$!; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
+	    > build/signoff/run-rds.log 2>&1 || status=1; \
+	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
+	    > build/signoff/run-rds_7500.log 2>&1 || status=1; \
+	wait $$deep || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do echo "== $$config"; cat build/signoff/run-$$config.log; done; \
 	$(MAKE) --no-print-directory signoff-windows || status=1; \
-	$(MAKE) --no-print-directory power-breakdown \
-	    POWER_SIGNOFF="build/signoff/rds build/signoff/rds-7500 build/signoff/rds-deep $(addprefix build/signoff/window-,$(SIGNOFF_WINDOWS))" \
-	    || status=1; \
+	pids=""; index=0; \
+	for folders in $(POWER_STREAMS); do \
+	    index=$$(( index + 1 )); \
+	    $(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF="$$folders" \
+	        > build/signoff/breakdown-$$index.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat build/signoff/breakdown-*.log; \
 	$(MAKE) --no-print-directory power-breakdown-fault || status=1; \
-	$(MAKE) --no-print-directory power-idle || status=1; \
+	$(MAKE) --no-print-directory power-idle > build/signoff/idle-rds.log 2>&1 & rds=$$!; \
 	$(MAKE) --no-print-directory power-idle IDLE_SIGNOFF=build/signoff/rds-deep POWER_NETLIST=build/rds_deep/final.v \
-	    IDLE_DEFINES="-D IDLE_TOP=rds_deep -D IDLE_ID_BITS=5" || status=1; \
+	    IDLE_DEFINES="-D IDLE_TOP=rds_deep -D IDLE_ID_BITS=5" > build/signoff/idle-deep.log 2>&1 & deep=$$!; \
+	wait $$rds || status=1; wait $$deep || status=1; \
+	cat build/signoff/idle-rds.log build/signoff/idle-deep.log; \
 	exit $$status
 
 # power and drop over the workload's busiest windows, six runs side by side on the two layouts; the bench
