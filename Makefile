@@ -158,7 +158,7 @@ SIGNOFF_RUN_THREADS ?= 6
 POWER_STREAMS := "build/signoff/rds build/signoff/window-rds_tile build/signoff/window-rds_contexts" \
 	"build/signoff/rds-7500 build/signoff/window-rds_7500_tile build/signoff/window-rds_7500_contexts" \
 	"build/signoff/rds-deep build/signoff/window-rds_deep_tile build/signoff/window-rds_deep_contexts"
-signoff:
+signoff: platform
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level-rds > build/signoff/level-rds.log 2>&1 & rds=$$!; \

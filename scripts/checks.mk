@@ -2,7 +2,8 @@ include tools/checks.mk
 
 CHECK_NETLIST ?= build/$(DESIGN)/final.v
 CHECK_SCAN_REPORT ?= build/$(DESIGN)/reports/scan_chains.txt
-CHECKS := build/checks
+# each level keeps its own netlist checks, since make signoff runs both levels side by side
+CHECKS := build/checks$(if $(filter rds_deep,$(DESIGN)),/rds_deep)
 SCAN_DIR ?= $(CHECKS)/scan
 X_DIR ?= $(CHECKS)/xcheck
 # rds_deep's netlists need CHECK_DEFINES="-D CHECK_TOP=rds_deep -D CHECK_ID_BITS=5", which DESIGN=rds_deep sets
