@@ -17,6 +17,7 @@ FLOW_SETTINGS := flow/settings.tcl $(if $(filter rds_deep,$(DESIGN)),flow/settin
 
 include tools/tools.mk
 -include model/murphi/model.mk
+-include model/murphi_deep/model.mk
 -include tb/bench.mk
 -include ci.mk
 -include flow/backend.mk
@@ -27,6 +28,7 @@ include tools/tools.mk
 -include tests/formal/formal.mk
 -include tests/equiv/equiv.mk
 -include tests/verification.mk
+-include tests/deep/deep.mk
 -include flow/eco_stages.mk
 
 PLATFORM := build/platform
