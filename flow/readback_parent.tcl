@@ -43,11 +43,11 @@ read_lef $abstract
 set model $::env(READBACK_LIBERTY)
 read_liberty $model
 read_verilog $::env(READBACK_WRAPPER)
-link_design rds_parent
+link_design ${design}_parent
 
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
-set master [$db findMaster rds]
+set master [$db findMaster $design]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
@@ -58,7 +58,7 @@ foreach mterm [$master getMTerms] {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
 }
 set lib_pins {}
-foreach pin [get_lib_pins [file rootname [file tail $model]]/rds/*] {
+foreach pin [get_lib_pins [file rootname [file tail $model]]/$design/*] {
     dict set lib_pins [get_full_name $pin] [get_property $pin direction]
 }
 foreach name [lsort [dict keys $lef_pins]] {
@@ -84,11 +84,11 @@ set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]] -site $site
 source $platform_dir/tracks.tcl
-place_macro -macro_name u_rds -location [list $margin $margin] -orientation R0 -exact
+place_macro -macro_name u_$design -location [list $margin $margin] -orientation R0 -exact
 set block [ord::get_db_block]
-set instance [$block findInst u_rds]
-puts [format "INFO parent die %.3f x %.3f um, rds at (%.3f, %.3f) %s, %.3f x %.3f um" \
-          $die_width $die_height $margin $margin [$instance getOrient] $width $height]
+set instance [$block findInst u_$design]
+puts [format "INFO parent die %.3f x %.3f um, %s at (%.3f, %.3f) %s, %.3f x %.3f um" \
+          $die_width $die_height $design $margin $margin [$instance getOrient] $width $height]
 
 proc side_of {xmin ymin xmax ymax width height} {
     set sides {}
@@ -321,12 +321,12 @@ foreach rail {VDD VSS} {
 }
 
 # parent supply nets on the block's supply pins
-add_global_connection -net VDD -inst_pattern {^u_rds$} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {^u_rds$} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern ^u_$design\$ -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern ^u_$design\$ -pin_pattern {^VSS$} -ground
 foreach rail {VDD VSS} {
     set iterm [$instance findITerm $rail]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $rail} {
-        miss "the parent's $rail does not reach pin $rail of rds"
+        miss "the parent's $rail does not reach pin $rail of $design"
     }
 }
 

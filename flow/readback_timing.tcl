@@ -9,7 +9,7 @@ set view_dir $::env(VIEW_DIR)
 set result_file $::env(READBACK_RESULT)
 
 # the view SDC must stand alone, since a parent has neither the helper nor the sign-off settings
-set sdc_file $view_dir/rds_${mode}_${corner}_$grade.sdc
+set sdc_file $view_dir/${design}_${mode}_${corner}_$grade.sdc
 if {[info exists ::env(READBACK_SDC)]} {
     set sdc_file $::env(READBACK_SDC)
 }
@@ -57,13 +57,13 @@ foreach lef $lef_files {
 
 # the block's netlist, or its timing model alone in an empty parent
 if {$view eq "block"} {
-    read_verilog $view_dir/rds.v
-    link_design rds
+    read_verilog $view_dir/$design.v
+    link_design $design
 } else {
-    read_lef $view_dir/rds.lef
-    read_liberty $view_dir/rds_${corner}_$grade.lib
+    read_lef $view_dir/$design.lef
+    read_liberty $view_dir/${design}_${corner}_$grade.lib
     read_verilog $::env(READBACK_WRAPPER)
-    link_design rds_parent
+    link_design ${design}_parent
 }
 
 # Port budgets count from the register nearest the mean clock arrival, as at sign-off, or from the
@@ -94,7 +94,7 @@ set_propagated_clock [all_clocks]
 # parasitics after the SDC, as sign-off reads them, on every net with a load; outputs that drive
 # nothing have none
 if {$view eq "block"} {
-    read_spef $view_dir/rds.spef
+    read_spef $view_dir/$design.spef
     with_output_to_variable annotation {
         report_parasitic_annotation -report_unannotated
     }
@@ -196,8 +196,8 @@ if {$mode eq "func"} {
     set variants [expr {$view eq "model" ? {model underated} : [list $view]}]
     foreach variant $variants {
         if {$variant eq "underated"} {
-            set_timing_derate -early 1.0 -cell_delay [get_cells u_rds]
-            set_timing_derate -late 1.0 -cell_delay [get_cells u_rds]
+            set_timing_derate -early 1.0 -cell_delay [get_cells u_$design]
+            set_timing_derate -late 1.0 -cell_delay [get_cells u_$design]
         }
         foreach {group direction pattern} {isp_tready from isp_tready isp_tdata to isp_tdata[*] mem_rdata from mem_rdata[*]} {
             foreach {check delay} {setup max hold min} {

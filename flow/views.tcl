@@ -6,12 +6,12 @@ file mkdir $view_dir
 # abstract, netlist and layout, once for both grades
 if {![info exists ::env(VIEW_CORNER)]} {
     read_db $result_dir/final.odb
-    write_abstract_lef -bloat_occupied_layers $view_dir/rds.lef
-    write_verilog $view_dir/rds.v
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_verilog $view_dir/$design.v
     # an earlier copy may be a link into the database's own folder, so it goes first
-    file delete $view_dir/rds.gds
+    file delete $view_dir/$design.gds
     set source [open $result_dir/final.gds rb]
-    set target [open $view_dir/rds.gds wb]
+    set target [open $view_dir/$design.gds wb]
     fcopy $source $target
     close $source
     close $target
@@ -20,7 +20,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
 set corner $::env(VIEW_CORNER)
 set grade $::env(VIEW_GRADE)
-set name rds_${corner}_$grade
+set name ${design}_${corner}_$grade
 
 # one corner a session
 # With several corners loaded the timing model takes the slow clock-to-output at every corner.
@@ -42,7 +42,7 @@ read_db $result_dir/final.odb
 # The model would otherwise count the driver of the clock port into every arc.
 set model_sdc $::env(VIEW_MODEL_SDC)
 file mkdir [file dirname $model_sdc]
-set source [open $view_dir/rds_func_${corner}_$grade.sdc]
+set source [open $view_dir/${design}_func_${corner}_$grade.sdc]
 set target [open $model_sdc w]
 foreach line [split [read $source] \n] {
     if {![string match "set_driving_cell*" $line]} {
