@@ -304,9 +304,9 @@ if {$clock_net eq "NULL" || $scan_net eq "NULL"} {
 
 # spare clock gate
 # Its enable comes from a flop whose data input is tied high, so it is low from the first clock
-# edge on, and its test enable is scan_en: the spare flops clock in shift only. With the enable
-# tied low the timer takes the gate as shut in every mode, and the spare flops, the scan inputs
-# behind them and the scan outputs would be timed in no mode.
+# edge on, and its test enable is scan_en: the spare flops clock in shift only. The enable is not
+# tied low, because the sign-off timer then takes the gate as shut in shift too, and the scan
+# input behind each spare flop would be timed in no mode.
 set gate_master [master_of $spare_clock_gate]
 set room_master [master_of $spare_clock_gate_room]
 set flop_master [master_of [dict get $spare_masters flop_0]]

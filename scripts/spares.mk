@@ -9,6 +9,9 @@ SPARE_FAULT_CASE := tests/cases/spare_faults
 
 .PHONY: spare-map check-spares check-spares-fault
 
+# the spare stage writes its map beside its layout
+$(SPARE_REFERENCE): $(SPARE_RESULTS)/spares.odb ;
+
 spare-map: $(SPARE_MAP)
 
 $(SPARE_MAP): scripts/spare_map.tcl $(SPARE_LAYOUT)
