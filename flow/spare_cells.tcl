@@ -288,10 +288,11 @@ proc row_widths {kinds} {
     return $width
 }
 
+# a netlist gives nets and cells one name space
 proc new_net {name} {
     global block
-    if {[$block findNet $name] ne "NULL"} {
-        fail "net $name exists already"
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        fail "the name $name is taken already"
     }
     odb::dbNet_create $block $name
 }
@@ -328,7 +329,7 @@ foreach inst [list $tie $enable_flop $gate] {
 }
 dict lappend taken $y [list [lindex $place 0] [expr {$x - [$gate_master getWidth] + [$room_master getWidth]}]]
 set high [new_net spare_clock_high]
-set enable [new_net spare_clock_enable]
+set enable [new_net spare_clock_gate_enable]
 set spare_clock [new_net spare_clock]
 [$tie findITerm H] connect $high
 [$enable_flop findITerm D] connect $high
@@ -403,3 +404,8 @@ puts [format "spare_cells: %d groups at %d points, %d cells, %.1f um2, %.2f %% o
 write_spare_map $block $report_dir/spare_cells.txt $result_dir/spares.odb
 
 save_stage spares
+
+# The sign-off equivalence of the final netlist starts from this netlist, which holds the spare
+# cells. From the synthesized one the gated spare flops have no partner, and their next states
+# stay undecided.
+write_verilog -remove_cells [list $tap_cell] $result_dir/spares.v
