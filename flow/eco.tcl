@@ -44,8 +44,39 @@ proc failing_ends {} {
 }
 
 # slew and capacitance limits broken, which a hold round at the fast corner alone cannot see
+# The timer counts no slew on nets that case analysis holds, such as the scan_en tree, so the
+# slow rounds lift the holds of the mode's ports for the count and the design repair, and set
+# them again after it. Sign-off judges those nets at SS too.
+set case_ports {}
+if {!$fast_alone} {
+    set channel [open $::env(ECO_SDC) r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+([^]\s]+)\s*\]} $line -> value port]} {
+            lappend case_ports $port $value
+        }
+    }
+    close $channel
+}
+
+proc lift_holds {} {
+    global case_ports
+    foreach {port value} $case_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+proc set_holds {} {
+    global case_ports
+    foreach {port value} $case_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc electrical_misses {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    lift_holds
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_holds
+    return $count
 }
 
 extract_for_timing eco_${round}_before
@@ -58,7 +89,9 @@ if {$before > 0} {
 
     # repair on extracted wires
     global_route -start_incremental
+    lift_holds
     repair_design -case_ports
+    set_holds
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_tool_options
 
