@@ -288,10 +288,11 @@ proc row_widths {kinds} {
     return $width
 }
 
+# a netlist gives nets and cells one name space
 proc new_net {name} {
     global block
-    if {[$block findNet $name] ne "NULL"} {
-        fail "net $name exists already"
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        fail "the name $name is taken already"
     }
     odb::dbNet_create $block $name
 }
@@ -304,9 +305,9 @@ if {$clock_net eq "NULL" || $scan_net eq "NULL"} {
 
 # spare clock gate
 # Its enable comes from a flop whose data input is tied high, so it is low from the first clock
-# edge on, and its test enable is scan_en: the spare flops clock in shift only. With the enable
-# tied low the timer takes the gate as shut in every mode, and the spare flops, the scan inputs
-# behind them and the scan outputs would be timed in no mode.
+# edge on, and its test enable is scan_en: the spare flops clock in shift only. The enable is not
+# tied low, because the sign-off timer then takes the gate as shut in shift too, and the scan
+# input behind each spare flop would be timed in no mode.
 set gate_master [master_of $spare_clock_gate]
 set room_master [master_of $spare_clock_gate_room]
 set flop_master [master_of [dict get $spare_masters flop_0]]
@@ -328,7 +329,7 @@ foreach inst [list $tie $enable_flop $gate] {
 }
 dict lappend taken $y [list [lindex $place 0] [expr {$x - [$gate_master getWidth] + [$room_master getWidth]}]]
 set high [new_net spare_clock_high]
-set enable [new_net spare_clock_enable]
+set enable [new_net spare_clock_gate_enable]
 set spare_clock [new_net spare_clock]
 [$tie findITerm H] connect $high
 [$enable_flop findITerm D] connect $high
@@ -403,3 +404,8 @@ puts [format "spare_cells: %d groups at %d points, %d cells, %.1f um2, %.2f %% o
 write_spare_map $block $report_dir/spare_cells.txt $result_dir/spares.odb
 
 save_stage spares
+
+# The sign-off equivalence of the final netlist starts from this netlist, which holds the spare
+# cells. From the synthesized one the gated spare flops have no partner, and their next states
+# stay undecided.
+write_verilog -remove_cells [list $tap_cell] $result_dir/spares.v
