@@ -25,6 +25,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include scripts/power.mk
+-include scripts/spares.mk
 -include tests/formal/formal.mk
 -include tests/equiv/equiv.mk
 -include tests/verification.mk
