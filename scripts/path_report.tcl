@@ -24,7 +24,8 @@ if {![string is integer -strict $count] || $count < 1} {
 read_constraints
 
 # long paths of the plan
-# Each entry is a glob on the start (register or port) and one on the end, and the first class that
+# Each entry is a glob on the start (register or port) and one on the end, named as below rds's top
+# (rds_deep's wrapper prefix is taken off first), and the first class that
 # matches a path takes it, with the end given as a pin. The reset tree comes first so that it stays
 # out of the long paths, and a hop of a scan chain (an end on SI) is kept apart from them all.
 set classes {
@@ -35,8 +36,18 @@ set classes {
     walker     {{u_context* u_context*} {u_context* u_fetch.*}}
 }
 
+proc local_name {name} {
+    global instance_prefix
+    if {$instance_prefix ne "" && [string first $instance_prefix $name] == 0} {
+        return [string range $name [string length $instance_prefix] end]
+    }
+    return $name
+}
+
 proc class_of {start end} {
     global classes
+    set start [local_name $start]
+    set end [local_name $end]
     if {[string match */SI $end]} {
         return scan
     }
@@ -215,12 +226,12 @@ foreach end $ends {
 # A class can have no path of a check in a mode, such as a port with only a delay limit in shift.
 set registers {}
 foreach instance [all_registers -cells] {
-    dict set registers [get_full_name $instance] $instance
+    dict set registers [local_name [get_full_name $instance]] $instance
 }
 set data_pins {}
 foreach pin [all_registers -data_pins] {
     if {[$pin port_name] ni {SI SE}} {
-        dict lappend data_pins [get_full_name [$pin instance]] $pin
+        dict lappend data_pins [local_name [get_full_name [$pin instance]]] $pin
     }
 }
 

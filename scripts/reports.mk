@@ -1,5 +1,5 @@
-SIGNOFF_DIR ?= build/signoff/rds
-REPORT_DIR ?= build/reports
+SIGNOFF_DIR ?= build/signoff/$(if $(filter rds_deep,$(DESIGN)),rds-deep,rds)
+REPORT_DIR ?= build/reports$(if $(filter rds_deep,$(DESIGN)),/rds_deep)
 REPORT_THREADS ?= 4
 
 # The sign-off database is read by openroad, which wrote it. Each session takes REPORT_THREADS, so

@@ -112,6 +112,7 @@ proc read_constraints {} {
 
 # unit of a start or end: the macro's own name, else the first level of the instance name
 proc unit_of {pin} {
+    global instance_prefix
     if {[$pin is_top_level_port]} {
         return port
     }
@@ -119,6 +120,10 @@ proc unit_of {pin} {
     set name [get_full_name $instance]
     if {[[sta::sta_to_db_inst $instance] getMaster] ne "NULL" && [[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
         return $name
+    }
+    # units are named as below rds's top
+    if {$instance_prefix ne "" && [string first $instance_prefix $name] == 0} {
+        set name [string range $name [string length $instance_prefix] end]
     }
     if {[regexp {^([^./]+)[./]} $name -> unit]} {
         return $unit
