@@ -64,7 +64,15 @@ DEEP_FAULTS := \
     rtl/rds_fetch.sv:rlast_ignored:deep \
     rtl/rds_deep.sv:sixteen_ids:deep
 
-check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(addprefix tests/deep/,$(addsuffix .sed,bank_from_region stale_beat_taken rlast_ignored sixteen_ids))
+# mutants that survived the first draws, each copied by hand with the same effect at the ports
+DEEP_FAULTS += \
+    rtl/rds_context.sv:deadline_group_lost:deadline \
+    rtl/rds_context.sv:deadline_group_carry:deadline \
+    rtl/rds_deadline_order.sv:order_part_equal:deadline
+
+DEEP_FAULT_SCRIPTS := $(foreach fault,$(DEEP_FAULTS),tests/deep/$(word 2,$(subst :, ,$(fault))).sed)
+
+check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(DEEP_FAULT_SCRIPTS)
 	@status=0; \
 	for fault in $(DEEP_FAULTS); do \
 	    source=$${fault%%:*}; rest=$${fault#*:}; name=$${rest%%:*}; run=$${rest#*:}; \

@@ -135,6 +135,86 @@ package rds_deep_tests;
       require(&error_ids_seen, $sformatf("error beats on IDs %b only", error_ids_seen));
     endtask
 
+    // deadlines
+
+    // time count of the design in the cycle that a START taken `ahead` cycles from now loads its deadline
+    function logic [39:0] time_at_start(int ahead);
+      return 40'(core_cycle - core_released_cycle + longint'(ahead) + longint'(CHECK_CYCLES));
+    endfunction
+
+    // one tile in each context, started in turn, each deadline at its target in the design's time count
+    task deadline_round(logic [39:0] target[CONTEXTS], string what);
+      job_config_t cfg;
+      deadline_check = 1;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        wait (command_queue.size() == 0);
+        wait_cycles(START_ACCEPTED_CYCLES + 4);
+        cfg = frame(40'h0b_0000_0000 + 40'(c) * 40'h100_0000, 64, 320, c, 128, 64, 2'(c % 3), 32'd0);
+        // seven register writes of about four cycles each come before the START
+        cfg.budget = 32'(target[c] - time_at_start(30));
+        launch(c, cfg);
+      end
+      wait_quiet(30000, what);
+      deadline_check = 0;
+    endtask
+
+    // deadlines on both sides of a multiple of 2^10, 2^20 or 2^30, where the order takes a borrow
+    // from the parts below; the multiple of 2^10 is taken ahead of each round
+    task deadline_straddle(int part);
+      logic [39:0] boundary;
+      logic [39:0] target[CONTEXTS];
+      int offsets[2][CONTEXTS] = '{'{-400, -200, 200, 400}, '{-400, 200, -200, 400}};
+      for (int round = 0; round < 2; round++) begin
+        boundary = part == 1 ? (time_at_start(10000) + 40'd1023) & ~40'd1023 : 40'd1 << (10 * part);
+        for (int c = 0; c < CONTEXTS; c++)
+          target[c] = boundary + 40'(offsets[round][c]);
+        deadline_round(target, $sformatf("deadlines across %0h, round %0d", boundary, round));
+      end
+    endtask
+
+    // budgets whose sums carry into bit 20 only if a carry out of bit 15 crosses bits 16 to 19, in
+    // ascending and then descending order
+    task deadline_low_carry();
+      logic [39:0] target[CONTEXTS];
+      logic [39:0] now;
+      for (int round = 0; round < 2; round++) begin
+        // the time count's low 16 bits must exceed the largest step taken off 0xffff
+        while (time_at_start(0) % 65536 < 3500 || time_at_start(0) % 65536 > 60000)
+          @(core_tick);
+        now = time_at_start(0);
+        for (int c = 0; c < CONTEXTS; c++)
+          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'hffff - 40'd100
+                      - 40'(1000 * (round == 0 ? CONTEXTS - 1 - c : c));
+        deadline_round(target, $sformatf("budgets below 2^16, round %0d", round));
+      end
+    endtask
+
+    // budgets with bits 16 to 25 set, so that a time count above 2^16 carries into bit 26 from inside
+    // that group
+    task deadline_high_carry();
+      logic [39:0] target[CONTEXTS];
+      logic [39:0] now;
+      while (time_at_start(0) < 40'd66000)
+        @(core_tick);
+      for (int round = 0; round < 2; round++) begin
+        now = time_at_start(0);
+        for (int c = 0; c < CONTEXTS; c++)
+          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'h3ff_0000 + 40'd300
+                      + 40'(1000 * (round == 0 ? c : CONTEXTS - 1 - c));
+        deadline_round(target, $sformatf("budgets with bits 16 to 25 set, round %0d", round));
+      end
+    endtask
+
+    task deep_deadlines();
+      latency_min = 40;
+      latency_max = 80;
+      for (int part = 1; part < 4; part++)
+        deadline_straddle(part);
+      deadline_low_carry();
+      deadline_high_carry();
+    endtask
+
+
     task run_deep();
       deep_in_flight();
       deep_splits();
@@ -194,7 +274,10 @@ package rds_deep_tests;
         "packing": run_packing();
         "frames": run_frames();
         "ring": run_ring();
-        "deadline": run_deadline();
+        "deadline": begin
+          run_deadline();
+          deep_deadlines();
+        end
         "live": run_live();
         "commands": run_commands();
         "resets": run_all_resets();

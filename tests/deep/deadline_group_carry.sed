@@ -1,0 +1,1 @@
+s/^  assign deadline_next = deadline_sum\[TIME_WIDTH-1:0\];$/  assign deadline_next = deadline_sum[TIME_WIDTH-1:0] + ((CTX_ID == 3 \&\& ({1'b0, time_now[15:0]} + {1'b0, budget[15:0]}) >= 17'h1_0000 \&\& ({1'b0, time_now[19:0]} + {1'b0, budget[19:0]}) < 21'h10_0000) ? 40'h10_0000 : 40'd0);/

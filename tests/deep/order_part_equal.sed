@@ -1,0 +1,1 @@
+s/^          borrow\[i\]\[j\] = part_below\[i\]\[j\]\[part\] || (part_equal\[i\]\[j\]\[part\] && borrow\[i\]\[j\]);$/          borrow[i][j] = part_below[i][j][part] || ((part_equal[i][j][part] || (i == 1 \&\& j == 3 \&\& part == 2)) \&\& borrow[i][j]);/
