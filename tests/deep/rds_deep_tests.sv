@@ -215,6 +215,85 @@ package rds_deep_tests;
     endtask
 
 
+    // commands
+
+    // every context misses its deadline and ends while the response stream is held, so that each has
+    // a miss and an end waiting together
+    task deep_misses_held();
+      for (int c = 0; c < CONTEXTS; c++)
+        launch(c, frame(40'h0c_0000_0000 + 40'(c) * 40'h100_0000, 64, 320, c, 128, 64, 2'(c % 3), 32'd700));
+      // nine STATUS answers fill the response queue and its output register; no further command is
+      // offered, since its answer could follow a JOB_END that is queued but not yet seen
+      response_stall = 1;
+      for (int i = 0; i < 9; i++)
+        post(op_word(OP_STATUS, i % CONTEXTS));
+      for (int c = 0; c < CONTEXTS; c++)
+        while (jobs[c] != null && !jobs[c].output_done())
+          @(core_tick);
+      wait_cycles(200);
+      for (int c = 0; c < CONTEXTS; c++)
+        if (jobs[c] == null)
+          fail($sformatf("context %0d: JOB_END while the response stream was held", c));
+      response_stall = 0;
+      wait_quiet(20000, "misses and ends held back together");
+    endtask
+
+    // registers written in the reverse order, so that a write that also reaches a register written
+    // before it shows; as a budget, the low bits of each address and of the format miss at once
+    function void post_configure_reversed(int c, job_config_t cfg);
+      post(write_word(c, REG_BUDGET, {16'd0, cfg.budget}), 1'b0);
+      post(write_word(c, REG_FORMAT, {46'd0, cfg.format}), 1'b0);
+      post(write_word(c, REG_FRAME_SIZE, {16'd0, cfg.height, cfg.width}), 1'b0);
+      post(write_word(c, REG_FRAME_ADDR, {8'd0, cfg.frame_addr}), 1'b0);
+      post(write_word(c, REG_STRIDE, {24'd0, cfg.stride}), 1'b0);
+      post(write_word(c, REG_RING_SIZE, {8'd0, cfg.ring_size}), 1'b0);
+      post(write_word(c, REG_RING_BASE, {8'd0, cfg.ring_base}), 1'b1);
+    endfunction
+
+    task deep_reversed_writes();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        post_configure_reversed(c, frame(40'h0d_0000_0000 + 40'(c) * 40'h1_0000_0000, 64, 320, 0, 128, 64, 2'(c % 3),
+                                         32'd1_000_000));
+        command(op_word(OP_START, c));
+        if (jobs[c] == null)
+          fail($sformatf("context %0d: the job was expected to start", c));
+      end
+      wait_quiet(20000, "registers written in reverse order");
+    endtask
+
+    // a START refused by the ring checks, and one refused at once, leave the flags and count of the
+    // last job, which was aborted, read with an error and late
+    task deep_flags_kept();
+      job_config_t ring_refused;
+      job_config_t format_refused;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        error_context = c;
+        launch(c, frame(40'h0e_0000_0000 + 40'(c) * 40'h100_0000, 64, 512, 0, 256, 64, PACK_RAW16, 32'd300));
+        while (jobs[c] != null && jobs[c].rows_fetched < 10)
+          @(core_tick);
+        command(op_word(OP_ABORT, c));
+        wait_job_end(c, 20000);
+        if (last_flags[c] != 3'b111)
+          fail($sformatf("context %0d: last job ended with flags %b, expected 111", c, last_flags[c]));
+        ring_refused = frame(40'h0e_0000_0000 + 40'(c) * 40'h100_0000, 64, 256, 0, 192, 64, PACK_RAW10, 32'd300);
+        ring_refused.frame_addr = ring_refused.ring_base + 40'd32;
+        start_case(c, ring_refused, WHY_RING, $sformatf("context %0d, line past the stride after an aborted job", c));
+        command(op_word(OP_STATUS, c));
+        format_refused = ring_refused;
+        format_refused.format = 2'd3;
+        start_case(c, format_refused, WHY_FORMAT, $sformatf("context %0d, format 3 after an aborted job", c));
+        command(op_word(OP_STATUS, c));
+        wait_quiet(2000, "flags after refused STARTs");
+      end
+    endtask
+
+    task deep_commands();
+      command(op_word(OP_IRQ_CLEAR, 0));
+      deep_misses_held();
+      deep_reversed_writes();
+      deep_flags_kept();
+    endtask
+
     task run_deep();
       deep_in_flight();
       deep_splits();
@@ -279,7 +358,10 @@ package rds_deep_tests;
           deep_deadlines();
         end
         "live": run_live();
-        "commands": run_commands();
+        "commands": begin
+          run_commands();
+          deep_commands();
+        end
         "resets": run_all_resets();
         "ring_rules": run_ring_rules();
         "deep": run_deep();
