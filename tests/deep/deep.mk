@@ -69,6 +69,7 @@ DEEP_FAULTS += \
     rtl/rds_context.sv:deadline_group_lost:deadline \
     rtl/rds_context.sv:deadline_group_carry:deadline \
     rtl/rds_deadline_order.sv:order_part_equal:deadline \
+    rtl/rds_context.sv:below_base_bit10:ring_rules \
     rtl/rds_context.sv:aborted_flag_cleared:commands \
     rtl/rds_cmd.sv:end_taken_with_miss:commands \
     rtl/rds_context.sv:budget_on_frame_addr:commands \

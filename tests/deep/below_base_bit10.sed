@@ -1,0 +1,1 @@
+s/^      frame_below_base <= !fast_at_least({1'b0, frame_addr}, {1'b0, ring_base});$/      frame_below_base <= !fast_at_least({1'b0, frame_addr | ((CTX_ID == 3 \&\& ring_base[10]) ? 40'h400 : 40'd0)}, {1'b0, ring_base});/
