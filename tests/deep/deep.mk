@@ -99,3 +99,23 @@ check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(DEEP_FAULT_SCRIPTS)
 	    fi; \
 	done; \
 	exit $$status
+
+# surviving mutants that change no port, each proved on its unit with a fault case that the same
+# harness finds
+DEEP_SURVIVORS := tests/deep
+DEEP_SURVIVOR_DIR := $(FORMAL_DIR)/deep_survivors
+GATE_OPEN_SBY = $(DEEP_SURVIVORS)/context_gate_open/context_gate_open.sby
+
+.PHONY: check-deep-survivors check-deep-survivors-fault
+
+$(DEEP_SURVIVOR_DIR)/gate_open/rds_context_copy.sv: $(DEEP_SURVIVORS)/context_gate_open/main_gate_open.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+$(DEEP_SURVIVOR_DIR)/idle_miss_fault/rds_context_copy.sv: $(DEEP_SURVIVORS)/context_gate_open/idle_miss_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+check-deep-survivors: $(DEEP_SURVIVOR_DIR)/gate_open/rds_context_copy.sv
+	$(call proof,$(GATE_OPEN_SBY),prove,deep_survivor_gate_open)
+
+check-deep-survivors-fault: $(DEEP_SURVIVOR_DIR)/idle_miss_fault/rds_context_copy.sv
+	$(call counterexample,$(GATE_OPEN_SBY),fault,deep_survivor_gate_open_fault,tests/formal/context_gate/context_gate_harness.sv,miss_req\[0\] == miss_req\[1\])
