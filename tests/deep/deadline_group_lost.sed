@@ -1,1 +1,1 @@
-s/^  assign deadline_next = deadline_sum\[TIME_WIDTH-1:0\];$/  assign deadline_next = deadline_sum[TIME_WIDTH-1:0] - ((CTX_ID == 1 \&\& ({1'b0, time_now[25:16]} + {1'b0, budget[25:16]}) >= 11'd1024) ? 40'h400_0000 : 40'd0);/
+s/^  assign deadline_next = deadline_sum\[TIME_WIDTH-1:0\];$/  assign deadline_next = deadline_sum[TIME_WIDTH-1:0] ^ ((CTX_ID == 1 \&\& ({1'b0, time_now[25:16]} + {1'b0, budget[25:16]}) >= 11'd1024) ? 40'h400_0000 : 40'd0);/

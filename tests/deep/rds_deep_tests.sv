@@ -172,8 +172,8 @@ package rds_deep_tests;
       end
     endtask
 
-    // budgets whose sums carry into bit 20 only if a carry out of bit 15 crosses bits 16 to 19, in
-    // ascending and then descending order
+    // budgets with bits 20 to 31 set over a clear group at 16 to 19, so that a carry out of bit 15
+    // stops there, in ascending and then descending order
     task deadline_low_carry();
       logic [39:0] target[CONTEXTS];
       logic [39:0] now;
@@ -183,14 +183,14 @@ package rds_deep_tests;
           @(core_tick);
         now = time_at_start(0);
         for (int c = 0; c < CONTEXTS; c++)
-          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'hffff - 40'd100
+          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'hfff0_ffff - 40'd100
                       - 40'(1000 * (round == 0 ? CONTEXTS - 1 - c : c));
-        deadline_round(target, $sformatf("budgets below 2^16, round %0d", round));
+        deadline_round(target, $sformatf("budgets around a clear group at bits 16 to 19, round %0d", round));
       end
     endtask
 
-    // budgets with bits 16 to 25 set, so that a time count above 2^16 carries into bit 26 from inside
-    // that group
+    // budgets with bits 16 to 31 set, so that a time count above 2^16 carries from inside that group
+    // into bit 32
     task deadline_high_carry();
       logic [39:0] target[CONTEXTS];
       logic [39:0] now;
@@ -199,9 +199,9 @@ package rds_deep_tests;
       for (int round = 0; round < 2; round++) begin
         now = time_at_start(0);
         for (int c = 0; c < CONTEXTS; c++)
-          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'h3ff_0000 + 40'd300
+          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'hffff_0000 + 40'd300
                       + 40'(1000 * (round == 0 ? c : CONTEXTS - 1 - c));
-        deadline_round(target, $sformatf("budgets with bits 16 to 25 set, round %0d", round));
+        deadline_round(target, $sformatf("budgets with bits 16 to 31 set, round %0d", round));
       end
     endtask
 
@@ -262,16 +262,21 @@ package rds_deep_tests;
     endtask
 
     // a START refused by the ring checks, and one refused at once, leave the flags and count of the
-    // last job, which was aborted, read with an error and late
+    // last job, which was aborted, read with an error and late; so does another context's START that
+    // passes the ring checks, while the job aborts and after it has ended
     task deep_flags_kept();
       job_config_t ring_refused;
       job_config_t format_refused;
+      int other;
       for (int c = 0; c < CONTEXTS; c++) begin
+        other = (c + 1) % CONTEXTS;
         error_context = c;
         launch(c, frame(40'h0e_0000_0000 + 40'(c) * 40'h100_0000, 64, 512, 0, 256, 64, PACK_RAW16, 32'd300));
         while (jobs[c] != null && jobs[c].rows_fetched < 10)
           @(core_tick);
         command(op_word(OP_ABORT, c));
+        launch(other, frame(40'h0e_8000_0000 + 40'(other) * 40'h100_0000, 64, 320, 0, 128, 64, PACK_RAW10,
+                            32'd1_000_000));
         wait_job_end(c, 20000);
         if (last_flags[c] != 3'b111)
           fail($sformatf("context %0d: last job ended with flags %b, expected 111", c, last_flags[c]));
@@ -283,6 +288,8 @@ package rds_deep_tests;
         format_refused.format = 2'd3;
         start_case(c, format_refused, WHY_FORMAT, $sformatf("context %0d, format 3 after an aborted job", c));
         command(op_word(OP_STATUS, c));
+        wait_job_end(other, 20000);
+        command(op_word(OP_STATUS, (c + CONTEXTS - 1) % CONTEXTS));
         wait_quiet(2000, "flags after refused STARTs");
       end
     endtask
