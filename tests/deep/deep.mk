@@ -105,6 +105,7 @@ check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(DEEP_FAULT_SCRIPTS)
 DEEP_SURVIVORS := tests/deep
 DEEP_SURVIVOR_DIR := $(FORMAL_DIR)/deep_survivors
 GATE_OPEN_SBY = $(DEEP_SURVIVORS)/context_gate_open/context_gate_open.sby
+STITCH_RESET_SBY = $(DEEP_SURVIVORS)/stitch_reset/stitch_reset.sby
 
 .PHONY: check-deep-survivors check-deep-survivors-fault
 
@@ -114,8 +115,20 @@ $(DEEP_SURVIVOR_DIR)/gate_open/rds_context_copy.sv: $(DEEP_SURVIVORS)/context_ga
 $(DEEP_SURVIVOR_DIR)/idle_miss_fault/rds_context_copy.sv: $(DEEP_SURVIVORS)/context_gate_open/idle_miss_fault.sed rtl/rds_context.sv
 	$(call edited_copy,$<,rtl/rds_context.sv,$@)
 
-check-deep-survivors: $(DEEP_SURVIVOR_DIR)/gate_open/rds_context_copy.sv
-	$(call proof,$(GATE_OPEN_SBY),prove,deep_survivor_gate_open)
+$(DEEP_SURVIVOR_DIR)/stitch_reset/rds_stitch_copy.sv: $(DEEP_SURVIVORS)/stitch_reset/valid_reset.sed rtl/rds_stitch.sv
+	$(call edited_copy,$<,rtl/rds_stitch.sv,$@)
 
-check-deep-survivors-fault: $(DEEP_SURVIVOR_DIR)/idle_miss_fault/rds_context_copy.sv
+$(DEEP_SURVIVOR_DIR)/held_valid_fault/rds_stitch_copy.sv: $(DEEP_SURVIVORS)/stitch_reset/held_valid_fault.sed rtl/rds_stitch.sv
+	$(call edited_copy,$<,rtl/rds_stitch.sv,$@)
+
+DEEP_SURVIVOR_COPIES := $(addprefix $(DEEP_SURVIVOR_DIR)/,gate_open/rds_context_copy.sv stitch_reset/rds_stitch_copy.sv)
+DEEP_SURVIVOR_FAULT_COPIES := $(addprefix $(DEEP_SURVIVOR_DIR)/,idle_miss_fault/rds_context_copy.sv \
+    held_valid_fault/rds_stitch_copy.sv)
+
+check-deep-survivors: $(DEEP_SURVIVOR_COPIES)
+	$(call proof,$(GATE_OPEN_SBY),prove,deep_survivor_gate_open)
+	$(call proof,$(STITCH_RESET_SBY),prove,deep_survivor_stitch_reset)
+
+check-deep-survivors-fault: $(DEEP_SURVIVOR_FAULT_COPIES)
 	$(call counterexample,$(GATE_OPEN_SBY),fault,deep_survivor_gate_open_fault,tests/formal/context_gate/context_gate_harness.sv,miss_req\[0\] == miss_req\[1\])
+	$(call counterexample,$(STITCH_RESET_SBY),fault,deep_survivor_stitch_reset_fault,$(DEEP_SURVIVORS)/stitch_reset/stitch_reset_harness.sv,t_valid\[0\] == t_valid\[1\])
