@@ -214,7 +214,6 @@ package rds_deep_tests;
       deadline_high_carry();
     endtask
 
-
     // commands
 
     // every context misses its deadline and ends while the response stream is held, so that each has
@@ -303,20 +302,19 @@ package rds_deep_tests;
 
     // ring rules
 
-    // a frame below its ring base by a borrow that runs through every bit position in turn
+    // a frame below its ring base by a borrow that ends at each bit position in turn
     task deep_frame_below_base();
       logic [39:0] base;
       for (int c = 0; c < CONTEXTS; c++)
         for (int k = 6; k < 40; k++) begin
           base = 40'd1 << k;
           start_case(c, ring_config(base, 40'd64 * 40'd256, 256, 40'd32, 128, 64, PACK_RAW16), WHY_RING,
-                     $sformatf("context %0d, frame 32 below a base of 2^%0d", c, k));
+                     $sformatf("context %0d, frame at 32 under a base of 2^%0d", c, k));
           start_case(c, ring_config(base, 40'd64 * 40'd256, 256, base - 40'd32, 128, 64, PACK_RAW16), WHY_RING,
                      $sformatf("context %0d, frame just below a base of 2^%0d", c, k));
         end
       wait_quiet(2000, "frames below the ring base");
     endtask
-
 
     task run_deep();
       deep_in_flight();
