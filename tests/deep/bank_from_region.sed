@@ -1,1 +1,1 @@
-s/^        id_slot\[i\] <= write_slot + SLOT_WIDTH'(1);$/        id_slot[i] <= {write_slot[SLOT_WIDTH-1:7], write_slot[6:0] + 7'd1};/
+s/^        id_slot\[i\] <= entry_slot + SLOT_WIDTH'(1);$/        id_slot[i] <= {entry_slot[SLOT_WIDTH-1:7], entry_slot[6:0] + 7'd1};/
