@@ -64,7 +64,20 @@ DEEP_FAULTS := \
     rtl/rds_fetch.sv:rlast_ignored:deep \
     rtl/rds_deep.sv:sixteen_ids:deep
 
-check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(addprefix tests/deep/,$(addsuffix .sed,bank_from_region stale_beat_taken rlast_ignored sixteen_ids))
+# mutants that survived the first draws, each copied by hand with the same effect at the ports
+DEEP_FAULTS += \
+    rtl/rds_context.sv:deadline_group_lost:deadline \
+    rtl/rds_context.sv:deadline_group_carry:deadline \
+    rtl/rds_deadline_order.sv:order_part_equal:deadline \
+    rtl/rds_context.sv:below_base_bit10:ring_rules \
+    rtl/rds_context.sv:aborted_flag_cleared:commands \
+    rtl/rds_cmd.sv:end_taken_with_miss:commands \
+    rtl/rds_context.sv:budget_on_frame_addr:commands \
+    rtl/rds_context.sv:miss_not_requested:commands
+
+DEEP_FAULT_SCRIPTS := $(foreach fault,$(DEEP_FAULTS),tests/deep/$(word 2,$(subst :, ,$(fault))).sed)
+
+check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(DEEP_FAULT_SCRIPTS)
 	@status=0; \
 	for fault in $(DEEP_FAULTS); do \
 	    source=$${fault%%:*}; rest=$${fault#*:}; name=$${rest%%:*}; run=$${rest#*:}; \
@@ -86,3 +99,36 @@ check-deep-bench-fault: $(DEEP_SOURCES) $(DEEP_CELLS) $(addprefix tests/deep/,$(
 	    fi; \
 	done; \
 	exit $$status
+
+# surviving mutants that change no port, each proved on its unit with a fault case that the same
+# harness finds
+DEEP_SURVIVORS := tests/deep
+DEEP_SURVIVOR_DIR := $(FORMAL_DIR)/deep_survivors
+GATE_OPEN_SBY = $(DEEP_SURVIVORS)/context_gate_open/context_gate_open.sby
+STITCH_RESET_SBY = $(DEEP_SURVIVORS)/stitch_reset/stitch_reset.sby
+
+.PHONY: check-deep-survivors check-deep-survivors-fault
+
+$(DEEP_SURVIVOR_DIR)/gate_open/rds_context_copy.sv: $(DEEP_SURVIVORS)/context_gate_open/main_gate_open.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+$(DEEP_SURVIVOR_DIR)/idle_miss_fault/rds_context_copy.sv: $(DEEP_SURVIVORS)/context_gate_open/idle_miss_fault.sed rtl/rds_context.sv
+	$(call edited_copy,$<,rtl/rds_context.sv,$@)
+
+$(DEEP_SURVIVOR_DIR)/stitch_reset/rds_stitch_copy.sv: $(DEEP_SURVIVORS)/stitch_reset/valid_reset.sed rtl/rds_stitch.sv
+	$(call edited_copy,$<,rtl/rds_stitch.sv,$@)
+
+$(DEEP_SURVIVOR_DIR)/held_valid_fault/rds_stitch_copy.sv: $(DEEP_SURVIVORS)/stitch_reset/held_valid_fault.sed rtl/rds_stitch.sv
+	$(call edited_copy,$<,rtl/rds_stitch.sv,$@)
+
+DEEP_SURVIVOR_COPIES := $(addprefix $(DEEP_SURVIVOR_DIR)/,gate_open/rds_context_copy.sv stitch_reset/rds_stitch_copy.sv)
+DEEP_SURVIVOR_FAULT_COPIES := $(addprefix $(DEEP_SURVIVOR_DIR)/,idle_miss_fault/rds_context_copy.sv \
+    held_valid_fault/rds_stitch_copy.sv)
+
+check-deep-survivors: $(DEEP_SURVIVOR_COPIES)
+	$(call proof,$(GATE_OPEN_SBY),prove,deep_survivor_gate_open)
+	$(call proof,$(STITCH_RESET_SBY),prove,deep_survivor_stitch_reset)
+
+check-deep-survivors-fault: $(DEEP_SURVIVOR_FAULT_COPIES)
+	$(call counterexample,$(GATE_OPEN_SBY),fault,deep_survivor_gate_open_fault,tests/formal/context_gate/context_gate_harness.sv,miss_req\[0\] == miss_req\[1\])
+	$(call counterexample,$(STITCH_RESET_SBY),fault,deep_survivor_stitch_reset_fault,$(DEEP_SURVIVORS)/stitch_reset/stitch_reset_harness.sv,t_valid\[0\] == t_valid\[1\])

@@ -135,6 +135,187 @@ package rds_deep_tests;
       require(&error_ids_seen, $sformatf("error beats on IDs %b only", error_ids_seen));
     endtask
 
+    // deadlines
+
+    // time count of the design in the cycle that a START taken `ahead` cycles from now loads its deadline
+    function logic [39:0] time_at_start(int ahead);
+      return 40'(core_cycle - core_released_cycle + longint'(ahead) + longint'(CHECK_CYCLES));
+    endfunction
+
+    // one tile in each context, started in turn, each deadline at its target in the design's time count
+    task deadline_round(logic [39:0] target[CONTEXTS], string what);
+      job_config_t cfg;
+      deadline_check = 1;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        wait (command_queue.size() == 0);
+        wait_cycles(START_ACCEPTED_CYCLES + 4);
+        cfg = frame(40'h0b_0000_0000 + 40'(c) * 40'h100_0000, 64, 320, c, 128, 64, 2'(c % 3), 32'd0);
+        // seven register writes of about four cycles each come before the START
+        cfg.budget = 32'(target[c] - time_at_start(30));
+        launch(c, cfg);
+      end
+      wait_quiet(30000, what);
+      deadline_check = 0;
+    endtask
+
+    // deadlines on both sides of a multiple of 2^10, 2^20 or 2^30, where the order takes a borrow
+    // from the parts below; the multiple of 2^10 is taken ahead of each round
+    task deadline_straddle(int part);
+      logic [39:0] boundary;
+      logic [39:0] target[CONTEXTS];
+      int offsets[2][CONTEXTS] = '{'{-400, -200, 200, 400}, '{-400, 200, -200, 400}};
+      for (int round = 0; round < 2; round++) begin
+        boundary = part == 1 ? (time_at_start(10000) + 40'd1023) & ~40'd1023 : 40'd1 << (10 * part);
+        for (int c = 0; c < CONTEXTS; c++)
+          target[c] = boundary + 40'(offsets[round][c]);
+        deadline_round(target, $sformatf("deadlines across %0h, round %0d", boundary, round));
+      end
+    endtask
+
+    // budgets with bits 20 to 31 set over a clear group at 16 to 19, so that a carry out of bit 15
+    // stops there, in ascending and then descending order
+    task deadline_low_carry();
+      logic [39:0] target[CONTEXTS];
+      logic [39:0] now;
+      for (int round = 0; round < 2; round++) begin
+        // the time count's low 16 bits must exceed the largest step taken off 0xffff
+        while (time_at_start(0) % 65536 < 3500 || time_at_start(0) % 65536 > 60000)
+          @(core_tick);
+        now = time_at_start(0);
+        for (int c = 0; c < CONTEXTS; c++)
+          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'hfff0_ffff - 40'd100
+                      - 40'(1000 * (round == 0 ? CONTEXTS - 1 - c : c));
+        deadline_round(target, $sformatf("budgets around a clear group at bits 16 to 19, round %0d", round));
+      end
+    endtask
+
+    // budgets with bits 16 to 31 set, so that a time count above 2^16 carries from inside that group
+    // into bit 32
+    task deadline_high_carry();
+      logic [39:0] target[CONTEXTS];
+      logic [39:0] now;
+      while (time_at_start(0) < 40'd66000)
+        @(core_tick);
+      for (int round = 0; round < 2; round++) begin
+        now = time_at_start(0);
+        for (int c = 0; c < CONTEXTS; c++)
+          target[c] = now + 40'(c) * 40'(START_ACCEPTED_CYCLES + 40) + 40'hffff_0000 + 40'd300
+                      + 40'(1000 * (round == 0 ? c : CONTEXTS - 1 - c));
+        deadline_round(target, $sformatf("budgets with bits 16 to 31 set, round %0d", round));
+      end
+    endtask
+
+    task deep_deadlines();
+      latency_min = 40;
+      latency_max = 80;
+      for (int part = 1; part < 4; part++)
+        deadline_straddle(part);
+      deadline_low_carry();
+      deadline_high_carry();
+    endtask
+
+    // commands
+
+    // every context misses its deadline and ends while the response stream is held, so that each has
+    // a miss and an end waiting together
+    task deep_misses_held();
+      for (int c = 0; c < CONTEXTS; c++)
+        launch(c, frame(40'h0c_0000_0000 + 40'(c) * 40'h100_0000, 64, 320, c, 128, 64, 2'(c % 3), 32'd700));
+      // nine STATUS answers fill the response queue and its output register; no further command is
+      // offered, since its answer could follow a JOB_END that is queued but not yet seen
+      response_stall = 1;
+      for (int i = 0; i < 9; i++)
+        post(op_word(OP_STATUS, i % CONTEXTS));
+      for (int c = 0; c < CONTEXTS; c++)
+        while (jobs[c] != null && !jobs[c].output_done())
+          @(core_tick);
+      wait_cycles(200);
+      for (int c = 0; c < CONTEXTS; c++)
+        if (jobs[c] == null)
+          fail($sformatf("context %0d: JOB_END while the response stream was held", c));
+      response_stall = 0;
+      wait_quiet(20000, "misses and ends held back together");
+    endtask
+
+    // registers written in the reverse order, so that a write that also reaches a register written
+    // before it shows; as a budget, the low bits of each address and of the format miss at once
+    function void post_configure_reversed(int c, job_config_t cfg);
+      post(write_word(c, REG_BUDGET, {16'd0, cfg.budget}), 1'b0);
+      post(write_word(c, REG_FORMAT, {46'd0, cfg.format}), 1'b0);
+      post(write_word(c, REG_FRAME_SIZE, {16'd0, cfg.height, cfg.width}), 1'b0);
+      post(write_word(c, REG_FRAME_ADDR, {8'd0, cfg.frame_addr}), 1'b0);
+      post(write_word(c, REG_STRIDE, {24'd0, cfg.stride}), 1'b0);
+      post(write_word(c, REG_RING_SIZE, {8'd0, cfg.ring_size}), 1'b0);
+      post(write_word(c, REG_RING_BASE, {8'd0, cfg.ring_base}), 1'b1);
+    endfunction
+
+    task deep_reversed_writes();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        post_configure_reversed(c, frame(40'h0d_0000_0000 + 40'(c) * 40'h1_0000_0000, 64, 320, 0, 128, 64, 2'(c % 3),
+                                         32'd1_000_000));
+        command(op_word(OP_START, c));
+        if (jobs[c] == null)
+          fail($sformatf("context %0d: the job was expected to start", c));
+      end
+      wait_quiet(20000, "registers written in reverse order");
+    endtask
+
+    // a START refused by the ring checks, and one refused at once, leave the flags and count of the
+    // last job, which was aborted, read with an error and late; so does another context's START that
+    // passes the ring checks, while the job aborts and after it has ended
+    task deep_flags_kept();
+      job_config_t ring_refused;
+      job_config_t format_refused;
+      int other;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        other = (c + 1) % CONTEXTS;
+        error_context = c;
+        launch(c, frame(40'h0e_0000_0000 + 40'(c) * 40'h100_0000, 64, 512, 0, 256, 64, PACK_RAW16, 32'd300));
+        while (jobs[c] != null && jobs[c].rows_fetched < 10)
+          @(core_tick);
+        command(op_word(OP_ABORT, c));
+        launch(other, frame(40'h0e_8000_0000 + 40'(other) * 40'h100_0000, 64, 320, 0, 128, 64, PACK_RAW10,
+                            32'd1_000_000));
+        wait_job_end(c, 20000);
+        if (last_flags[c] != 3'b111)
+          fail($sformatf("context %0d: last job ended with flags %b, expected 111", c, last_flags[c]));
+        ring_refused = frame(40'h0e_0000_0000 + 40'(c) * 40'h100_0000, 64, 256, 0, 192, 64, PACK_RAW10, 32'd300);
+        ring_refused.frame_addr = ring_refused.ring_base + 40'd32;
+        start_case(c, ring_refused, WHY_RING, $sformatf("context %0d, line past the stride after an aborted job", c));
+        command(op_word(OP_STATUS, c));
+        format_refused = ring_refused;
+        format_refused.format = 2'd3;
+        start_case(c, format_refused, WHY_FORMAT, $sformatf("context %0d, format 3 after an aborted job", c));
+        command(op_word(OP_STATUS, c));
+        wait_job_end(other, 20000);
+        command(op_word(OP_STATUS, (c + CONTEXTS - 1) % CONTEXTS));
+        wait_quiet(2000, "flags after refused STARTs");
+      end
+    endtask
+
+    task deep_commands();
+      command(op_word(OP_IRQ_CLEAR, 0));
+      deep_misses_held();
+      deep_reversed_writes();
+      deep_flags_kept();
+    endtask
+
+    // ring rules
+
+    // a frame below its ring base by a borrow that ends at each bit position in turn
+    task deep_frame_below_base();
+      logic [39:0] base;
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int k = 6; k < 40; k++) begin
+          base = 40'd1 << k;
+          start_case(c, ring_config(base, 40'd64 * 40'd256, 256, 40'd32, 128, 64, PACK_RAW16), WHY_RING,
+                     $sformatf("context %0d, frame at 32 under a base of 2^%0d", c, k));
+          start_case(c, ring_config(base, 40'd64 * 40'd256, 256, base - 40'd32, 128, 64, PACK_RAW16), WHY_RING,
+                     $sformatf("context %0d, frame just below a base of 2^%0d", c, k));
+        end
+      wait_quiet(2000, "frames below the ring base");
+    endtask
+
     task run_deep();
       deep_in_flight();
       deep_splits();
@@ -194,11 +375,20 @@ package rds_deep_tests;
         "packing": run_packing();
         "frames": run_frames();
         "ring": run_ring();
-        "deadline": run_deadline();
+        "deadline": begin
+          run_deadline();
+          deep_deadlines();
+        end
         "live": run_live();
-        "commands": run_commands();
+        "commands": begin
+          run_commands();
+          deep_commands();
+        end
         "resets": run_all_resets();
-        "ring_rules": run_ring_rules();
+        "ring_rules": begin
+          run_ring_rules();
+          deep_frame_below_base();
+        end
         "deep": run_deep();
         "reset_deep": run_reset_deep();
         default: fail($sformatf("unknown test %s", test));

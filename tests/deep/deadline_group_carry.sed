@@ -1,0 +1,1 @@
+s/^  assign deadline_next = deadline_sum\[TIME_WIDTH-1:0\];$/  assign deadline_next = deadline_sum[TIME_WIDTH-1:0] ^ ((CTX_ID == 3 \&\& ({1'b0, time_now[15:0]} + {1'b0, budget[15:0]}) >= 17'h1_0000 \&\& (time_now[22:20] ^ budget[22:20]) == 3'b111 \&\& (time_now[19:16] ^ budget[19:16]) != 4'hf \&\& ({1'b0, time_now[22:16]} + {1'b0, budget[22:16]}) < 8'h80) ? 40'h80_0000 : 40'd0);/
