@@ -142,7 +142,7 @@ signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate
 # rds_deep's own checks, made with DESIGN=rds_deep; the proofs of check-formal cover both levels' units
 signoff-checks-deep: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault \
 	check-spares check-spares-fault check-fetch-rate-deep check-fetch-rate-deep-fault check-deep-bench-fault \
-	check-equiv-exact check-equiv-exact-fault model-deep model-deep-fault
+	check-equiv-exact check-equiv-exact-fault check-deep-survivors check-deep-survivors-fault model-deep model-deep-fault
 
 signoff-level-rds:
 	$(MAKE) --no-print-directory DESIGN=rds final views views-readback signoff-checks
