@@ -476,7 +476,7 @@ Cover at 937.5 MHz                                       Cycles      ns
 =======================================================  ==========  ==========
 rds, measured by the fetch engine's unit test            235         251
 rds_deep, specified minimum                              422         450
-rds_deep, measured by the fetch engine's unit test       to be set   to be set
+rds_deep, measured by the fetch engine's unit test       485         517
 =======================================================  ==========  ==========
 
 rds_deep sends a tile in at most 1,300 cycles with the ISP port free at 375

@@ -1253,14 +1253,14 @@ DR-D4).
 ===============================================  ==================
 First synthesis of rds_deep                      Value
 ===============================================  ==================
-Cells                                            to be set
-Standard-cell area                               to be set
-Spare cells, about 1% of the cell area           to be set
+Cells, commit 542e2c5 (run 21)                   50,264 with 14 macros
+Standard-cell area                               7,336.7 um2
+Spare cells, about 1% of the cell area           73.4 um2
 Register files, 12 x 8.36 x 33.6 um              3,371 um2
 RAMs, 2 x 16.72 x 84.0 um                        2,809 um2
 Macro area                                       6,180 um2
-Core at 52% (W x H)                              to be set
-Die (W x H)                                      to be set
+Core at 52% (W x H)                              204.498 x 127.710 um
+Die (W x H)                                      208.602 x 132.030 um
 ===============================================  ==================
 
 Regions
@@ -1413,7 +1413,7 @@ breakdown.
 ================  ==============  ===================================================  =========  =========
 Model             Level           Size                                                 States     Time
 ================  ==============  ===================================================  =========  =========
-ring, rds_deep    cycle by cycle  to be set                                            to be set  to be set
+fetch_deep_ring   cycle by cycle  2 IDs, 16 slots in two banks, bursts of 1 to 3      2,708,224  144 s
 ================  ==============  ===================================================  =========  =========
 
 RTL freeze

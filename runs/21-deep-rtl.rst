@@ -9,10 +9,13 @@ and 256 slots as ``u_core``. Commit 542e2c5 was the first that compiled and synt
 First synthesis
 ---------------
 
-The ring's free count missed by 156 ps. Its path ran from the read pointer through the read
+The ring's free count missed by 110.4 ps. Its path ran from the read pointer through the read
 issue (``read_go``) into both sums of ``ring_free``, which at 256 slots are a bit wider and
-follow a deeper compare of the read pointer with the release end. The ID entries' gates were the
-next group, since with exact gates every entry's enable took the 32-way lookup of the R beat.
+follow a deeper compare of the read pointer with the release end. The ID table came next, at
+-100.1 ps from ``r_id`` to ``id_slot``: with exact gates every entry's load and gate took the
+32-way lookup of the R beat. Commit cd833c4's message gives -156 ps for the
+first path. 542e2c5 synthesized again with ``make DESIGN=rds_deep synth`` gives the figures
+below, and that earlier figure could not be traced to a commit.
 
 Commit cd833c4 fixed both in the RTL, only at rds_deep's parameters:
 
@@ -26,20 +29,20 @@ Commit cd833c4 fixed both in the RTL, only at rds_deep's parameters:
 =========================================  =================  =================
 Synthesis at 1,066.6 ps, SS                542e2c5            cd833c4
 =========================================  =================  =================
-Worst slack                                -156 ps            +8.6 ps
+Worst slack                                -110.4 ps          +8.6 ps
 Worst path                                 read_ptr to        mem_arready to
                                            ring_free          mem_araddr (as rds)
-Worst register to register                 -156 ps            +55.5 ps (read_ptr)
-ID lookup into the write gates             n/r                +131.0 ps
-Cells (14 of them macros)                  n/r                51,049
+Worst register to register                 -110.4 ps          +55.5 ps (read_ptr)
+ID lookup into the ID table or gates       -100.1 ps          +131.0 ps
+Total negative slack                       -15,626 ps         0
+Cells (14 of them macros)                  50,264             51,049
 Registers                                  11,672             11,672
 Standard-cell area                         7,336.7 um2        7,424.9 um2
 =========================================  =================  =================
 
 The 2 : 1 bank select ahead of the skid registers is not among the 4,000 worst endpoints of
 cd833c4, so it has more than 283 ps. Against rds (46,871 cells, 6,847.1 um2 of cells), rds_deep
-adds 4,178 cells and 578 um2, mostly the ID and row tables that doubled. The 542e2c5 figures
-marked n/r were not recorded.
+adds 4,178 cells and 578 um2, mostly the ID and row tables that doubled.
 
 Outline
 -------
