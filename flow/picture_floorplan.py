@@ -48,7 +48,9 @@ with open(data_file) as dump:
         elif kind == "core":
             core = db.Box(*map(int, fields[1:5]))
         elif kind == "inst":
-            insts[int(fields[1])] = (fields[2], fields[3], fields[4], db.Box(*map(int, fields[5:9])))
+            # rds_deep holds rds as u_core, so its units are named one level down
+            name = re.sub(r"^u_core[./]", "", fields[2])
+            insts[int(fields[1])] = (name, fields[3], fields[4], db.Box(*map(int, fields[5:9])))
         elif kind == "net":
             pins = fields[3:]
             nets.append((fields[1], fields[2], [tuple(pins[i:i + 3]) for i in range(0, len(pins), 3)]))
