@@ -17,3 +17,8 @@ max = 8.6
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.6
+
+# the outline from the first synthesis at 52 % start utilization, 208.602 x 132.030 um
+[[goal]]
+figure = "die_area_um2"
+max = 27542
