@@ -79,7 +79,7 @@ power-idle: tests/power/idle_tb.sv scripts/power_split.tcl scripts/power_breakdo
 	for folder in $(IDLE_SIGNOFF); do \
 	    name=$$(basename $$folder); \
 	    out=$(POWER_DIR)/idle-$$name; \
-	    period=$$(python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; print([float(m["vars"]["CORE_PERIOD_PS"]) for m in modes if m["name"] == "func"][0] / 1e3)' \
+	    period=$$(python3 -c 'import sys, tomllib; load = lambda path: tomllib.load(open(path, "rb")); top = load(sys.argv[1]); includes = top.get("include", []); includes = [includes] if isinstance(includes, str) else includes; modes = top.get("mode", []) + [mode for path in includes for mode in load(path).get("mode", [])]; print([float(m["vars"]["CORE_PERIOD_PS"]) for m in modes if m["name"] == "func"][0] / 1e3)' \
 	        $(call power_config,$$folder)) || \
 	        { echo "power-idle: no functional core_clk period in the configuration of $$folder"; status=1; continue; }; \
 	    rm -rf $$out; mkdir -p $$out; \
