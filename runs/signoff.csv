@@ -41,6 +41,28 @@ rds-7500,setup_slack_ns,0.084105
 rds-7500,synth_cells,46861
 rds-7500,timed_endpoints,46000
 rds-7500,wire_length_um,378548
+rds-deep,bench_cmd_tready_low_cycles,86
+rds-deep,bench_live_latency_cycles,1
+rds-deep,bench_start_accepted_cycles,86
+rds-deep,bench_start_busy_cycles,6
+rds-deep,bench_start_refused_cycles,8
+rds-deep,bench_start_ring_rule_cycles,87
+rds-deep,bench_tile_cycles,1225
+rds-deep,bench_tile_cycles_400ns,1224
+rds-deep,cell_area_um2,9223.16
+rds-deep,cell_power_mw,8.20547
+rds-deep,core_area_um2,26116.4
+rds-deep,die_area_um2,27541.7
+rds-deep,excepted_endpoints,18937
+rds-deep,exceptions,20
+rds-deep,hold_slack_ns,0.013336
+rds-deep,max_delays_ns,1.0666
+rds-deep,period_ns,1.0666
+rds-deep,power_mw,41.2309
+rds-deep,setup_slack_ns,0.034673
+rds-deep,synth_cells,51566
+rds-deep,timed_endpoints,50182
+rds-deep,wire_length_um,435476
 rds-eco1,bench_cmd_tready_low_cycles,86
 rds-eco1,bench_live_latency_cycles,1
 rds-eco1,bench_start_accepted_cycles,86
