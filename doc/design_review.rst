@@ -352,27 +352,27 @@ reviewed once before the RTL changed.
      - At 375 cycles of latency about 200 of the 256 slots are in flight. A 9-beat burst allocated at slot 124 takes slots 124 to 132. With its bank taken from the region, beats 5 to 9 land in bank 0 rows 0 to 4, over slots 0 to 4 that are still waiting to be read, and slots 128 to 132 are read stale. If regions never wrap instead, a burst at slot 250 skips six slots that the read side still reads or never hands back, ring_free loses up to 8 slots a lap until allocation stops, and at rds's parameters 2.1's allocation moves, so the proof against 2.1 fails.
      - high
      - Regions stay contiguous modulo the ring size, as in rds, and may cross slots 127/128 and 255/0. The bank of every write and every read is bit 7 of that beat's own slot, and the bank gates' enables carry that bit.
-     - rds_deep's bench runs with bursts across both bank boundaries (``make test-deep``, ``check-deep-bench-fault``), the scaled ring model (``make model-deep``, ``model-deep-fault``), the fetch engine's unit test and its bank fault case (``check-fetch-rate-deep``, ``check-fetch-rate-deep-fault``), the proof against 2.1 at rds's parameters (``check-equiv-2.1``, ``check-equiv-2.1-fault``). Run to be set
+     - rds_deep's bench runs with bursts across both bank boundaries (``make test-deep``, ``check-deep-bench-fault``), the scaled ring model (``make model-deep``, ``model-deep-fault``), the fetch engine's unit test and its bank fault case (``check-fetch-rate-deep``, ``check-fetch-rate-deep-fault``), the proof against 2.1 at rds's parameters (``check-equiv-2.1``, ``check-equiv-2.1-fault``). Runs 21, 22 and 24
    * - DR-D2
      - The 2.1 gate proofs compare a unit with itself with every gate held open, which holds only while the hold multiplexers keep each value. Without them, row_desc in the held-open copy loads the next descriptor in every cycle, and a waiting row B's address is overwritten by row C's. The proof then fails on a correct design and no longer tells the fault cases apart, and rds's proofs fail too, since the units are shared.
      - high
      - The hold multiplexers stay in this release. Removing them is a later area change for both levels, proved against a reference that keeps the load conditions as multiplexers with scan_en at 0.
-     - the gate proofs of ``make check-formal`` rerun on rds and on rds_deep's fetch engine, with 2.1's fault cases and the bank gate on the region's bank. Run to be set
+     - the gate proofs of ``make check-formal`` rerun on rds and on rds_deep's fetch engine, with 2.1's fault cases and a bank fault case whose bank 1 write gates open on bank 0's writes. Runs 21 and 24
    * - DR-D3
      - About 35 spare groups give about 70 flops with every input tied, the clock included. Unclocked registers fail CI's flow on unconstrained endpoints, and flops outside every chain break full scan.
      - high
-     - The spare flops are SDFHx1 with D tied, clocked by core_clk through one spare clock gate whose functional enable is tied low, so that they clock only in shift, and they are stitched into chains 0 to 7.
-     - the flow's unconstrained-endpoint check, the scan shift through every chain with the spare flops in it (``check-scan`` on rds_deep's placed netlist), the spare-cell map among the views (``make spare-map``). Run to be set
+     - The spare flops are SDFHx1 with D tied, clocked by core_clk through one spare clock gate that opens only in shift, and they are stitched into chains 0 to 7. The gate's functional enable comes from a flop whose data input is tied high, so it is low from the first clock edge on. An enable tied low by a tie cell made the sign-off timer take the gate as shut in shift too, which left the spare flops unclocked.
+     - the flow's unconstrained-endpoint check, the scan shift through every chain with the spare flops in it (``check-scan`` on rds_deep's placed netlist), the spare-cell map among the views (``make spare-map``). Runs 22 and 24
    * - DR-D4
      - A copy of the 937.5 MHz limits keeps rds's die goal of at most 23,300 um2, the slot of 1.x. The 14 macros take 6,180 um2 and 2.1's synthesized cells about 6,850 um2, 59% start utilization in that core against 52 +/- 2%, so either the die goal or the floorplan check fails.
      - high
      - rds-deep's limits leave the die goal out. rds_deep's own die goal, from its first synthesis at 52%, joins its configuration at its RTL freeze.
-     - ``signoff validate`` on the limits, the floorplan check (``check-floorplan`` on rds_deep) on the first placed layout. Run to be set
+     - ``signoff validate`` on the limits, the floorplan check (``check-floorplan-deep``) on the first placed layout. Runs 21 and 22
    * - DR-D5
      - 2.1's 34.8 mW and the 6.0 mW of fixed power of the four added register files make 40.8 mW. The planned total of 41.0 mW left 0.2 mW for growth while the cell goal allowed 0.8 mW more, and the added macros' view power was left out.
      - medium
      - The plan states the terms (2.1 has 18.0 mW of fixed macro power, 8.6 of macro views and 8.2 of cells, and rds_deep adds 6.0 fixed and about 0.6 of views). The cells are held to 8.6 mW and the total to 41.8 mW, with exact enables on the fetch engine's entries where timing allows.
-     - the power breakdown (``make power-breakdown``) of rds_deep's whole workload run and its busiest window, in the release's run record. Run to be set
+     - the power breakdown (``make power-breakdown``) of rds_deep's whole workload run and its busiest window, in the release's run record. Run 24
 
 Two risks without a failing case are taken up in the plan. rds's locked bench
 takes 46 s, so rds_deep's new bench is held to 40 s. The M5 share may pass 10%

@@ -1343,13 +1343,18 @@ Groups of spare cells take about 1% of the standard-cell area, on a grid of
 about 30 um over the core, denser in the control-heavy centre and kept off the
 macros and their halos. A group has a few NAND2, NOR2, INV, BUF, AO22, OAI21
 and XOR2 cells with their inputs tied through tie cells and their outputs open,
-and two scan flops (SDFHx1) with D tied. About 35 groups give about 70 spare
-flops.
+and two scan flops (SDFHx1) with D tied. The spare stage places 48 groups, 531
+cells in all with the clock gate, on 74.2 um2 (1.00% of the synthesized cells),
+and 97 spare flops with the gate's enable flop.
 
-The spare flops are clocked by core_clk through one spare clock gate, whose
-functional enable is tied low and whose test enable is scan_en, so they clock
-only in shift. They are stitched into chains 0 to 7 like every other core_clk
-flop, so scan stays full and no flop is unclocked (Design review, DR-D3). A
+The spare flops are clocked by core_clk through one spare clock gate whose test
+enable is scan_en, so they clock only in shift. Its functional enable comes
+from a scan flop with its data input tied high, whose inverted output is low
+from the first clock edge on. An enable tied low by a tie cell would be taken
+by the sign-off timer as a gate shut in both modes, which leaves the spare flops
+unclocked in shift too. The spare flops are stitched into chains 0 to 6 like
+every other core_clk flop (chain 7's band of the die holds no group), so scan
+stays full and no flop is unclocked (Design review, DR-D3). A
 later fix can take a spare flop out of its chain. Spare cells are kept from
 optimization, placed and fixed before the logic, counted in the start
 utilization, and listed with their places in a spare-cell map among the
