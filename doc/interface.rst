@@ -265,8 +265,8 @@ there, is the next AR transfer and takes the next ID. mem_araddr is the row's
 first fetched byte rounded down to 32 bytes, and a row spans at most 9 beats.
 Rows are issued in the scheduler's grant order.
 
-IDs are used in turn, 0 to 15 and then 0 again. At most 16 bursts are
-outstanding, so an ID is used again only after every beat of its earlier burst
+IDs are used in turn, 0 to 15 and then 0 again, and the first burst after a
+core reset takes ID 0. At most 16 bursts are outstanding, so an ID is used again only after every beat of its earlier burst
 has arrived. rds_deep uses 32 IDs and keeps up to 32 bursts outstanding (see
 rds_deep). Bursts of different IDs may return in any order and with their
 beats interleaved. Beats of one ID must arrive in order, as AXI requires.
@@ -454,8 +454,8 @@ in rds_deep.
 Fabric read port
 ----------------
 
-IDs are used in turn, 0 to 31 and then 0 again. At most 32 bursts are
-outstanding, and an ID is used again only after every beat of its earlier burst
+IDs are used in turn, 0 to 31 and then 0 again, from ID 0 after a core reset.
+At most 32 bursts are outstanding, and an ID is used again only after every beat of its earlier burst
 has arrived. Every beat of a burst has a place in the ring from the burst's
 issue, so mem_rready stays high as in rds. Bursts, 4 KB splits, error marking
 and dropped beats follow section Fabric read port. A core reset with 32 bursts
