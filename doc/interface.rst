@@ -266,9 +266,9 @@ first fetched byte rounded down to 32 bytes, and a row spans at most 9 beats.
 Rows are issued in the scheduler's grant order.
 
 IDs are used in turn, 0 to 15 and then 0 again, and the first burst after a
-core reset takes ID 0. At most 16 bursts are outstanding, so an ID is used again only after every beat of its earlier burst
-has arrived. rds_deep uses 32 IDs and keeps up to 32 bursts outstanding (see
-rds_deep). Bursts of different IDs may return in any order and with their
+core reset takes ID 0. At most 16 bursts are outstanding, so an ID is used
+again only after every beat of its earlier burst has arrived. rds_deep uses 32
+IDs and keeps up to 32 bursts outstanding (see rds_deep). Bursts of different IDs may return in any order and with their
 beats interleaved. Beats of one ID must arrive in order, as AXI requires.
 mem_rready stays high, because room for every beat is reserved when its burst
 is issued. A beat whose ID has no beat left to receive is dropped. Any other
