@@ -1418,7 +1418,7 @@ breakdown.
 ================  ==============  ===================================================  =========  =========
 Model             Level           Size                                                 States     Time
 ================  ==============  ===================================================  =========  =========
-fetch_deep_ring   cycle by cycle  2 IDs, 16 slots in two banks, bursts of 1 to 3      2,708,224  144 s
+fetch_deep_ring   cycle by cycle  2 IDs, 16 slots in two banks, bursts of 1 to 3       2,708,224  144 s
 ================  ==============  ===================================================  =========  =========
 
 RTL freeze
