@@ -1,5 +1,5 @@
 Run 21: rds_deep's RTL, first synthesis and outline
-==================================================
+===================================================
 
 The fetch engine took its sizes as parameters (IDs, row table, ring slots) and a choice of
 exact entry gates, and ``rds_deep`` was written as a wrapper that holds rds at 32 IDs, 32 rows
