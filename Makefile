@@ -144,11 +144,14 @@ signoff-checks-deep: backend-checks check-scan check-scan-fault check-scan-fault
 	check-spares check-spares-fault check-fetch-rate-deep check-fetch-rate-deep-fault check-deep-bench-fault \
 	check-equiv-exact check-equiv-exact-fault check-deep-survivors check-deep-survivors-fault model-deep model-deep-fault
 
+# the layout first, since the netlist checks find their netlist by name and not as a prerequisite
 signoff-level-rds:
-	$(MAKE) --no-print-directory DESIGN=rds final views views-readback signoff-checks
+	$(MAKE) --no-print-directory DESIGN=rds final
+	$(MAKE) --no-print-directory DESIGN=rds views views-readback signoff-checks
 
 signoff-level-deep:
-	$(MAKE) --no-print-directory DESIGN=rds_deep final views views-readback signoff-checks-deep
+	$(MAKE) --no-print-directory DESIGN=rds_deep final
+	$(MAKE) --no-print-directory DESIGN=rds_deep views views-readback signoff-checks-deep
 
 # every configuration goes ahead even if one fails, and each takes the core period from its own file;
 # the levels are built side by side, rds_deep's sign-off runs beside rds's two, and the breakdowns and

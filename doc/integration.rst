@@ -526,3 +526,132 @@ extraction, with the seven-layer rules and no cut resistance (func setup at SS
 49.8 ps against 61.1 ps); that tool's timer takes a -reference_pin register's
 clock early with pessimism removal (isp_tdata setup 59.7 ps against 82.6 ps);
 and the insertion figure came from that extraction (247.7 ps against 242.5 ps).
+
+rds_deep
+========
+
+rds_deep is the block for a 7500 part whose fabric returns reads up to 400 ns
+after the request. It is delivered like rds, as a hard macro for the
+seven-layer stack with its own views, and is signed off at 937.5 MHz only, in
+configuration rds-deep with design file design_deep.json. Its commands,
+registers, responses, packets, resets and port budgets are rds's, and
+everything in the sections above holds for it except what this section gives.
+
+What a parent changes
+---------------------
+
+=======================  ===================================  ===================================
+Item                     rds                                  rds_deep
+=======================  ===================================  ===================================
+mem_arid, mem_rid        4 bits, 16 bursts outstanding        5 bits, 32 bursts outstanding
+Fabric latency cover     235 cycles, 251 ns at 937.5 MHz      485 cycles, 517 ns
+core_clk                 800 or 937.5 MHz                     937.5 MHz
+Outline                  191.592 x 121.500 um                 208.602 x 132.030 um
+Pins                     760 signal pins                      762 signal pins, in rds's groups,
+                                                              sides and order
+Macros                   10 (8 register files, 2 RAMs)        14 (12 register files, 2 RAMs)
+Feed points              24 a rail                            28 on VDD, 24 on VSS
+core_clk insertion, SS   296.7 ps                             @INS_SS@
+Spare cells              none                                 48 groups, 531 cells
+=======================  ===================================  ===================================
+
+The two extra pins are mem_arid[4] and mem_rid[4], each beside bit 3 on the
+north edge. Every pin keeps rds's side and layer, and the pins of each group
+keep rds's order, spread over the longer edges. The fabric must keep 32
+bursts of different IDs open and may return them in any order, as for rds.
+At 375 cycles (400 ns) of latency a tile takes 1,224 cycles on the bench and
+1,016 in the fetch engine's unit test, against 1,300.
+
+Outline, pins and supply
+------------------------
+
+=====  =====  =====  ==========================================================================================
+Side   Layer  Pins   Ports
+=====  =====  =====  ==========================================================================================
+north  M5     326    mem_*
+east   M4     139    isp_*
+south  M5     159    cmd_*, cmd_rsp_*, cmd_irq, core_clk, core_rst_n, scan_en, test_mode, scan_in, scan_out
+west   M4     138    live0_*, live1_*, cam_clk, cam_rst_n
+=====  =====  =====  ==========================================================================================
+
+The pins, macros and outline stand in flow/deep_table.txt, which the layout
+is checked against. The block is placed unmirrored (R0), with its origin on a
+multiple of 0.192 um in x and 0.048 um in y. VDD and VSS are M7 straps as in
+rds, and the parent lands its supply on these feed points, in block
+coordinates:
+
+====  ============================  ============================  ======
+Rail  Columns, x (um)               Rows, y (um)                  Points
+====  ============================  ============================  ======
+VDD   14.301 + 30 k, k = 0 to 6     21.015 + 30 k, k = 0 to 3     28
+VSS   29.301 + 30 k, k = 0 to 5     21.015 + 30 k, k = 0 to 3     24
+====  ============================  ============================  ======
+
+Clock insertion
+---------------
+
+The budgets count from the mean clock arrival at the block's registers, as
+for rds. rds_deep's insertion is 14 ps earlier than rds's at SS, so a parent
+tree balanced to rds must clock its port registers of rds_deep that much
+earlier.
+
+=========  ======  =========  ==============  =========  ==============
+Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
+=========  ======  =========  ==============  =========  ==============
+@INS_TABLE@
+=========  ======  =========  ==============  =========  ==============
+
+Power and IR drop
+-----------------
+
+The figures are estimates for the same reasons as rds's and are given the same
+way, at TT on the workload, from run 24. The fourteen macros draw 24 mW of
+fixed power.
+
+===============  ==========  ===============  ===========  =========  =========
+Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
+===============  ==========  ===============  ===========  =========  =========
+@POWER_TABLE@
+===============  ==========  ===============  ===========  =========  =========
+
+Idle, with both clocks running, no job and no live traffic, rds_deep takes
+@IDLE@ mW, of which @IDLE_FIXED@ mW are the macros' fixed power and leakage
+(``make power-idle`` on its layout). @DROP_PLACE@
+
+Clock gates and spare cells
+---------------------------
+
+rds_deep gates its clocks as rds does, with one gate on each of its 26 macro
+clock pins. Each reorder macro's write gate opens only for a beat whose own
+slot lies in its bank, and its read gate only for a read of that bank. The ID,
+row-table and AR entries of the fetch engine are gated by their exact load
+conditions. A parent's tree sees only core_clk and cam_clk.
+
+The spare cells stand in 48 groups over the core, denser between the live and
+stitch macros, each a NAND2, NOR2, INV, BUF, AO22, OAI21 and XOR2 with their
+inputs on the group's tie cells and their outputs open, and two SDFHx1 scan
+flops with D tied low. The spare flops clock only in shift, through one clock
+gate whose functional enable comes from a flop with its data input tied high,
+and they sit in scan chains 0 to 6 like any other flop. The spare-cell map
+(rds_deep_spare_cells.txt among the views) lists every spare cell with its
+master, place and group. A metal-only fix takes a spare cell's inputs off its
+tie cells and routes to its output; a spare flop taken out of its chain must be
+bypassed in the scan chain description too.
+
+Views and read-back
+-------------------
+
+``make DESIGN=rds_deep views`` writes rds_deep's views into
+build/rds_deep/views/, named rds_deep.gds, rds_deep.v, rds_deep.lef,
+rds_deep.spef, rds_deep_SS_7500.lib (and TT, FF), rds_deep_func_SS_7500.sdc
+(and each mode and corner), rds_deep_scan_chains.txt and
+rds_deep_spare_cells.txt, and ``make DESIGN=rds_deep views-readback`` reads
+them back as for rds. The read-back of run 24's layout agrees with the
+sign-off run of rds-deep on the same layout for the worst setup and hold slack
+at every mode and corner.
+
+=====  ======  ================  ===============  ===============  ==============
+Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
+=====  ======  ================  ===============  ===============  ==============
+@READBACK_TABLE@
+=====  ======  ================  ===============  ===============  ==============

@@ -29,6 +29,9 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 18   46bc330  whole sign-off, FAIL     +78.8   0        +14.4  0         0    57,433  8,426  62.0 %
 19   630c77a  mutants, PASS            n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 20   a29ce28  whole and release, PASS  +84.1   0        +12.1  0         0    57,398  8,428  62.1 %
+21   cd833c4  rds_deep synthesis       +8.6    0        n/a    n/a       n/a  51,049  7,425  52.4 %
+22   344ced3  rds_deep whole, PASS     +78.0   0        +13.3  5         0    63,710  9,223  59.7 %
+23   a1fb586  rds_deep mutants, PASS   n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -51,3 +54,9 @@ gated layout, signed off at 937.5 MHz only. Run 19 holds the
 mutant checks of the gated RTL, on the first gated commit and at the freeze. Run 20 is
 release 2.1, signed off in both grades with power and drop over the workload's windows.
 ``runs/signoff.csv`` now holds run 20's figures for ``rds`` and ``rds-7500``.
+Runs 21 to 24 are release 3.0's, which adds rds_deep. Run 21 is its RTL round and first
+synthesis, whose cells include the 14 macros and whose utilization is the start utilization of
+the fixed outline; run 22 its first whole sign-off, whose WNS is the functional mode's (the shift
+mode's is +34.7 ps); run 23 its mutant checks on the first passing bench and after the
+survivors' tests. From run 22 on, Overflow is the global router's last count, which the detailed
+router cleared (rds's layout of run 20 ends at 3 there).
