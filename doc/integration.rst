@@ -551,7 +551,7 @@ Pins                     760 signal pins                      762 signal pins, i
                                                               sides and order
 Macros                   10 (8 register files, 2 RAMs)        14 (12 register files, 2 RAMs)
 Feed points              24 a rail                            28 on VDD, 24 on VSS
-core_clk insertion, SS   296.7 ps                             @INS_SS@
+core_clk insertion, SS   296.7 ps                             282.7 ps
 Spare cells              none                                 48 groups, 531 cells
 =======================  ===================================  ===================================
 
@@ -598,7 +598,12 @@ earlier.
 =========  ======  =========  ==============  =========  ==============
 Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
 =========  ======  =========  ==============  =========  ==============
-@INS_TABLE@
+core_clk   SS      11,349     266.0 to 298.8  282.7      279.3 to 292.7
+core_clk   TT      11,349     194.4 to 223.3  209.7      206.3 to 217.0
+core_clk   FF      11,349     154.0 to 181.2  168.4      165.0 to 174.3
+cam_clk    SS      420        159.7 to 164.8  161.9
+cam_clk    TT      420        114.8 to 121.4  117.9
+cam_clk    FF      420        89.3 to 97.0    93.0
 =========  ======  =========  ==============  =========  ==============
 
 Power and IR drop
@@ -653,5 +658,16 @@ at every mode and corner.
 =====  ======  ================  ===============  ===============  ==============
 Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
 =====  ======  ================  ===============  ===============  ==============
-@READBACK_TABLE@
+func   SS      78.0 ps           78.0 ps          44.6 ps          44.6 ps
+func   TT      158.1 ps          158.1 ps         27.1 ps          27.1 ps
+func   FF      201.6 ps          201.6 ps         13.3 ps          13.3 ps
+shift  SS      34.7 ps           34.7 ps          44.6 ps          44.6 ps
+shift  TT      351.2 ps          351.2 ps         28.3 ps          28.3 ps
+shift  FF      521.9 ps          521.9 ps         15.6 ps          15.6 ps
 =====  ======  ================  ===============  ===============  ==============
+
+At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF,
+rds_deep's models and block agree within 0.7 ps with the budgets counted from
+the clock pin, and the model is never more than 0.1 ps the more optimistic.
+The parent read-back routes all 762 signal pins and finds every one of the 52
+feed points on a strap of its rail.

@@ -30,7 +30,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 19   630c77a  mutants, PASS            n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 20   a29ce28  whole and release, PASS  +84.1   0        +12.1  0         0    57,398  8,428  62.1 %
 21   cd833c4  rds_deep synthesis       +8.6    0        n/a    n/a       n/a  51,049  7,425  52.4 %
-22   344ced3  rds_deep whole, PASS     +78.0   0        +13.3  5         0    63,710  9,223  59.7 %
+22   344ced3  rds_deep whole, PASS     +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 23   a1fb586  rds_deep mutants, PASS   n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
@@ -58,5 +58,4 @@ Runs 21 to 24 are release 3.0's, which adds rds_deep. Run 21 is its RTL round an
 synthesis, whose cells include the 14 macros and whose utilization is the start utilization of
 the fixed outline; run 22 its first whole sign-off, whose WNS is the functional mode's (the shift
 mode's is +34.7 ps); run 23 its mutant checks on the first passing bench and after the
-survivors' tests. From run 22 on, Overflow is the global router's last count, which the detailed
-router cleared (rds's layout of run 20 ends at 3 there).
+survivors' tests.
