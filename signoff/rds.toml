@@ -1,5 +1,8 @@
 include = ["signoff/rds.limits.toml", "signoff/power_sources.toml", "signoff/rds_layout.toml"]
 design = "design.json"
+# the gate-level runs of the bench take up to 20 minutes each on a loaded machine, and run 24's
+# frame1080 run of rds-7500 ran out of time beside two other sign-off runs
+patience = 2
 
 [[mode]]
 name = "func"

@@ -2,6 +2,9 @@
 include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "signoff/rds_deep_layout.toml"]
 name = "rds-deep"
 design = "design_deep.json"
+# the gate-level runs of the bench take up to 20 minutes each on a loaded machine, and run 24's
+# frame1080 run of rds-7500 ran out of time beside two other sign-off runs
+patience = 2
 
 # release 3.0: 2.1's 34.8 mW at 937.5 MHz, the four added register files' 6.0 mW of fixed power and about
 # 0.6 mW of their views, with the standard cells held to 8.6 mW
