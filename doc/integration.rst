@@ -616,12 +616,17 @@ fixed power.
 ===============  ==========  ===============  ===========  =========  =========
 Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
 ===============  ==========  ===============  ===========  =========  =========
-@POWER_TABLE@
+whole run        41.2        7.1              8.2          1.44%      1.67%
+tile             46.8        10.6             10.2         1.74%      2.06%
+contexts         39.1        5.8              7.5          1.32%      1.52%
 ===============  ==========  ===============  ===========  =========  =========
 
 Idle, with both clocks running, no job and no live traffic, rds_deep takes
-@IDLE@ mW, of which @IDLE_FIXED@ mW are the macros' fixed power and leakage
-(``make power-idle`` on its layout). @DROP_PLACE@
+28.6 mW, of which 25.8 mW are the macros' fixed power and leakage in their
+views and none their clock pins (``make power-idle`` on its layout). The worst
+drop lies at the north edge under the reorder block, VDD on reorder macro 2 and
+VSS 2 um from reorder macro 1, where the ring's clock pins and the fabric
+return draw. The busiest window leaves 0.94 points of the 3% to the parent.
 
 Clock gates and spare cells
 ---------------------------

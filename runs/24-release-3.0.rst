@@ -11,10 +11,10 @@ build/signoff/rds-deep-release`` ran on the same build once ``rds-deep`` had pas
 Run                         Verdict
 ==========================  ===========================================================
 rds (800 MHz)               SIGNOFF PASS, 28 passed
-rds-7500 (937.5 MHz)        @V_7500@
+rds-7500 (937.5 MHz)        SIGNOFF FAIL, 27 passed, gatesim failed on a time-out
 rds-deep (937.5 MHz)        SIGNOFF PASS, 28 passed
-rds-deep, --release         @V_REL@
-six window runs             @V_WIN@
+rds-deep, --release         SIGNOFF PASS, 29 passed, record 24 of 24
+six window runs             PARTIAL, every item passing (bench, placement, power, ir, goals)
 own checks of both levels   passed (the two levels' builds ended without an error)
 ==========================  ===========================================================
 
@@ -55,14 +55,36 @@ workload run.
 ===============  ==========  ===============  ===========  =========  =========
 Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
 ===============  ==========  ===============  ===========  =========  =========
-@POWER_ROWS@
+whole run        41.2        7.1              8.2          1.44%      1.67%
+tile             46.8        10.6             10.2         1.74%      2.06%
+contexts         39.1        5.8              7.5          1.32%      1.52%
 ===============  ==========  ===============  ===========  =========  =========
 
 The fourteen macros draw 24.0 mW of fixed power, 6.0 mW more than rds's ten. The plan's terms
 (2.1's 34.8 mW, 6.0 mW of fixed power and about 0.6 mW of views for the four added register
 files, cells at most 8.6 mW) put rds_deep at 41.8 mW; it takes 41.2 mW, with 9.0 mW of macro
 views against 2.1's 8.6 and 8.2 mW of cells, the same as 2.1's. The exact entry gates pay for the
-doubled ID and row tables. @IDLE_TEXT@
+doubled ID and row tables. Idle, with both clocks running and no traffic, rds_deep takes 28.6 mW, of which
+24.0 mW are the macros' fixed power and none their clock pins (rds: 22.0 mW at 937.5 MHz).
+
+rds-7500's time-out
+-------------------
+
+::
+
+    FAIL  gatesim      20 of 24 items passed, 3160 s
+            fail final/test=frame1080: fails from ones: no verdict after 20 minutes; ...
+            fail final/test=reset_cam: fails from seed1, seed2, seed3, ones: not run, since
+            test=frame1080.ones had timed out
+
+The gate-level run of frame1080 on the final netlist, started from all ones, gave no verdict
+within the command's 20 minutes, and the three runs after it were not made. The machine ran
+``rds-deep``, the release run of ``rds-deep``, the window runs and a CI run beside it; run 20 passed
+the same check on the same netlist in 2,275 s for all 24 runs, and this run's ``rds`` took
+3,127 s for its 24. Nothing in the layout or netlist differs from run 20's. A second run of
+``rds-7500`` on the same build (``--out build/signoff/rds-7500-second``, 4 threads) was started
+beside the window runs; its verdict is not in this record. The three whole configurations now take ``patience = 2``, which doubles every time-out,
+for the next release run, since ``make signoff`` has not yet passed all three in one call.
 
 What failed on the way
 ----------------------

@@ -32,6 +32,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 21   cd833c4  rds_deep synthesis       +8.6    0        n/a    n/a       n/a  51,049  7,425  52.4 %
 22   344ced3  rds_deep whole, PASS     +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 23   a1fb586  rds_deep mutants, PASS   n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
+24   0d043e2  release 3.0, see record  +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -53,9 +54,12 @@ release 2.1's work list. Run 18 is the first
 gated layout, signed off at 937.5 MHz only. Run 19 holds the
 mutant checks of the gated RTL, on the first gated commit and at the freeze. Run 20 is
 release 2.1, signed off in both grades with power and drop over the workload's windows.
-``runs/signoff.csv`` now holds run 20's figures for ``rds`` and ``rds-7500``.
+``runs/signoff.csv`` held run 20's figures for ``rds`` and ``rds-7500`` until run 24.
 Runs 21 to 24 are release 3.0's, which adds rds_deep. Run 21 is its RTL round and first
 synthesis, whose cells include the 14 macros and whose utilization is the start utilization of
 the fixed outline; run 22 its first whole sign-off, whose WNS is the functional mode's (the shift
 mode's is +34.7 ps); run 23 its mutant checks on the first passing bench and after the
-survivors' tests.
+survivors' tests. Run 24 is release 3.0: rds and rds_deep passed, with rds_deep's release run,
+and rds-7500 lost one check to a time-out (its record gives the second run). Its row gives
+rds_deep's figures, and ``runs/signoff.csv`` holds run 24's figures for all three
+configurations (rds's and rds-7500's equal run 20's).
