@@ -11,7 +11,8 @@ build/signoff/rds-deep-release`` ran on the same build once ``rds-deep`` had pas
 Run                         Verdict
 ==========================  ===========================================================
 rds (800 MHz)               SIGNOFF PASS, 28 passed
-rds-7500 (937.5 MHz)        SIGNOFF FAIL, 27 passed, gatesim failed on a time-out
+rds-7500 (937.5 MHz)        SIGNOFF FAIL, 27 passed, gatesim failed on a time-out;
+                            a second run on the same build: SIGNOFF PASS, 29 passed
 rds-deep (937.5 MHz)        SIGNOFF PASS, 28 passed
 rds-deep, --release         SIGNOFF PASS, 29 passed, record 24 of 24
 six window runs             PARTIAL, every item passing (bench, placement, power, ir, goals)
@@ -82,8 +83,9 @@ within the command's 20 minutes, and the three runs after it were not made. The 
 ``rds-deep``, the release run of ``rds-deep``, the window runs and a CI run beside it; run 20 passed
 the same check on the same netlist in 2,275 s for all 24 runs, and this run's ``rds`` took
 3,127 s for its 24. Nothing in the layout or netlist differs from run 20's. A second run of
-``rds-7500`` on the same build (``--out build/signoff/rds-7500-second``, 4 threads) was started
-beside the window runs; its verdict is not in this record. The three whole configurations now take ``patience = 2``, which doubles every time-out,
+``rds-7500`` on the same build (``--out build/signoff/rds-7500-second``, 4 threads) gave SIGNOFF
+PASS with 29 checks passed, gatesim's 24 runs among them in 3,818 s of its whole run, and its
+record check matched the first run's figures (23 of 23). The three whole configurations now take ``patience = 2``, which doubles every time-out,
 for the next release run, since ``make signoff`` has not yet passed all three in one call.
 
 What failed on the way

@@ -60,6 +60,6 @@ synthesis, whose cells include the 14 macros and whose utilization is the start 
 the fixed outline; run 22 its first whole sign-off, whose WNS is the functional mode's (the shift
 mode's is +34.7 ps); run 23 its mutant checks on the first passing bench and after the
 survivors' tests. Run 24 is release 3.0: rds and rds_deep passed, with rds_deep's release run,
-and rds-7500 lost one check to a time-out (its record gives the second run). Its row gives
+and rds-7500 lost one check to a time-out and passed in a second run on the same build. Its row gives
 rds_deep's figures, and ``runs/signoff.csv`` holds run 24's figures for all three
 configurations (rds's and rds-7500's equal run 20's).
