@@ -106,6 +106,7 @@ DEEP_SURVIVORS := tests/deep
 DEEP_SURVIVOR_DIR := $(FORMAL_DIR)/deep_survivors
 GATE_OPEN_SBY = $(DEEP_SURVIVORS)/context_gate_open/context_gate_open.sby
 STITCH_RESET_SBY = $(DEEP_SURVIVORS)/stitch_reset/stitch_reset.sby
+ROW_BAD_SBY = $(DEEP_SURVIVORS)/fetch_row_bad/fetch_row_bad.sby
 HIGH_MOVE_SBY = $(DEEP_SURVIVORS)/unpack_high_move/unpack_high_move.sby
 LIVE_SETTLE_SBY = $(DEEP_SURVIVORS)/live_settle/live_settle.sby
 
@@ -123,6 +124,12 @@ $(DEEP_SURVIVOR_DIR)/stitch_reset/rds_stitch_copy.sv: $(DEEP_SURVIVORS)/stitch_r
 $(DEEP_SURVIVOR_DIR)/held_valid_fault/rds_stitch_copy.sv: $(DEEP_SURVIVORS)/stitch_reset/held_valid_fault.sed rtl/rds_stitch.sv
 	$(call edited_copy,$<,rtl/rds_stitch.sv,$@)
 
+$(DEEP_SURVIVOR_DIR)/first_half_flag/rds_fetch_copy.sv: $(DEEP_SURVIVORS)/fetch_row_bad/first_half_flag.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+$(DEEP_SURVIVOR_DIR)/row_end_flag_fault/rds_fetch_copy.sv: $(DEEP_SURVIVORS)/fetch_row_bad/row_end_flag_fault.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
 $(DEEP_SURVIVOR_DIR)/high_move/rds_unpack_copy.sv: $(DEEP_SURVIVORS)/unpack_high_move/move_on_retire.sed rtl/rds_unpack.sv
 	$(call edited_copy,$<,rtl/rds_unpack.sv,$@)
 
@@ -135,18 +142,21 @@ $(DEEP_SURVIVOR_DIR)/settle_from_one/rds_live.sv: $(DEEP_SURVIVORS)/live_settle/
 	$(call edited_copy,$<,rtl/rds_live.sv,$@)
 
 DEEP_SURVIVOR_COPIES := $(addprefix $(DEEP_SURVIVOR_DIR)/,gate_open/rds_context_copy.sv stitch_reset/rds_stitch_copy.sv \
-    high_move/rds_unpack_copy.sv)
+    first_half_flag/rds_fetch_copy.sv high_move/rds_unpack_copy.sv)
 DEEP_SURVIVOR_FAULT_COPIES := $(addprefix $(DEEP_SURVIVOR_DIR)/,idle_miss_fault/rds_context_copy.sv \
-    held_valid_fault/rds_stitch_copy.sv low_slot_kept_fault/rds_unpack_copy.sv settle_from_one/rds_live.sv)
+    held_valid_fault/rds_stitch_copy.sv row_end_flag_fault/rds_fetch_copy.sv low_slot_kept_fault/rds_unpack_copy.sv \
+    settle_from_one/rds_live.sv)
 
 check-deep-survivors: $(DEEP_SURVIVOR_COPIES)
 	$(call proof,$(GATE_OPEN_SBY),prove,deep_survivor_gate_open)
 	$(call proof,$(STITCH_RESET_SBY),prove,deep_survivor_stitch_reset)
+	$(call proof,$(ROW_BAD_SBY),prove,deep_survivor_row_bad)
 	$(call proof,$(HIGH_MOVE_SBY),prove,deep_survivor_high_move)
 	$(call proof,$(LIVE_SETTLE_SBY),prove,deep_survivor_live_settle)
 
 check-deep-survivors-fault: $(DEEP_SURVIVOR_FAULT_COPIES)
 	$(call counterexample,$(GATE_OPEN_SBY),fault,deep_survivor_gate_open_fault,tests/formal/context_gate/context_gate_harness.sv,miss_req\[0\] == miss_req\[1\])
 	$(call counterexample,$(STITCH_RESET_SBY),fault,deep_survivor_stitch_reset_fault,$(DEEP_SURVIVORS)/stitch_reset/stitch_reset_harness.sv,t_valid\[0\] == t_valid\[1\])
+	$(call counterexample,$(ROW_BAD_SBY),fault,deep_survivor_row_bad_fault,$(DEEP_SURVIVORS)/fetch_row_bad/fetch_row_bad_harness.sv,rd_error_valid\[0\] == rd_error_valid\[1\])
 	$(call counterexample,$(HIGH_MOVE_SBY),fault,deep_survivor_high_move_fault,$(DEEP_SURVIVORS)/unpack_high_move/unpack_high_move_harness.sv,gold\.low_valid == copy\.low_valid)
 	$(call counterexample,$(LIVE_SETTLE_SBY),fault,deep_survivor_live_settle_fault,$(DEEP_SURVIVORS)/live_settle/live_settle_harness.sv,pointers_clear && cleared_cycles)

@@ -1,0 +1,3 @@
+s/^module rds_fetch$/module rds_fetch_copy/
+s/^          rd_error_valid <= row_bad || id_bad\[release_id\];$/          rd_error_valid <= 1'b0 || id_bad[release_id];/
+s/^          row_bad <= row_bad || id_bad\[release_id\];$/          row_bad <= 1'b0 || id_bad[release_id];/
