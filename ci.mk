@@ -3,10 +3,11 @@ CI_THREADS = 8
 # four lanes run side by side, each a list of steps in order; a lane's later steps read what its
 # earlier ones built
 CI_LANE_FUNCTION = ci-function check-ring-fault check-fetch-rate check-fetch-rate-fault check-fetch-rate-deep \
-	check-fetch-rate-deep-fault check-bench-checkers-fault check-deep-bench-fault
-CI_LANE_PROOFS = ci-formal check-survivors check-equiv-exact check-equiv-exact-fault check-deep-survivors \
+	check-fetch-rate-deep-fault check-bench-checkers-fault check-deep-bench-fault check-survivors \
 	check-deep-survivors-fault
-CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci-scan check-slot check-slot-fault
+CI_LANE_PROOFS = ci-formal check-deep-survivors
+CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci-scan check-slot check-slot-fault \
+	check-equiv-exact check-equiv-exact-fault
 CI_LANE_DEEP = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
 	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep
 CI_LANES = FUNCTION PROOFS RDS DEEP
