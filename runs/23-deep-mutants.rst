@@ -70,3 +70,40 @@ Survivors left at a1fb586
 
 The bench still has twelve runs, and the workload's traffic and figures are unchanged line for
 line. The twelve runs took 26.9 s together at a1fb586 on a loaded machine (23.3 s at 631319d).
+
+Survivors decided after release 3.0's runs
+------------------------------------------
+
+Three of the survivors above were settled by proofs added after run 25, with the RTL unchanged.
+``make check-deep-survivors`` proves each and ``make check-deep-survivors-fault`` finds the
+counterexample of each fault case.
+
+===========  ====================================  ============================================
+Mutant       Outcome                               Proof and fault case
+===========  ====================================  ============================================
+seed 3, 29   invisible at the fetch engine's       k-induction at rds_deep's sizes from reset,
+             ports                                 with descriptors, fabric and beat_ready free
+                                                   (about 4 to 6 minutes); fault case at rds's
+                                                   sizes also drops row_bad from the row-end
+                                                   flag, counterexample at step 7
+seed 3, 12   invisible at the unpacker's ports     k-induction from reset under the fetch
+                                                   engine's row framing; fault case keeps the
+                                                   moved word as a valid low slot
+default 95   visible: core_clr and liveN_tready    the plan's rule of 4 core_clk cycles between
+             one core_clk cycle early after a      the cleared read pointers and core_clr,
+             cam reset whose drain outlasts it     proved on rds_live, with this mutant as the
+                                                   fault case (counterexample at step 13)
+===========  ====================================  ============================================
+
+Mutant 29 is the copy in which ``row_bad`` loses its own term where a row's first half is
+released. The other reading, ``row_bad`` dropped from the row-end flag, fails the bench's deep
+run. The invariants behind the proof are that bursts are in flight in ID order and that a first
+half is always followed by its second half on the next ID, in flight or still in the burst
+register, so ``row_bad`` is 0 whenever a first half is released. The unpacker's proof assumes that
+no beat with ``beat_first`` follows an accepted beat without ``beat_last``. The fetch engine's unit
+test checks that framing on every beat, but no proof covers it.
+
+Mutant 95 changes a port only within the interface's bound of 16 cam_clk cycles for
+``liveN_tready``, so no bench written from the interface can refuse it. The sign-off mutant check
+runs the bench alone and still counts it as a survivor. The sign-off mutant check was not run
+again for these proofs.

@@ -33,6 +33,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 22   344ced3  rds_deep whole, PASS     +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 23   a1fb586  rds_deep mutants, PASS   n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 24   0d043e2  release 3.0, see record  +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
+25   ac346cb  release 3.0, all PASS    +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -62,4 +63,7 @@ mode's is +34.7 ps); run 23 its mutant checks on the first passing bench and aft
 survivors' tests. Run 24 is release 3.0: rds and rds_deep passed, with rds_deep's release run,
 and rds-7500 lost one check to a time-out and passed in a second run on the same build. Its row gives
 rds_deep's figures, and ``runs/signoff.csv`` holds run 24's figures for all three
-configurations (rds's and rds-7500's equal run 20's).
+configurations (rds's and rds-7500's equal run 20's). Run 25 is release 3.0 again, from
+commit ac346cb, whose three whole configurations take doubled time-outs: ``make signoff`` gave
+SIGNOFF PASS for all three in one call, and the release run of rds_deep passed on the same build.
+Its figures are run 24's.
