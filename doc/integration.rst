@@ -610,8 +610,8 @@ Power and IR drop
 -----------------
 
 The figures are estimates for the same reasons as rds's and are given the same
-way, at TT on the workload, from run 24. The fourteen macros draw 24 mW of
-fixed power.
+way, at TT on the workload, from runs 24 and 25, which gave the same figures.
+The fourteen macros draw 24 mW of fixed power.
 
 ===============  ==========  ===============  ===========  =========  =========
 Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
@@ -656,9 +656,9 @@ build/rds_deep/views/, named rds_deep.gds, rds_deep.v, rds_deep.lef,
 rds_deep.spef, rds_deep_SS_7500.lib (and TT, FF), rds_deep_func_SS_7500.sdc
 (and each mode and corner), rds_deep_scan_chains.txt and
 rds_deep_spare_cells.txt, and ``make DESIGN=rds_deep views-readback`` reads
-them back as for rds. The read-back of run 24's layout agrees with the
-sign-off run of rds-deep on the same layout for the worst setup and hold slack
-at every mode and corner.
+them back as for rds. The read-back of release 3.0's layout, in runs 24 and
+25, agrees with the sign-off run of rds-deep on the same layout for the worst
+setup and hold slack at every mode and corner.
 
 =====  ======  ================  ===============  ===============  ==============
 Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
