@@ -81,3 +81,39 @@ whatif-timing: scripts/path_report.tcl scripts/endpoint_groups.py $(WHATIF_CONFI
 	    $(REPORT_TIMER) scripts/path_report.tcl > $(WHATIF_DIR)/path_report.log 2>&1 \
 	    || { tail -n 20 $(WHATIF_DIR)/path_report.log; exit 1; }
 	python3 scripts/endpoint_groups.py $(WHATIF_DIR)/func_SS_setup.tsv | tee $(WHATIF_DIR)/endpoint_groups.txt
+
+# synthesized area per unit and cell class, and the register groups of each clock gate
+# The netlist is read as it stands, so these targets never start a synthesis.
+AREA_NETLIST ?= build/$(DESIGN)/synth.v
+AREA_REPORT ?= build/$(DESIGN)/reports/area.txt
+AREA_SCRATCH ?= build/$(DESIGN)/scratch
+AREA_GATES := scripts/gate_kinds.txt
+AREA_VIEWS = echo 'foreach file {$(FLOW_SETTINGS)} {source $$file}; \
+    puts "--lef [join $$lef_files] --liberty [join [concat $$lib_files $$macro_lib_files]] --prefix=$$instance_prefix"' | tclsh
+
+.PHONY: area-report check-area-report-fault
+
+area-report: scripts/area_report.py $(AREA_GATES)
+	@mkdir -p $(dir $(AREA_REPORT))
+	@rm -f $(AREA_REPORT)
+	@views=$$($(AREA_VIEWS)) && test -n "$$views" || { echo "area-report: the flow settings did not load"; exit 1; }; \
+	python3 scripts/area_report.py $(AREA_NETLIST) $$views --gates $(AREA_GATES) --output $(AREA_REPORT)
+	@cat $(AREA_REPORT)
+
+# the first half of the netlist, which ends inside the top module, must be refused with exit 1
+check-area-report-fault: scripts/area_report.py $(AREA_GATES)
+	@mkdir -p $(AREA_SCRATCH)
+	@test -s $(AREA_NETLIST) || { echo "check-area-report-fault: no $(AREA_NETLIST)"; exit 1; }
+	@views=$$($(AREA_VIEWS)) && test -n "$$views" || { echo "check-area-report-fault: the flow settings did not load"; exit 1; }; \
+	lines=$$(wc -l < $(AREA_NETLIST)); \
+	head -n $$((lines / 2)) $(AREA_NETLIST) > $(AREA_SCRATCH)/area_cut.v; \
+	rm -f $(AREA_SCRATCH)/area_cut.txt; \
+	status=0; \
+	python3 scripts/area_report.py $(AREA_SCRATCH)/area_cut.v $$views --gates $(AREA_GATES) \
+	    --output $(AREA_SCRATCH)/area_cut.txt > $(AREA_SCRATCH)/area_cut.log 2>&1 || status=$$?; \
+	cat $(AREA_SCRATCH)/area_cut.log; \
+	rm -f $(AREA_SCRATCH)/area_cut.v; \
+	test $$status -eq 1 || { echo "check-area-report-fault: exit $$status, 1 wanted"; exit 1; }; \
+	grep -q '^ERROR .*area_cut\.v' $(AREA_SCRATCH)/area_cut.log || { echo "check-area-report-fault: no ERROR line on the cut netlist"; exit 1; }; \
+	test ! -e $(AREA_SCRATCH)/area_cut.txt || { echo "check-area-report-fault: a report was written"; exit 1; }; \
+	echo "check-area-report-fault: the netlist cut at line $$((lines / 2)) of $$lines was refused as expected"
