@@ -45,6 +45,10 @@ if [ "${UNIT_GATES_AS_ENABLES:-0}" = 1 ]; then
     echo "clock_gates: as_enables" >> "$work/job.yaml"
     grep -q '^control_rule:' "$work/job.yaml" || echo "control_rule: off" >> "$work/job.yaml"
 fi
+# UNIT_SCAN_OFF=1: scan_en held at 0, where a register under an exact gate keeps no hold multiplexer
+if [ "${UNIT_SCAN_OFF:-0}" = 1 ]; then
+    echo "constants: {scan_en: 0}" >> "$work/job.yaml"
+fi
 echo "liberty_files: [$(printf "'%s', " $libs | sed 's/, $//')]" >> "$work/job.yaml"
 
 # only exit 0 is a proof, 1 a difference; 2 means no answer
