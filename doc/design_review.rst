@@ -378,3 +378,49 @@ Two risks without a failing case are taken up in the plan. rds's locked bench
 takes 46 s, so rds_deep's new bench is held to 40 s. The M5 share may pass 10%
 with straps over eight reorder macros, so the grid's shares are checked on
 rds_deep's first grid.
+
+Release 3.1
+===========
+
+Release 3.1 recovers standard-cell area on both levels by removing the hold
+multiplexers under exact clock gates, with the same function, ports, clock
+gates and slot. The plan's sections Test and clock gating and Area were
+reviewed once before the RTL changed. Removing the multiplexers was found safe
+in the functional mode, in shift and in capture, since every gated flop is a
+scan flop and an exact gate opens with scan_en at 0 only when its registers
+load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-A1
+     - With the multiplexer in place, a mutant that widens an exact gate's enable changes no output, and the sign-off check replaces it. Without it, the same mutant (the pixel gate held open while the stitcher stalls) overwrites pix_data, and only a locked run that stalls at that point catches it, so one new survivor fails the mutant check, which both levels pass only at the bar in one draw.
+     - high
+     - The mutant check runs at the release's terms, both draws at both levels, on the changed RTL. A new survivor gets a better test in new bench files beside the locked ones, and the design is never changed to remove one.
+     - sign-off's mutant check on rds-7500 and rds-deep in both draws (run 26) and in each configuration's release run
+   * - DR-A2
+     - The 2.1 gate proofs hold every gate of a unit open and assert every register equal, which holds only while the hold arm keeps the value. With r_data's multiplexer gone and the ID entries' kept, the fetch engine's proof fails at its first step on a correct design. An invariant that the enable implies the load fails in reset, where the stitcher's entry gates open on ``!rst_n``.
+     - high
+     - Each changed unit is proved against a copy of its release 3.0 RTL kept among the tests, on its ports and every register, cycle for cycle from any shared state, with only the gates of groups that keep their multiplexers held open. The proof compares whole next states, so the reset term needs no invariant. Each proof has a fault case that widens one exact enable by one term.
+     - ``make check-formal``, whose proofs of the seven changed units against release 3.0 run at rds's and rds_deep's parameters in CI's proof lane, each with its fault case
+   * - DR-A3
+     - rds-deep's run 25 gave 41.231 mW in total and 8.205 mW in the cells, so goals of 41.2 and 8.2 mW fail on an unchanged layout. Hold buffers on nets that toggle every beat (mem_rdata into r_data, pixel data into the stitch entries) can cost more than the multiplexers save.
+     - medium
+     - Each power goal is the release's own figure rounded up to 0.01 mW. The power in front of each register group is estimated after hold repair at the clock tree stage, and a group whose hold buffers cost more than its multiplexer saved keeps it.
+     - the estimate at the clock tree stage of rds against 2.1 (run 26), the power goals and breakdowns of each configuration's run
+   * - DR-A4
+     - rds_deep's core is 26,116 um2 at 52.4% start utilization, so 627 um2 recovered takes it below 50%.
+     - medium
+     - Both levels are synthesized with every exact multiplexer removed before the RTL lands. If rds_deep falls below 50%, its outline is derived again at 52%, with the floorplan, feed points, spare-cell grid and pin and macro table that follow from it.
+     - the trial synthesis in run 26 (49.7% in 3.0's core), the floorplan check (``check-floorplan-deep``) and the pin and macro table check on rds_deep's placed and final layouts
+   * - DR-A5
+     - About 4,600 of rds's 9,612 gated flops sit under exact gates, and about 3,300 of those keep a synchronous reset term, so removing the multiplexers alone may save less than the 263 um2 needed.
+     - medium
+     - The trial synthesis sets the budget, and rds takes rds_deep's exact entry enables where its timing allows. Synthesis recovery covers any rest.
+     - the area report of the trial synthesis in run 26 (578 um2 recovered at rds) and the floorplan check of rds

@@ -536,9 +536,79 @@ cycles are gated too: every queue, table and skid entry on its own write, the
 context's job, walker and control registers, the fetch engine's return,
 descriptor and burst registers, the unpacker's window and stages, the
 stitcher's overlap, request and output registers, the live input, line-mark
-and read data registers and the command decoder's word and decoded fields. A gated register
-keeps its load condition, so a gate held open by scan_en changes nothing. No
+and read data registers and the command decoder's word and decoded fields. No
 gate enable depends on isp_tready, and isp_tdata stays on the free clock.
+
+A gate is exact when its enable is the load condition of every register behind
+it, with ``!rst_n`` added where the registers have a synchronous reset. Since
+release 3.1 a register under an exact gate takes its next value on every edge
+of its gated clock and keeps no hold multiplexer, while a register under a
+wider enable keeps its load condition. Both are safe in every mode, because
+every gated flop is a scan flop: with scan_en at 0 an exact gate opens only
+when its registers load, and in shift each flop takes its scan input whatever
+its data input. A gate held open by scan_en therefore changes nothing in shift
+and capture, but in the functional mode it would overwrite an exact group.
+The exact groups are the command word and response queue, the context's job
+sums, the fetch engine's descriptor, burst, AR and row-table entries, return
+register and skid entries, the unpacker's shift and pixel stages, the
+stitcher's queue entries, overlap word and output beat, the live input
+register and the output queue entries. The command decoder, the context's
+control, job and walker registers, the fetch engine's AR output register and
+ID entries, the unpacker's window, the live line marks and read data, and the
+stitcher's request data keep their multiplexers. rds uses the fetch engine's
+exact entry enables as rds_deep does.
+
+Area
+====
+
+Release 2.1's synthesized cells fill 54.2% of the 21,970 um2 core of 1.1's
+slot at the start, and the slot's outline, pins and macro places are fixed.
+Release 3.1 removes the hold multiplexers under exact gates, which is the
+largest item of area that does no work (each maps to an AO22-class cell or
+merges into the data path's logic). Areas are the LEF outlines of the
+synthesized cells, as the floorplan check counts them, per unit and per cell
+class from the area report (``make area-report``). Cells that reach more than
+one unit count as shared.
+
+=================  =========  =========  ===========  ============
+Unit (um2)         rds 2.1    rds 3.1    rds_deep 3.0 rds_deep 3.1
+=================  =========  =========  ===========  ============
+Fetch engine       1,155.4    943.5      1,746.5      1,438.5
+Contexts (4)       2,701.3    2,643.8    2,690.5      2,620.8
+Unpacker           552.6      537.2      552.1        535.4
+Stitcher           515.1      420.5      512.1        420.6
+Output stage       504.2      415.4      503.2        407.3
+Command decoder    429.3      345.8      430.3        345.1
+Live ingress (2)   613.8      602.6      618.2        598.6
+Scheduler          181.5      180.6      182.4        182.3
+Ring checker       132.1      131.8      129.9        130.0
+Other and shared   61.7       47.7       59.7         58.1
+Total              6,847.1    6,269.0    7,424.9      6,736.7
+=================  =========  =========  ===========  ============
+
+=================================  =========  =========  ===========  ============
+Cell class (um2)                   rds 2.1    rds 3.1    rds_deep 3.0 rds_deep 3.1
+=================================  =========  =========  ===========  ============
+Flops                              3,166.0    3,166.0    3,403.9      3,403.9
+Clock gates                        27.0       27.0       37.5         37.5
+AO and OA complex gates            2,439.8    1,886.5    2,672.2      2,053.6
+Simple gates                       437.7      518.3      495.7        557.3
+Inverters and buffers              468.2      365.4      514.6        384.8
+Adders (FA, HA, MAJ, XOR)          308.2      305.7      300.7        299.4
+=================================  =========  =========  ===========  ============
+
+The budget for rds is 53.0% of the slot's core, 11,644 um2, which leaves
+6,588 um2 for the standard cells beside the ten macros' 5,056 um2, at least
+259 um2 less than 2.1. Removing the multiplexers under every exact gate and
+taking rds_deep's exact entry enables in the fetch engine recovers 578 um2 at
+rds and 688 um2 at rds_deep, so rds starts at 51.5% with 319 um2 in hand, and
+no further synthesis recovery is needed. Of the 9,612 gated flops of rds,
+5,068 lost their multiplexer (4,330 under exact gates and 738 in groups that
+mix both kinds), and 4,516 keep it. The synchronous reset term stays, so the
+simple gates grow where an AND takes the reset in front of the flop. rds_deep
+at 3.1 would start at 49.7% in 3.0's core, below 52 +/- 2%, so its outline is
+derived again at 52% (section rds_deep, Outline).
+
 
 Floorplan
 =========
@@ -1250,18 +1320,25 @@ larger fetch tables, is a die near 207 x 130 um, about 27,000 um2. rds's die
 goal of 23,300 um2 would give about 59% start utilization (Design review,
 DR-D4).
 
-===============================================  ==================
-First synthesis of rds_deep                      Value
-===============================================  ==================
-Cells, commit 542e2c5 (run 21)                   50,264 with 14 macros
-Standard-cell area                               7,336.7 um2
-Spare cells, about 1% of the cell area           73.4 um2
-Register files, 12 x 8.36 x 33.6 um              3,371 um2
-RAMs, 2 x 16.72 x 84.0 um                        2,809 um2
-Macro area                                       6,180 um2
-Core at 52% (W x H)                              204.498 x 127.710 um
-Die (W x H)                                      208.602 x 132.030 um
-===============================================  ==================
+Release 3.1 removes the hold multiplexers (section Area), which takes 688 um2
+off rds_deep's cells and would leave it at 49.7% in 3.0's core. Its outline is
+therefore derived again at 52% from 3.1's first synthesis, with the same
+aspect, margins, grid and floorplan script. The floorplan, the pins, the power
+grid's feed points and the spare-cell grid all follow from the outline, and the
+pin and macro table is generated again from the first placed layout.
+
+===============================================  ===================  ===================
+First synthesis of rds_deep                      3.0                  3.1
+===============================================  ===================  ===================
+Commit                                           542e2c5 (run 21)     run 26
+Standard-cell area                               7,336.7 um2          6,736.7 um2
+Spare cells, about 1% of the cell area           73.4 um2             67.4 um2
+Register files, 12 x 8.36 x 33.6 um              3,371 um2            3,371 um2
+RAMs, 2 x 16.72 x 84.0 um                        2,809 um2            2,809 um2
+Macro area                                       6,180 um2            6,180 um2
+Core at 52% (W x H)                              204.498 x 127.710 um 199.854 x 125.010 um
+Die (W x H)                                      208.602 x 132.030 um 203.958 x 129.330 um
+===============================================  ===================  ===================
 
 Regions
 -------

@@ -1,1 +1,0 @@
-s/ || (state != S_IDLE) || / || (state != S_IDLE \&\& state != S_CHECK_RING) || /

@@ -1,1 +1,0 @@
-s/^    \.enable(reorder_read),$/    .enable({MACROS{release_go}}),/

@@ -1,1 +1,0 @@
-s/^    \.enable(reorder_write),$/    .enable({MACROS{mem_rvalid}}),/

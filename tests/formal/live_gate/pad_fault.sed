@@ -1,1 +1,0 @@
-s/^    \.enable(buffer_write),$/    .enable({2{word_kept}}),/

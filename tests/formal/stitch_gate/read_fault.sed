@@ -1,1 +1,0 @@
-s/^    \.enable  (buffer_enable),$/    .enable  (buffer_enable \& {2{request_write}}),/
