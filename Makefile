@@ -136,7 +136,7 @@ clean:
 # command; rds is signed off for both grades on one layout, rds_deep for the 7500 part
 .PHONY: signoff signoff-checks signoff-checks-deep signoff-level-rds signoff-level-deep
 signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal \
-	check-formal-long check-ring-fault check-fetch-rate check-fetch-rate-fault check-bench-checkers-fault \
+	check-ring-fault check-fetch-rate check-fetch-rate-fault check-bench-checkers-fault \
 	check-equiv-2.1 check-equiv-2.1-fault
 
 # rds_deep's own checks, made with DESIGN=rds_deep; the proofs of check-formal cover both levels' units

@@ -7,9 +7,9 @@ CI_LANE_FUNCTION = ci-function check-ring-fault check-fetch-rate check-fetch-rat
 	check-deep-survivors-fault
 CI_LANE_PROOFS = ci-formal check-deep-survivors
 CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci-scan check-slot check-slot-fault \
-	check-equiv-exact check-equiv-exact-fault
+	area-report check-area-report-fault check-equiv-exact check-equiv-exact-fault
 CI_LANE_DEEP = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
-	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep
+	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep ci-area-deep
 CI_LANES = FUNCTION PROOFS RDS DEEP
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
@@ -18,9 +18,9 @@ CHECK_SETTINGS = flow/settings.tcl build/platform/layers.tcl build/platform/trac
 
 .PHONY: ci ci-lane $(CI_STEPS) power-sources equiv-placed
 
-# the five groups of proofs side by side
+# the groups of proofs side by side
 ci-formal:
-	$(MAKE) --no-print-directory -j 5 check-formal
+	$(MAKE) --no-print-directory -j 6 check-formal
 
 # every step runs, so one failure does not hide the others; each lane keeps its own log, printed
 # whole at the end
@@ -161,6 +161,9 @@ check-floorplan-deep-fault: build/rds_deep/spares.def
 
 check-table-deep:
 	$(MAKE) --no-print-directory DESIGN=rds_deep check-slot
+
+ci-area-deep:
+	$(MAKE) --no-print-directory DESIGN=rds_deep area-report
 
 check-table-deep-fault:
 	$(MAKE) --no-print-directory DESIGN=rds_deep check-slot-fault CHECKS=build/ci/checks_deep

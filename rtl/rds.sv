@@ -5,7 +5,7 @@ module rds
   parameter int FETCH_IDS = 16,
   parameter int FETCH_ROWS = 16,
   parameter int FETCH_SLOTS = 128,
-  parameter bit FETCH_EXACT_GATES = 1'b0
+  parameter bit FETCH_EXACT_GATES = 1'b1
 ) (
   input  logic core_clk,
   input  logic cam_clk,

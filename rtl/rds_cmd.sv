@@ -230,7 +230,7 @@ module rds_cmd
   always_ff @(posedge word_clock) begin
     if (!rst_n) begin
       word <= '0;
-    end else if (word_accept) begin
+    end else begin
       word <= cmd_tdata;
     end
   end
@@ -342,7 +342,7 @@ module rds_cmd
     always_ff @(posedge entry_clock) begin
       if (!rst_n) begin
         queue[i] <= '0;
-      end else if (entry_write) begin
+      end else begin
         queue[i] <= push_word;
       end
     end

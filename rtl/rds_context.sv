@@ -198,7 +198,7 @@ module rds_context
       forward_limit <= '0;
       forward_wrap <= '0;
       backward_limit <= '0;
-    end else if (sums_load) begin
+    end else begin
       line_bytes <= line_bytes_next;
       ring_end <= ring_end_sum[ADDR_WIDTH:0];
       stride_short <= !fast_at_least({17'd0, stride}, {24'd0, line_bytes});

@@ -78,10 +78,8 @@ module rds_fetch
   );
 
   always_ff @(posedge row_clock) begin
-    if (row_load) begin
-      row_desc <= desc;
-      row_last_beat <= 8'(({1'b0, desc.addr[11:0]} + {4'd0, desc.bytes} - 13'd1) >> 5);
-    end
+    row_desc <= desc;
+    row_last_beat <= 8'(({1'b0, desc.addr[11:0]} + {4'd0, desc.bytes} - 13'd1) >> 5);
   end
 
   // burst lengths and the 4 KB split
@@ -139,17 +137,15 @@ module rds_fetch
   );
 
   always_ff @(posedge burst_clock) begin
-    if (row_take) begin
-      burst_desc <= row_desc;
-      burst_split <= row_split;
-      burst_row_minus1 <= row_beats_minus1[3:0];
-      burst_len0_minus1 <= row_split ? 4'(7'd127 - row_desc.addr[11:5]) : row_beats_minus1[3:0];
-      burst_len1_minus1 <= last_beat[3:0];
-      burst_len0 <= row_split ? 5'(8'd128 - first_beat) : 5'(row_beats_minus1 + 8'd1);
-      burst_len1 <= 5'(last_beat[3:0]) + 5'd1;
-      burst_addr0 <= row_desc.addr[39:5];
-      burst_addr1 <= row_desc.addr[39:12] + 28'd1;
-    end
+    burst_desc <= row_desc;
+    burst_split <= row_split;
+    burst_row_minus1 <= row_beats_minus1[3:0];
+    burst_len0_minus1 <= row_split ? 4'(7'd127 - row_desc.addr[11:5]) : row_beats_minus1[3:0];
+    burst_len1_minus1 <= last_beat[3:0];
+    burst_len0 <= row_split ? 5'(8'd128 - first_beat) : 5'(row_beats_minus1 + 8'd1);
+    burst_len1 <= 5'(last_beat[3:0]) + 5'd1;
+    burst_addr0 <= row_desc.addr[39:5];
+    burst_addr1 <= row_desc.addr[39:12] + 28'd1;
   end
 
   // allocation: next ID, ring region as long as the burst, row entry
@@ -250,7 +246,7 @@ module rds_fetch
     );
 
     always_ff @(posedge entry_clock) begin
-      if (entry_write) begin
+      if (EXACT_GATES || entry_write) begin
         ar_queue_addr[i] <= alloc_addr;
         ar_queue_len[i] <= alloc_len_minus1;
         ar_queue_id[i] <= alloc_id;
@@ -323,12 +319,10 @@ module rds_fetch
   );
 
   always_ff @(posedge r_clock) begin
-    if (r_take) begin
-      r_data <= mem_rdata;
-      r_id <= mem_rid;
-      r_bad <= mem_rresp != 2'b00;
-      r_last <= mem_rlast;
-    end
+    r_data <= mem_rdata;
+    r_id <= mem_rid;
+    r_bad <= mem_rresp != 2'b00;
+    r_last <= mem_rlast;
   end
 
   // ID table; a beat for an ID with nothing left is dropped
@@ -534,7 +528,7 @@ module rds_fetch
     );
 
     always_ff @(posedge entry_clock) begin
-      if (entry_write) begin
+      if (EXACT_GATES || entry_write) begin
         row_table[i] <= burst_desc;
         row_table_minus1[i] <= burst_row_minus1;
       end
@@ -632,9 +626,7 @@ module rds_fetch
     );
 
     always_ff @(posedge entry_clock) begin
-      if (entry_write) begin
-        skid_data[i] <= ring_data;
-      end
+      skid_data[i] <= ring_data;
     end
   end
 

@@ -100,7 +100,7 @@ module rds_isp_out
       always_ff @(posedge entry_clock) begin
         if (!rst_n) begin
           queue[s][e] <= '0;
-        end else if (entry_write) begin
+        end else begin
           queue[s][e] <= in_entry[s];
         end
       end

@@ -147,11 +147,9 @@ module rds_live #(
   );
 
   always_ff @(posedge in_clock) begin
-    if (in_load) begin
-      in_data <= tdata;
-      in_last <= tlast;
-      in_user <= tuser;
-    end
+    in_data <= tdata;
+    in_last <= tlast;
+    in_user <= tuser;
   end
 
   always_ff @(posedge cam_clk) begin

@@ -89,7 +89,7 @@ module rds_stitch
     always_ff @(posedge entry_clock) begin
       if (!rst_n) begin
         queue[i] <= '0;
-      end else if (entry_write) begin
+      end else begin
         queue[i] <= pix_entry;
       end
     end
@@ -166,11 +166,9 @@ module rds_stitch
       request_addr <= '0;
       request_data <= '0;
     end else begin
-      if (request_take) begin
-        request_write <= write_back;
-        request_upper <= pix_desc.ctx > 3'd2;
-        request_addr <= context_base + {1'b0, pix_desc.row};
-      end
+      request_write <= write_back;
+      request_upper <= pix_desc.ctx > 3'd2;
+      request_addr <= context_base + {1'b0, pix_desc.row};
       if (write_back) begin
         request_data <= pix_data;
       end
@@ -238,7 +236,7 @@ module rds_stitch
   always_ff @(posedge overlap_clock) begin
     if (!rst_n) begin
       overlap <= '0;
-    end else if (read_returning) begin
+    end else begin
       overlap <= read_upper ? buffer_read[255:128] : buffer_read[127:0];
     end
   end
@@ -334,7 +332,7 @@ module rds_stitch
       t_tid <= '0;
       t_user <= '0;
       t_last <= 1'b0;
-    end else if (t_load) begin
+    end else begin
       t_data <= beat;
       t_tid <= {1'b0, head.ctx};
       t_user[USER_LINE_START] <= line_start;

@@ -256,7 +256,7 @@ module rds_unpack
       shift_first <= 1'b0;
       shift_last <= 1'b0;
       shift_lanes_up <= 1'b0;
-    end else if (produce) begin
+    end else begin
       shift_bytes <= coarse;
       shift_fine <= ptr[2:0];
       shift_tag <= tag;
@@ -318,7 +318,7 @@ module rds_unpack
       pix_first <= 1'b0;
       pix_last <= 1'b0;
       pix_tag <= '0;
-    end else if (pix_load) begin
+    end else begin
       pix_data <= unpacked;
       pix_first <= shift_first;
       pix_last <= shift_last;

@@ -1,0 +1,1 @@
+s/^module rds_cmd$/module rds_cmd_open/

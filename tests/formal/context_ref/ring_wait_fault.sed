@@ -1,0 +1,1 @@
+s/ || (state != S_IDLE) || / || (state != S_IDLE \&\& state != S_CHECK_RING) || /

@@ -1,0 +1,1 @@
+s/^module rds_fetch$/module rds_fetch_open/

@@ -1,0 +1,1 @@
+s/^      \.enable(entry_write),$/      .enable(entry_write || beat_pop),/

@@ -1,0 +1,1 @@
+s/^module rds_isp_out$/module rds_isp_out_open/

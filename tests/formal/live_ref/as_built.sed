@@ -1,0 +1,1 @@
+s/^module rds_live #($/module rds_live_open #(/

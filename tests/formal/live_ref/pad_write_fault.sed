@@ -1,0 +1,1 @@
+s/^    \.enable(buffer_write),$/    .enable({2{word_kept}}),/

@@ -1,0 +1,1 @@
+s/^    \.enable(in_load),$/    .enable(in_load || pad_pending),/

@@ -1,0 +1,1 @@
+s/^module rds_stitch$/module rds_stitch_open/

@@ -1,0 +1,1 @@
+s/^module rds_unpack$/module rds_unpack_open/

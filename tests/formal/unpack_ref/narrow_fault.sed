@@ -1,0 +1,1 @@
+s/^    \.enable  (window_write || !rst_n),$/    .enable  (into_low || into_high || !rst_n),/
