@@ -7,10 +7,10 @@ set instance_prefix u_core.
 set slot_outline 0
 set core_aspect 1.6
 set spare_area_share 0.01
-# die from the first synthesis of rds_deep (commit 542e2c5): 7,336.7 um2 of cells, 73.4 of spares and
-# 6,179.7 of macros at 52 % make a core of 204.498 x 127.710 um
-set die_width 208.602
-set die_height 132.030
+# die from the first synthesis of release 3.1: 6,736.7 um2 of cells, 67.4 of spares and 6,179.7 of
+# macros at 52 % make a core of 199.854 x 125.010 um
+set die_width 203.958
+set die_height 129.330
 set reorder_pairs_per_row 2
 set pin_grid 0.048
 set pin_pitch 0.096

@@ -9,15 +9,15 @@ name = "func"
 sdc = ["constraints/rds_func.sdc"]
 vars = { CORE_PERIOD_PS = "1250.0" }
 
-# release 2.1: the 6400 grade's power and drop may not rise above release 2.0's
+# release 3.1: the 6400 grade's power may not rise above release 2.1's own figures, rounded up
 [[goal]]
 figure = "power_mw"
-max = 69.2
+max = 32.58
 
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 13.9
+max = 7.02
 
 [[goal]]
 figure = "ir_drop_pct"

@@ -11,15 +11,15 @@ name = "func"
 sdc = ["constraints/rds_func.sdc"]
 vars = { CORE_PERIOD_PS = "1066.6" }
 
-# release 2.1: the 7500 grade inside the 6400 part's envelope of release 2.0 (69.2 mW, 13.9 mW of cells)
+# release 3.1: the 7500 grade's power may not rise above release 2.1's own figures, rounded up
 [[goal]]
 figure = "power_mw"
-max = 69.2
+max = 34.76
 
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 13.9
+max = 8.17
 
 [[goal]]
 figure = "ir_drop_pct"

@@ -6,22 +6,21 @@ design = "design_deep.json"
 # frame1080 run of rds-7500 ran out of time beside two other sign-off runs
 patience = 2
 
-# release 3.0: 2.1's 34.8 mW at 937.5 MHz, the four added register files' 6.0 mW of fixed power and about
-# 0.6 mW of their views, with the standard cells held to 8.6 mW
+# release 3.1: power may not rise above release 3.0's own figures, rounded up
 [[goal]]
 figure = "power_mw"
-max = 41.8
+max = 41.24
 
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 8.6
+max = 8.21
 
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.6
 
-# the outline from the first synthesis at 52 % start utilization, 208.602 x 132.030 um
+# the outline from release 3.1's first synthesis at 52 % start utilization, 203.958 x 129.330 um
 [[goal]]
 figure = "die_area_um2"
-max = 27542
+max = 26378
