@@ -546,7 +546,7 @@ Item                     rds                                  rds_deep
 mem_arid, mem_rid        4 bits, 16 bursts outstanding        5 bits, 32 bursts outstanding
 Fabric latency cover     235 cycles, 251 ns at 937.5 MHz      485 cycles, 517 ns
 core_clk                 800 or 937.5 MHz                     937.5 MHz
-Outline                  191.592 x 121.500 um                 208.602 x 132.030 um
+Outline                  191.592 x 121.500 um                 203.958 x 129.330 um (3.1)
 Pins                     760 signal pins                      762 signal pins, in rds's groups,
                                                               sides and order
 Macros                   10 (8 register files, 2 RAMs)        14 (12 register files, 2 RAMs)
@@ -574,8 +574,12 @@ south  M5     159    cmd_*, cmd_rsp_*, cmd_irq, core_clk, core_rst_n, scan_en, t
 west   M4     138    live0_*, live1_*, cam_clk, cam_rst_n
 =====  =====  =====  ==========================================================================================
 
-The pins, macros and outline stand in flow/deep_table.txt, which the layout
-is checked against. The block is placed unmirrored (R0), with its origin on a
+Release 3.1 shrinks the outline from 3.0's 208.602 x 132.030 um to 203.958 x
+129.330 um, since its smaller netlist is sized again at 52% start utilization.
+A parent that placed 3.0 moves the block's pins, macros and feed points with
+the new outline and lands its supply on the feed points below. The pins keep
+their sides, layers, groups and order. The pins, macros and outline stand in
+flow/deep_table.txt, which the layout is checked against. The block is placed unmirrored (R0), with its origin on a
 multiple of 0.192 um in x and 0.048 um in y. VDD and VSS are M7 straps as in
 rds, and the parent lands its supply on these feed points, in block
 coordinates:
@@ -583,8 +587,8 @@ coordinates:
 ====  ============================  ============================  ======
 Rail  Columns, x (um)               Rows, y (um)                  Points
 ====  ============================  ============================  ======
-VDD   14.301 + 30 k, k = 0 to 6     21.015 + 30 k, k = 0 to 3     28
-VSS   29.301 + 30 k, k = 0 to 5     21.015 + 30 k, k = 0 to 3     24
+VDD   11.979 + 30 k, k = 0 to 6     19.665 + 30 k, k = 0 to 3     28
+VSS   26.979 + 30 k, k = 0 to 5     19.665 + 30 k, k = 0 to 3     24
 ====  ============================  ============================  ======
 
 Clock insertion
