@@ -141,6 +141,9 @@ set pair_width [expr {2 * $regfile_width + $reorder_channel}]
 set reorder_x [expr {$stitch_x - $unpack_gap - $reorder_pairs_per_row * $pair_width
                      - ($reorder_pairs_per_row - 1) * $reorder_column_gap}]
 set reorder_y [expr {$core_top - $regfile_height}]
+if {[info exists reorder_x_grid]} {
+    set reorder_x [snap $reorder_x $core_left $reorder_x_grid]
+}
 set index 0
 foreach row {0 1} {
     set y [expr {$reorder_y - $row * ($pair_gap + $regfile_height)}]

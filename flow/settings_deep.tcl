@@ -12,6 +12,10 @@ set spare_area_share 0.01
 set die_width 203.958
 set die_height 129.330
 set reorder_pairs_per_row 2
+# The reorder pairs start on a 0.432 um grid from the core's left edge, the least common multiple of
+# the site width and the M3, M4 and M5 track pitches, so that their M4 pins meet the tracks as in
+# release 3.0's outline. Off that grid the router left pin-access violations at four of them.
+set reorder_x_grid 0.432
 set pin_grid 0.048
 set pin_pitch 0.096
 
