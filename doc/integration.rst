@@ -298,21 +298,21 @@ the parent's tree must clock its port registers at that arrival. The
 read-back gives these insertion delays from the clock pins, as the midpoint of
 the early and late arrival with the SDC's 5% derate. They are the same in both
 grades, and the mean at each corner is the latency of the reference register
-that sign-off reports. The figures are those of release 2.1's final layout.
-They are about 48 ps later than release 2.0's (248.5 ps for core_clk and 101.8
-ps for cam_clk at SS), because nearly every register and every macro now sits
-below a clock gate, so a parent tree balanced to 2.0 must clock its port
-registers that much later.
+that sign-off reports. The figures are those of release 3.1's final layout
+(run 27). Against release 2.1's (296.7 ps for core_clk and 150.7 ps for
+cam_clk at SS), core_clk arrives 22.5 ps earlier and cam_clk 51.7 ps later, so
+a parent tree balanced to 2.1 must clock its core_clk port registers that much
+earlier and its cam_clk port registers that much later.
 
 =========  ======  =========  ==============  =========  ==============
 Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
 =========  ======  =========  ==============  =========  ==============
-core_clk   SS      10,436     285.6 to 308.0  296.7      290.0 to 305.6
-core_clk   TT      10,436     207.6 to 228.5  218.4      214.7 to 223.6
-core_clk   FF      10,436     162.4 to 183.7  173.8      171.1 to 176.7
-cam_clk    SS      420        146.1 to 153.3  150.7
-cam_clk    TT      420        107.1 to 112.5  110.1
-cam_clk    FF      420        84.5 to 89.7    87.3
+core_clk   SS      10,436     260.0 to 284.3  274.2      263.8 to 285.3
+core_clk   TT      10,436     189.6 to 212.2  202.3      193.3 to 210.7
+core_clk   FF      10,436     149.4 to 171.4  161.7      153.6 to 168.6
+cam_clk    SS      420        200.1 to 204.4  202.4
+cam_clk    TT      420        143.4 to 149.1  145.6
+cam_clk    FF      420        110.9 to 117.3  113.4
 =========  ======  =========  ==============  =========  ==============
 
 Inputs are timed as driven by BUFx2_ASAP7_75t_R, and outputs into 10 fF on
@@ -435,28 +435,28 @@ Power is at TT on the workload test of the testbench, as the sign-off command
 computes it, with 1.5 mW added for each register file and 3 mW for each RAM.
 The tile window is the single-context tiling phase and the contexts window the
 phase with every context and both live inputs (see the plan, section Power).
-The figures are those of run 20, the release's layout.
+The figures are those of run 27, the release's layout.
 
 ======  ===============  ==========  ===============  ===========  =========  =========
 Grade   Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
 ======  ===============  ==========  ===============  ===========  =========  =========
-6400    whole run        32.6        6.1              7.0          1.27%      1.26%
-6400    tile             37.3        9.1              8.7          1.66%      1.59%
-6400    contexts         30.7        4.9              6.4          1.15%      1.14%
-7500    whole run        34.8        7.2              8.2          1.40%      1.37%
-7500    tile             40.4        10.7             10.1         1.86%      1.75%
-7500    contexts         32.6        5.8              7.4          1.26%      1.23%
+6400    whole run        31.7        6.1              6.2          1.30%      1.26%
+6400    tile             36.3        9.1              7.7          1.68%      1.58%
+6400    contexts         29.9        4.9              5.6          1.15%      1.13%
+7500    whole run        33.8        7.1              7.2          1.43%      1.36%
+7500    tile             39.2        10.7             9.0          1.88%      1.75%
+7500    contexts         31.7        5.8              6.6          1.26%      1.22%
 ======  ===============  ==========  ===============  ===========  =========  =========
 
 Idle, with both clocks running, no job and no live traffic, the block takes
 21.6 mW at 800 MHz and 22.0 mW at 937.5 MHz, of which 19.3 mW are the macros'
 fixed power and leakage in their views and none their clock pins, which stay
 stopped (``make power-idle``, 4,000 idle cycles after both resets). The worst drop of both rails lies
-beside reorder macro 0, VDD 2.3 um from it at (108.0, 117.5) um and VSS on
+beside reorder macro 0, VDD 2.7 um from it at (108.4, 118.0) um and VSS on
 its own supply terminals, where the ring's clock pins and the fabric return
 draw. The drop is counted from the block's own feed points, so a
 parent's drop to them adds to it; at 937.5 MHz the busiest window leaves
-1.14 points of the 3% to the parent.
+1.12 points of the 3% to the parent.
 
 Clock gates
 -----------
@@ -494,31 +494,31 @@ It first refuses an SDC that reads an environment variable, sources a file or
 calls at_mean_arrival or mean_clock_arrival, and an SDC that does all four
 must be refused in this way.
 
-The read-back of release 2.1's final layout in both grades agrees with the
+The read-back of release 3.1's final layout in both grades agrees with the
 sign-off runs of both configurations, rds and rds-7500, on the same layout
-(run 20) for the worst setup and hold slack at every mode and corner.
+(run 27) for the worst setup and hold slack at every mode and corner.
 
 =====  =====  ======  ================  ===============  ===============  ==============
 Grade  Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
 =====  =====  ======  ================  ===============  ===============  ==============
-6400   func   SS      142.8 ps          142.8 ps         33.5 ps          33.5 ps
-6400   func   TT      211.1 ps          211.1 ps         24.8 ps          24.8 ps
-6400   func   FF      250.5 ps          250.5 ps         12.1 ps          12.1 ps
-6400   shift  SS      90.0 ps           90.0 ps          33.5 ps          33.5 ps
-6400   shift  TT      411.6 ps          411.6 ps         24.8 ps          24.8 ps
-6400   shift  FF      580.0 ps          580.0 ps         12.1 ps          12.1 ps
-7500   func   SS      84.1 ps           84.1 ps          33.5 ps          33.5 ps
-7500   func   TT      152.4 ps          152.4 ps         24.8 ps          24.8 ps
-7500   func   FF      191.8 ps          191.8 ps         12.1 ps          12.1 ps
-7500   shift  SS      90.0 ps           90.0 ps          33.5 ps          33.5 ps
-7500   shift  TT      411.6 ps          411.6 ps         24.8 ps          24.8 ps
-7500   shift  FF      580.0 ps          580.0 ps         12.1 ps          12.1 ps
+6400   func   SS      126.3 ps          126.3 ps         41.4 ps          41.4 ps
+6400   func   TT      207.1 ps          207.1 ps         25.3 ps          25.3 ps
+6400   func   FF      251.6 ps          251.6 ps         11.8 ps          11.8 ps
+6400   shift  SS      88.7 ps           88.7 ps          14.2 ps          14.2 ps
+6400   shift  TT      399.1 ps          399.1 ps         11.9 ps          11.9 ps
+6400   shift  FF      566.9 ps          566.9 ps         8.5 ps           8.5 ps
+7500   func   SS      67.6 ps           67.6 ps          41.4 ps          41.4 ps
+7500   func   TT      148.4 ps          148.4 ps         25.3 ps          25.3 ps
+7500   func   FF      192.9 ps          192.9 ps         11.8 ps          11.8 ps
+7500   shift  SS      88.7 ps           88.7 ps          14.2 ps          14.2 ps
+7500   shift  TT      399.1 ps          399.1 ps         11.9 ps          11.9 ps
+7500   shift  FF      566.9 ps          566.9 ps         8.5 ps           8.5 ps
 =====  =====  ======  ================  ===============  ===============  ==============
 
 At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF in
-both grades, the models and the block of release 2.1 agree within 1.0 ps, with
+both grades, the models and the block of release 3.1 agree within 0.7 ps, with
 the budgets counted from the clock pin as the models count them. The exception
-is isp_tready hold, where the model reads 2.3 to 4.6 ps less slack than the
+is isp_tready hold, where the model reads 2.3 to 4.8 ps less slack than the
 block, so the model is the safer of the two there. On release 1.1's layout the
 same read-back agreed with sign-off within 0.1 ps as well. Its views then had three
 gaps, each with a cause now removed: their SPEF came from the layout tool's own
@@ -551,8 +551,8 @@ Pins                     760 signal pins                      762 signal pins, i
                                                               sides and order
 Macros                   10 (8 register files, 2 RAMs)        14 (12 register files, 2 RAMs)
 Feed points              24 a rail                            28 on VDD, 24 on VSS
-core_clk insertion, SS   296.7 ps                             282.7 ps
-Spare cells              none                                 48 groups, 531 cells
+core_clk insertion, SS   274.2 ps                             318.4 ps
+Spare cells              none                                 44 groups, 487 cells
 =======================  ===================================  ===================================
 
 The two extra pins are mem_arid[4] and mem_rid[4], each beside bit 3 on the
@@ -595,42 +595,43 @@ Clock insertion
 ---------------
 
 The budgets count from the mean clock arrival at the block's registers, as
-for rds. rds_deep's insertion is 14 ps earlier than rds's at SS, so a parent
-tree balanced to rds must clock its port registers of rds_deep that much
-earlier.
+for rds. In release 3.1 rds_deep's core_clk insertion is 44 ps later than
+rds's at SS and 36 ps later than release 3.0's, and its cam_clk insertion 68 ps
+earlier than rds's, so a parent tree balanced to rds must clock its port
+registers of rds_deep that much later on core_clk and earlier on cam_clk.
 
 =========  ======  =========  ==============  =========  ==============
 Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
 =========  ======  =========  ==============  =========  ==============
-core_clk   SS      11,349     266.0 to 298.8  282.7      279.3 to 292.7
-core_clk   TT      11,349     194.4 to 223.3  209.7      206.3 to 217.0
-core_clk   FF      11,349     154.0 to 181.2  168.4      165.0 to 174.3
-cam_clk    SS      420        159.7 to 164.8  161.9
-cam_clk    TT      420        114.8 to 121.4  117.9
-cam_clk    FF      420        89.3 to 97.0    93.0
+core_clk   SS      11,341     308.1 to 333.0  318.4      313.0 to 327.6
+core_clk   TT      11,341     225.5 to 245.4  233.8      230.0 to 238.8
+core_clk   FF      11,341     178.8 to 196.3  186.4      181.1 to 189.7
+cam_clk    SS      420        131.5 to 136.8  134.2
+cam_clk    TT      420        94.8 to 100.1   97.3
+cam_clk    FF      420        74.2 to 79.6    76.5
 =========  ======  =========  ==============  =========  ==============
 
 Power and IR drop
 -----------------
 
 The figures are estimates for the same reasons as rds's and are given the same
-way, at TT on the workload, from runs 24 and 25, which gave the same figures.
+way, at TT on the workload, from run 27, release 3.1's layout.
 The fourteen macros draw 24 mW of fixed power.
 
 ===============  ==========  ===============  ===========  =========  =========
 Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
 ===============  ==========  ===============  ===========  =========  =========
-whole run        41.2        7.1              8.2          1.44%      1.67%
-tile             46.8        10.6             10.2         1.74%      2.06%
-contexts         39.1        5.8              7.5          1.32%      1.52%
+whole run        40.6        7.1              7.5          1.43%      1.50%
+tile             46.0        10.6             9.4          1.73%      1.79%
+contexts         38.5        5.8              6.9          1.32%      1.39%
 ===============  ==========  ===============  ===========  =========  =========
 
 Idle, with both clocks running, no job and no live traffic, rds_deep takes
 28.6 mW, of which 25.8 mW are the macros' fixed power and leakage in their
 views and none their clock pins (``make power-idle`` on its layout). The worst
-drop lies at the north edge under the reorder block, VDD on reorder macro 2 and
-VSS 2 um from reorder macro 1, where the ring's clock pins and the fabric
-return draw. The busiest window leaves 0.94 points of the 3% to the parent.
+drop lies under the reorder block, VDD on reorder macro 2 and VSS between
+reorder macros 1 and 2, where the ring's clock pins and the fabric return draw.
+The busiest window leaves 1.21 points of the 3% to the parent.
 
 Clock gates and spare cells
 ---------------------------
@@ -641,12 +642,12 @@ slot lies in its bank, and its read gate only for a read of that bank. The ID,
 row-table and AR entries of the fetch engine are gated by their exact load
 conditions. A parent's tree sees only core_clk and cam_clk.
 
-The spare cells stand in 48 groups over the core, denser between the live and
+The spare cells stand in 44 groups over the core, denser between the live and
 stitch macros, each a NAND2, NOR2, INV, BUF, AO22, OAI21 and XOR2 with their
 inputs on the group's tie cells and their outputs open, and two SDFHx1 scan
 flops with D tied low. The spare flops clock only in shift, through one clock
 gate whose functional enable comes from a flop with its data input tied high,
-and they sit in scan chains 0 to 6 like any other flop. The spare-cell map
+and they sit in the core_clk scan chains like any other flop. The spare-cell map
 (rds_deep_spare_cells.txt among the views) lists every spare cell with its
 master, place and group. A metal-only fix takes a spare cell's inputs off its
 tie cells and routes to its output; a spare flop taken out of its chain must be
@@ -660,23 +661,24 @@ build/rds_deep/views/, named rds_deep.gds, rds_deep.v, rds_deep.lef,
 rds_deep.spef, rds_deep_SS_7500.lib (and TT, FF), rds_deep_func_SS_7500.sdc
 (and each mode and corner), rds_deep_scan_chains.txt and
 rds_deep_spare_cells.txt, and ``make DESIGN=rds_deep views-readback`` reads
-them back as for rds. The read-back of release 3.0's layout, in runs 24 and
-25, agrees with the sign-off run of rds-deep on the same layout for the worst
+them back as for rds. The read-back of release 3.1's layout, in run 27,
+agrees with the sign-off run of rds-deep on the same layout for the worst
 setup and hold slack at every mode and corner.
 
 =====  ======  ================  ===============  ===============  ==============
 Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
 =====  ======  ================  ===============  ===============  ==============
-func   SS      78.0 ps           78.0 ps          44.6 ps          44.6 ps
-func   TT      158.1 ps          158.1 ps         27.1 ps          27.1 ps
-func   FF      201.6 ps          201.6 ps         13.3 ps          13.3 ps
-shift  SS      34.7 ps           34.7 ps          44.6 ps          44.6 ps
-shift  TT      351.2 ps          351.2 ps         28.3 ps          28.3 ps
-shift  FF      521.9 ps          521.9 ps         15.6 ps          15.6 ps
+func   SS      77.3 ps           77.3 ps          37.6 ps          37.6 ps
+func   TT      153.3 ps          153.3 ps         24.8 ps          24.8 ps
+func   FF      195.0 ps          195.0 ps         16.1 ps          16.1 ps
+shift  SS      149.6 ps          149.6 ps         22.9 ps          22.9 ps
+shift  TT      437.3 ps          437.3 ps         16.8 ps          16.8 ps
+shift  FF      594.8 ps          594.8 ps         11.6 ps          11.6 ps
 =====  ======  ================  ===============  ===============  ==============
 
 At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF,
 rds_deep's models and block agree within 0.7 ps with the budgets counted from
-the clock pin, and the model is never more than 0.1 ps the more optimistic.
+the clock pin, except at isp_tready hold, where the model reads up to 4.6 ps
+less, and the model is never more than 0.2 ps the more optimistic.
 The parent read-back routes all 762 signal pins and finds every one of the 52
 feed points on a strap of its rail.

@@ -34,7 +34,8 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 23   a1fb586  rds_deep mutants, PASS   n/a     n/a      n/a    n/a       n/a  n/a     n/a    n/a
 24   0d043e2  release 3.0, see record  +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 25   ac346cb  release 3.0, all PASS    +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
-26   see rec  area trial, placement    +40.6   0        n/a    n/a       n/a  41,124  6,269  51.5 %
+26   37be20c  area trial, placement    +40.6   0        n/a    n/a       n/a  41,124  6,269  51.5 %
+27   b9dca74  release 3.1, all PASS    +67.6   0        +8.5   0         0    51,910  7,840  59.4 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -68,6 +69,12 @@ configurations (rds's and rds-7500's equal run 20's). Run 25 is release 3.0 agai
 commit ac346cb, whose three whole configurations take doubled time-outs: ``make signoff`` gave
 SIGNOFF PASS for all three in one call, and the release run of rds_deep passed on the same build.
 Its figures are run 24's.
+
 Run 26 is release 3.1's area trial: both levels synthesized with the hold multiplexers under exact
 gates removed, before that RTL landed, with placement of both levels and the clock tree stage of
 rds. Its row gives rds's synthesized cells and start utilization and its placed worst slack.
+
+Run 27 is release 3.1 from commit b9dca74: ``make signoff`` gave SIGNOFF PASS for rds, rds-7500
+and rds-deep with both levels' own checks, and the release runs of all three passed on the same
+build. Its row gives rds-7500's figures; rds_deep's are +77.3 ps, +11.6 ps, 56,699 cells, 8,545
+um2 and 59.7 %, and runs/signoff.csv holds all three configurations' figures.

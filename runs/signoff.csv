@@ -6,20 +6,20 @@ rds,bench_start_busy_cycles,6
 rds,bench_start_refused_cycles,8
 rds,bench_start_ring_rule_cycles,87
 rds,bench_tile_cycles,1225
-rds,cell_area_um2,8427.88
-rds,cell_power_mw,7.01726
+rds,cell_area_um2,7839.84
+rds,cell_power_mw,6.2134
 rds,core_area_um2,21969.8
 rds,die_area_um2,23278.4
-rds,excepted_endpoints,18686
+rds,excepted_endpoints,18656
 rds,exceptions,20
-rds,hold_slack_ns,0.012101
+rds,hold_slack_ns,0.008482
 rds,max_delays_ns,1.0666
 rds,period_ns,10
-rds,power_mw,32.5763
-rds,setup_slack_ns,0.090032
-rds,synth_cells,46861
-rds,timed_endpoints,46000
-rds,wire_length_um,378548
+rds,power_mw,31.6996
+rds,setup_slack_ns,0.088672
+rds,synth_cells,41124
+rds,timed_endpoints,45970
+rds,wire_length_um,349251
 rds-7500,bench_cmd_tready_low_cycles,86
 rds-7500,bench_live_latency_cycles,1
 rds-7500,bench_start_accepted_cycles,86
@@ -27,20 +27,20 @@ rds-7500,bench_start_busy_cycles,6
 rds-7500,bench_start_refused_cycles,8
 rds-7500,bench_start_ring_rule_cycles,87
 rds-7500,bench_tile_cycles,1225
-rds-7500,cell_area_um2,8427.88
-rds-7500,cell_power_mw,8.16697
+rds-7500,cell_area_um2,7839.84
+rds-7500,cell_power_mw,7.24159
 rds-7500,core_area_um2,21969.8
 rds-7500,die_area_um2,23278.4
-rds-7500,excepted_endpoints,18686
+rds-7500,excepted_endpoints,18656
 rds-7500,exceptions,20
-rds-7500,hold_slack_ns,0.012101
+rds-7500,hold_slack_ns,0.008482
 rds-7500,max_delays_ns,1.0666
 rds-7500,period_ns,10
-rds-7500,power_mw,34.7599
-rds-7500,setup_slack_ns,0.084105
-rds-7500,synth_cells,46861
-rds-7500,timed_endpoints,46000
-rds-7500,wire_length_um,378548
+rds-7500,power_mw,33.7816
+rds-7500,setup_slack_ns,0.06759
+rds-7500,synth_cells,41124
+rds-7500,timed_endpoints,45970
+rds-7500,wire_length_um,349251
 rds-deep,bench_cmd_tready_low_cycles,86
 rds-deep,bench_live_latency_cycles,1
 rds-deep,bench_start_accepted_cycles,86
@@ -49,20 +49,20 @@ rds-deep,bench_start_refused_cycles,8
 rds-deep,bench_start_ring_rule_cycles,87
 rds-deep,bench_tile_cycles,1225
 rds-deep,bench_tile_cycles_400ns,1224
-rds-deep,cell_area_um2,9223.16
-rds-deep,cell_power_mw,8.20547
-rds-deep,core_area_um2,26116.4
-rds-deep,die_area_um2,27541.7
-rds-deep,excepted_endpoints,18937
+rds-deep,cell_area_um2,8545.02
+rds-deep,cell_power_mw,7.54446
+rds-deep,core_area_um2,24983.7
+rds-deep,die_area_um2,26377.9
+rds-deep,excepted_endpoints,18907
 rds-deep,exceptions,20
-rds-deep,hold_slack_ns,0.013336
+rds-deep,hold_slack_ns,0.011552
 rds-deep,max_delays_ns,1.0666
 rds-deep,period_ns,1.0666
-rds-deep,power_mw,41.2309
-rds-deep,setup_slack_ns,0.034673
-rds-deep,synth_cells,51566
-rds-deep,timed_endpoints,50182
-rds-deep,wire_length_um,435476
+rds-deep,power_mw,40.5516
+rds-deep,setup_slack_ns,0.077267
+rds-deep,synth_cells,44553
+rds-deep,timed_endpoints,50136
+rds-deep,wire_length_um,398920
 rds-eco1,bench_cmd_tready_low_cycles,86
 rds-eco1,bench_live_latency_cycles,1
 rds-eco1,bench_start_accepted_cycles,86
