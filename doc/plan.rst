@@ -1330,7 +1330,7 @@ pin and macro table is generated again from the first placed layout.
 ===============================================  ===================  ===================
 First synthesis of rds_deep                      3.0                  3.1
 ===============================================  ===================  ===================
-Commit                                           542e2c5 (run 21)     run 26
+Commit                                           542e2c5 (run 21)     37be20c (run 26)
 Standard-cell area                               7,336.7 um2          6,736.7 um2
 Spare cells, about 1% of the cell area           73.4 um2             67.4 um2
 Register files, 12 x 8.36 x 33.6 um              3,371 um2            3,371 um2
