@@ -424,3 +424,42 @@ load.
      - medium
      - The trial synthesis sets the budget, and rds takes rds_deep's exact entry enables where its timing allows. Synthesis recovery covers any rest.
      - the area report of the trial synthesis in run 26 (578 um2 recovered at rds) and the floorplan check of rds
+
+Release 3.2
+===========
+
+Release 3.2 adds an abort at the deadline to rds_deep as a metal-only ECO on
+release 3.1's routed layout, built from its spare cells. The plan's section on
+the ECO was reviewed once before the patches were written. The logic was found
+small enough for the spare cells, and the context's control gate already open
+while a job runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-M1
+     - The frozen check took as its start release 3.1's database as ``make signoff`` rebuilds it, and no committed file held the released layout. After a change of tool or script since 3.1 the rebuild places cells and spare groups elsewhere, the ECO is mapped onto that rebuild and the frozen check passes, while the new M1 to M4 masks no longer fit 3.1's base masks.
+     - high
+     - A committed digest of the released layout, with a checksum of each GDS layer and of the placed cell list, is generated once by a committed script from a clean rebuild of b9dca74 whose sign-off figures equal run 27's. The ECO's first stage compares the rebuilt start with it and stops on any difference.
+     - the digest comparison in ``make signoff``, with its fault case that moves one cell in a copy of the start
+   * - DR-M2
+     - A taken spare flop joins a leaf net of ``u_job_gate`` whose 3.1 wires run partly above M4. Routing that net again rebuilds it on M2 to M4 and drops its M5, M6 and V4 shapes, or adds new ones there where the upper layers are open, and the frozen layers check fails either way. The spare gate's clock net, which loses a sink, and bit 32 of the write data, which runs from the decoder to every context, behave the same.
+     - high
+     - Every 3.1 wire is held as special wiring, those of the changed nets included. Only the new connections are routed, as stubs on M1 to M4 from an existing shape of the net at or below M4, and a connection that goes away is cut below V4. The length, spacing and slew of each new clock stub are reported, and its slew is held to the clock limit.
+     - sign-off's frozen check with layers V0, V4, M5, V5, M6, V6 and M7, the clock-slew report of the ECO's layout
+   * - DR-M3
+     - Context 0 ran a 1920 x 1080 job (255 tiles) whose budget ended after three bands (45 tiles). Context 1's result then depended on its size. With N tiles and a deadline of T + 2NT, T being the tile time, its margin is (N - 254) T with the bit 0 and (N - 45) T with the bit 1, so a second full-HD job meets its deadline with the bit 0 and a 640 x 480 job misses with the bit 1, and one figure cannot be negative in one run and at least 0 in the other.
+     - high
+     - The plan fixes the case. Context 0 runs 1024 x 512 RAW16 with a budget of 9,800 cycles, and context 1 starts one tile later with 512 x 512 RAW16 and 78,400 cycles, for about -38,000 cycles of margin with the bit 0 and +29,000 with the bit 1. The two runs print overload_margin_kept_cycles and overload_margin_aborted_cycles, with goals below 0 and at least 0.
+     - the two overload runs of the ECO's bench and their goals in ``rds-deep-eco2``
+   * - DR-M4
+     - The targets gave the counts of cells added, removed and moved and an unchanged V0 to the frozen check. The [frozen] table kept no placement, which is what gives those counts, and V0 was neither among the kept layers nor clearly among the base layers.
+     - medium
+     - The [frozen] table keeps the placement with an empty except list, and V0 joins the kept layers.
+     - sign-off's frozen check and its figures in the ECO's run record

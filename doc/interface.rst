@@ -122,18 +122,20 @@ Each context holds its own copy of these registers. They reset to 0, are
 written by WRITE and cannot be read back. Their values are checked and used at
 START. The check names the refusal reason given when a rule fails.
 
-===  ============  ==============  ================================================================
-No.  Name          Bits            Rule at START (reason when broken)
-===  ============  ==============  ================================================================
-0    RING_BASE     39:0            multiple of 32 (ALIGN), RING_BASE + RING_SIZE at most 2^40 (RING)
-1    RING_SIZE     39:0            multiple of 32 (ALIGN), nonzero (RING), a multiple of STRIDE and at least height x STRIDE (RING, ring checks)
-2    STRIDE        23:0            multiple of 32 (ALIGN), at least the line's bytes (STRIDE)
-3    FRAME_ADDR    39:0            multiple of 32 (ALIGN), RING_BASE <= FRAME_ADDR < RING_BASE + RING_SIZE (RING), r + line bytes at most STRIDE (RING, ring checks)
-4    FRAME_SIZE    15:0 width      width a multiple of 8 and at least 128, height even and at least 64 (SIZE)
-                   31:16 height
-5    FORMAT        1:0             0 RAW10, 1 RAW12, 2 RAW16, 3 refused (FORMAT)
-6    BUDGET        31:0            deadline budget in core_clk cycles, any value
-===  ============  ==============  ================================================================
+===  ============  ======================  ================================================================
+No.  Name          Bits                    Rule at START (reason when broken)
+===  ============  ======================  ================================================================
+0    RING_BASE     39:0                    multiple of 32 (ALIGN), RING_BASE + RING_SIZE at most 2^40 (RING)
+1    RING_SIZE     39:0                    multiple of 32 (ALIGN), nonzero (RING), a multiple of STRIDE and at least height x STRIDE (RING, ring checks)
+2    STRIDE        23:0                    multiple of 32 (ALIGN), at least the line's bytes (STRIDE)
+3    FRAME_ADDR    39:0                    multiple of 32 (ALIGN), RING_BASE <= FRAME_ADDR < RING_BASE + RING_SIZE (RING), r + line bytes at most STRIDE (RING, ring checks)
+4    FRAME_SIZE    | 15:0 width            width a multiple of 8 and at least 128, height even and at least 64 (SIZE)
+                   | 31:16 height
+5    FORMAT        1:0                     0 RAW10, 1 RAW12, 2 RAW16, 3 refused (FORMAT)
+6    BUDGET        | 31:0 budget           any value, the budget counted in core_clk cycles. Bit 32 exists
+                   | 32 AT_DEADLINE_ABORT  in rds_deep from release 3.2 (see rds_deep)
+                   | 47:33 ignored
+===  ============  ======================  ================================================================
 
 A line holds width x 5/4 bytes in RAW10, width x 3/2 in RAW12 and width x 2 in
 RAW16. FRAME_ADDR is the address of frame row 0, and r is the remainder of
@@ -148,6 +150,13 @@ RING_BASE + RING_SIZE against 2^40, RING_SIZE against STRIDE and height, or r,
 and a job that broke one of them could read past the ring's end or wrap at
 2^40 into low memory.
 
+AT_DEADLINE_ABORT chooses what a job does once it has passed its deadline. With
+the bit 0 the job runs to its end, as in release 3.1. With the bit 1 the job is
+aborted in the cycle in which it misses, exactly as an ABORT taken in that cycle
+would abort it (see Abort). A WRITE while the context is busy is refused with
+BUSY and changes nothing, so the bit that counts is the one held at the job's
+START, and it is fixed for the whole job.
+
 Commands
 ========
 
@@ -155,7 +164,7 @@ Commands
 Command    Effect
 =========  ==========================================================================================
 WRITE      writes the register, no response. Refused with BAD_REGISTER above register 6, then with BUSY while the context is busy, leaving the register unchanged
-START      starts a job if the context is idle and every rule holds, no response at the start. The deadline is loaded as the time count plus BUDGET and the job flags are cleared
+START      starts a job if the context is idle and every rule holds, no response at the start. The deadline is loaded as the time count plus BUDGET bits 31:0 and the job flags are cleared
 ABORT      stops a running job at the end of its current tile (see Abort). Refused with IDLE on an idle context
 STATUS     one STATUS response for the context
 IRQ_CLEAR  clears cmd_irq, no response
@@ -195,7 +204,30 @@ aborting                                   ignored, no response
 JOB_END requested but not yet queued       ignored, no response, flags unchanged
 =========================================  ===========================================================
 
-STATUS reports state 2 (aborting) from the ABORT until the JOB_END is queued.
+In rds_deep from release 3.2 a job whose AT_DEADLINE_ABORT bit is 1 is also
+aborted when it passes its deadline. In the cycle in which the missed flag is
+set and the DEADLINE_MISS response is raised, the context does what an ABORT
+taken in that cycle does, and the rows that it still sends follow the rules
+above. This abort sends no response of its own, as a taken ABORT sends none.
+The job's JOB_END then carries the aborted flag and the missed flag, and it
+follows the DEADLINE_MISS response.
+
+=========================================  ======================================================================
+Context when the deadline passes           Outcome with AT_DEADLINE_ABORT 1
+=========================================  ======================================================================
+running, walker inside a tile              tile completed, then JOB_END with the aborted and missed flags
+running, walker at a tile boundary         no further row, JOB_END with the aborted and missed flags
+walker finished, rows still to leave       rows sent as usual, JOB_END with the aborted and missed flags
+aborting                                   DEADLINE_MISS and the missed flag as in release 3.1, nothing more
+JOB_END requested but not yet queued       does not occur, since the deadline is no longer watched
+=========================================  ======================================================================
+
+The deadline is watched from the job's START up to the cycle in which its end
+is requested. A miss in that last cycle still counts, and with the bit 1 it
+also sets the aborted flag, as an ABORT taken in that cycle would.
+
+STATUS reports state 2 (aborting) from the ABORT, or from the miss that aborts
+the job, until the JOB_END is queued.
 
 Response stream
 ===============
@@ -218,13 +250,14 @@ the refused word whatever the reason, BAD_OPCODE included. A tile is completed
 when its tile-end beat has left the ISP port. LIVE_ERROR code 1 reports a line
 of an odd number of words.
 
-=====  ==============  ========================================================
+=====  ==============  ==========================================================================
 Bit    Job flag        Set when
-=====  ==============  ========================================================
-0      aborted         an ABORT was taken before the job's end was requested
+=====  ==============  ==========================================================================
+0      aborted         an ABORT was taken before the job's end was requested, or the job passed
+                       its deadline with AT_DEADLINE_ABORT 1 (rds_deep from release 3.2)
 1      read error      a row of the job was read with an error (see Fabric read port)
 2      missed          the job passed its deadline
-=====  ==============  ========================================================
+=====  ==============  ==========================================================================
 
 Flag bits 7 to 3 are 0. STATUS gives the flags and tile count of the running
 job, or of the last job if the context is idle, and all zero if it has run no
@@ -422,8 +455,21 @@ Responses of one context                             event order, DEADLINE_MISS 
 REFUSED and STATUS responses                         in command order
 cmd_irq set and IRQ_CLEAR in one cycle               cmd_irq stays set
 Read error in a job's last row                       included in its JOB_END flags
-Deadline passed while aborting                       DEADLINE_MISS sent, missed flag in JOB_END
+Deadline passed while aborting                       DEADLINE_MISS sent, missed flag in JOB_END, bit 32 either way
+Deadline passed in an ABORT's cycle, bit 32 set      one abort, as for the ABORT alone, with DEADLINE_MISS and the missed flag
+Deadline passed at a tile boundary, bit 32 set       no further row at all, JOB_END counts the tiles completed
+Deadline passed in the job's last row, bit 32 set    tile completed as usual, JOB_END with the aborted and missed flags, all tiles
+Deadline reached after the job's end is requested    not watched, no DEADLINE_MISS, flags unchanged, bit 32 either way
+BUDGET 0 with bit 32 set                             no row issued, DEADLINE_MISS, then JOB_END with 0 tiles, aborted and missed
+Core reset during a job with bit 32 set              the job ends with no response, BUDGET and its bit 32 return to 0
+WRITE of BUDGET to a busy context                    REFUSED with BUSY, the running job keeps its bit 32
 ===================================================  ================================================================================
+
+The rows that name bit 32 of BUDGET (AT_DEADLINE_ABORT) hold for rds_deep from
+release 3.2. After a core reset the bit is 0, and a job started without a new
+WRITE of BUDGET runs with the bit 0. A budget of 0 makes a job late from its
+first cycle, as in release 3.1, so with the bit 1 the job is aborted before its
+first row is issued.
 
 rds_deep
 ========
@@ -443,13 +489,14 @@ mem_rid    in   4 bits               5 bits
 =========  ===  ===================  ===================
 
 Every other port, command, register, response, packet, reset rule and
-contention rule of this interface is rds's. For the same commands, fabric data
-and live traffic, the sequence of ISP packets on each stream ID is the one that
-rds sends. rds_deep can only be faster, and only where rds's rate is bound by
-its ring or its IDs. The interleaving of stream IDs on the ISP port, the order
-of bursts between contexts and the cycle of every transfer are therefore free
-within the rules above, and a job that misses its deadline in rds can meet it
-in rds_deep.
+contention rule of this interface is rds's, except bit 32 of BUDGET from
+release 3.2 (see Abort at the deadline below). For the same commands, fabric
+data and live traffic, with bit 32 of every BUDGET written 0, the sequence of
+ISP packets on each stream ID is the one that rds sends. rds_deep can only be
+faster, and only where rds's rate is bound by its ring or its IDs. The
+interleaving of stream IDs on the ISP port, the order of bursts between
+contexts and the cycle of every transfer are therefore free within the rules
+above, and a job that misses its deadline in rds can meet it in rds_deep.
 
 Fabric read port
 ----------------
@@ -481,3 +528,13 @@ rds_deep, measured by the fetch engine's unit test       485         517
 
 rds_deep sends a tile in at most 1,300 cycles with the ISP port free at 375
 cycles (400 ns) of fabric latency.
+
+Abort at the deadline
+---------------------
+
+Bit 32 of BUDGET, AT_DEADLINE_ABORT, is rds_deep's alone and exists from
+release 3.2. Its effect is given in Context registers and Abort, and its
+contention rows in Contention and ordering. rds, at the 6400 and the 7500
+grade, ignores the bit like every bit above a register's width, so a job there
+runs to its end after a miss. Releases 3.0 and 3.1 of rds_deep ignore it in
+the same way.
