@@ -16,10 +16,11 @@ export ECO_NAME ECO_TAPPED_REGISTERS
 
 eco-src: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk model/*.sv)
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.mk model/*.sv tests/bench/*.sv tests/deep/*.sv)
 	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/bench tests/deep $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "patch $$patch"; \
 	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \

@@ -109,10 +109,37 @@ endef
 RELEASE_PROOFS := formal-fetch-ref formal-fetch-deep-ref formal-live-ref formal-context-ref formal-stitch-ref \
     formal-unpack-ref formal-isp-out-ref formal-cmd-ref
 
-check-formal: formal-other $(RELEASE_PROOFS)
+check-formal: formal-other $(RELEASE_PROOFS) check-eco2-context check-eco2-context-fault
 
 formal-other: $(FORMAL_COPIES)
 	$(formal_other)
 
 # proofs against release 3.0, a make fragment each
 -include $(wildcard tests/formal/*_ref/*.mk)
+
+# ECO 3.2's context unit against release 3.1's, on the copy that the ECO's patches make
+ECO2_CONTEXT_PROOF := tests/formal/eco2_context
+ECO2_CONTEXT_SBY = $(ECO2_CONTEXT_PROOF)/eco2_context.sby
+ECO2_CONTEXT_DIR := build/formal_eco2
+ECO2_CONTEXT_FAULTS := ungated_fault bit33_fault
+
+# the patched unit is read with release 3.1's package and clock gate, so a patch may not change them
+$(ECO2_CONTEXT_DIR)/rds_context_eco2.sv: $(ECO2_CONTEXT_PROOF)/rename.sed build/eco2/src/applied
+	@for file in rds_pkg.sv rds_clock_gate.sv; do \
+	    cmp -s rtl/$$file build/eco2/src/rtl/$$file || { echo "$@: the ECO changes rtl/$$file"; exit 1; }; \
+	done
+	$(call edited_copy,$<,build/eco2/src/rtl/rds_context.sv,$@)
+
+$(addprefix $(ECO2_CONTEXT_DIR)/,$(addsuffix /rds_context_eco2.sv,$(ECO2_CONTEXT_FAULTS))): \
+		$(ECO2_CONTEXT_DIR)/%/rds_context_eco2.sv: $(ECO2_CONTEXT_PROOF)/%.sed $(ECO2_CONTEXT_DIR)/rds_context_eco2.sv
+	$(call edited_copy,$<,$(ECO2_CONTEXT_DIR)/rds_context_eco2.sv,$@)
+
+.PHONY: check-eco2-context check-eco2-context-fault
+check-eco2-context check-eco2-context-fault: FORMAL_DIR = $(ECO2_CONTEXT_DIR)
+
+check-eco2-context: $(ECO2_CONTEXT_DIR)/rds_context_eco2.sv
+	$(call proof,$(ECO2_CONTEXT_SBY),prove,eco2_context)
+
+check-eco2-context-fault: $(addprefix $(ECO2_CONTEXT_DIR)/,$(addsuffix /rds_context_eco2.sv,$(ECO2_CONTEXT_FAULTS)))
+	$(call counterexample,$(ECO2_CONTEXT_SBY),ungated_fault,eco2_context_ungated_fault,$(ECO2_CONTEXT_PROOF)/eco2_context_harness.sv,st_flags|st_state|end_flags)
+	$(call counterexample,$(ECO2_CONTEXT_SBY),bit33_fault,eco2_context_bit33_fault,$(ECO2_CONTEXT_PROOF)/eco2_context_harness.sv,st_flags|st_state|end_flags)

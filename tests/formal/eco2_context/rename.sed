@@ -1,0 +1,1 @@
+s/^module rds_context$/module rds_context_eco2/

@@ -1,0 +1,1 @@
+s/^        if (abort_at_deadline \&\& !aborting) begin$/        if (!aborting) begin/
