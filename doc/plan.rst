@@ -1682,12 +1682,18 @@ Verification
 ------------
 
 The interface is changed first, and the model patch implements it. The ECO's
-bench is the locked rds_deep bench on the patched RTL and model, whose runs
-all write the bit 0, and a bench top of its own with the overload case (two
-runs, one figure each) and the contention rows of Interface that name bit 32.
-That bench top has at most twelve runs. Sign-off's equivalence checks the
-ECO's netlist against the patched RTL, and the proof of the context unit
-against release 3.1 shows that nothing else moved.
+tests are written from the interface: the overload case (two runs, one figure
+each) and the contention rows of Interface that name bit 32, seven runs in
+all. They stand in a bench top of their own, and the locked rds_deep bench on
+the patched RTL and model, whose runs all write the bit 0, runs them too. The
+sign-off command runs only the design file's bench and allows it twelve runs,
+so the design file keeps the twelve locked runs and appends seven of them an
+ECO test, which starts from a core reset and the bench's power-up settings once
+the locked test has ended. The locked tests run exactly as before, and the
+overload figures reach the sign-off's goals. The bench top of its own serves
+coverage, mutants and the fault cases. Sign-off's equivalence checks the ECO's
+netlist against the patched RTL, and the proof of the context unit against
+release 3.1 shows that nothing else moved.
 
 Repository
 ----------
