@@ -1,7 +1,8 @@
 # usage: LAYOUT=build/rds_deep/final.odb (or a DEF with LEF_FILES) SPARE_REFERENCE=MAP tool -exit scripts/check_spares.tcl
 # MAP is the spare stage's own map. Every spare cell in it must still be in the layout with its
 # master, place and orientation, fixed, kept from optimization (in a database), with its inputs on
-# its group's tie cells and its flops behind the spare clock gate.
+# its group's tie cells and its flops behind the spare clock gate. SPARE_TAKEN, where given, is an
+# ECO's assignment: the cells that it lists keep their places but have left their ties and gate.
 
 source scripts/spare_map.tcl
 
@@ -54,6 +55,22 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {![dict size $reference]} {
     cannot_run "$::env(SPARE_REFERENCE) lists no spare cells"
+}
+
+set taken {}
+if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+    if {![file readable $::env(SPARE_TAKEN)]} {
+        cannot_run "SPARE_TAKEN names no readable assignment"
+    }
+    set channel [open $::env(SPARE_TAKEN) r]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* [string trim $line]] || [string trim $line] eq ""} continue
+        lappend taken [lindex $line 0]
+    }
+    close $channel
+    if {![llength $taken]} {
+        cannot_run "$::env(SPARE_TAKEN) lists no taken cells"
+    }
 }
 
 set misses 0
@@ -163,6 +180,7 @@ set gate spare_clock_gate
 dict for {name inst} $spares {
     set master [[$inst getMaster] getName]
     set group [lindex [dict get $reference $name] 4]
+    if {$name in $taken} continue
     if {[regexp {^TIE(HI|LO)} $master]} {
         if {$database && ![$inst isDoNotTouch]} {
             miss $name "not kept from optimization"
@@ -210,4 +228,17 @@ if {$misses} {
     puts "FAIL spare cells: $misses misses among [dict size $reference] cells in $groups groups"
     exit 1
 }
-puts "PASS spare cells: [dict size $reference] cells in $groups groups present, unmoved, fixed and tied"
+foreach name $taken {
+    if {![dict exists $reference $name]} {
+        miss $name "taken by the ECO but not a spare cell of the reference"
+    }
+}
+if {$misses} {
+    puts "FAIL spare cells: $misses misses among [dict size $reference] cells in $groups groups"
+    exit 1
+}
+if {[llength $taken]} {
+    puts "PASS spare cells: [dict size $reference] cells in $groups groups present, unmoved and fixed, [llength $taken] taken by the ECO and the other [expr {[dict size $reference] - [llength $taken]}] tied"
+} else {
+    puts "PASS spare cells: [dict size $reference] cells in $groups groups present, unmoved, fixed and tied"
+}

@@ -254,6 +254,35 @@ foreach port $clock_ports {
     }
 }
 
+# clock pins that an ECO joined to the tree by a stub of its own, held to the tree's sink limit
+if {[info exists ::env(CLOCK_STUB_PINS)] && $::env(CLOCK_STUB_PINS) ne ""} {
+    set channel [open $::env(CLOCK_STUB_PINS)]
+    set stub_pins [regexp -all -inline {\S+} [read $channel]]
+    close $channel
+    if {![llength $stub_pins]} {
+        cannot_run "no pins in $::env(CLOCK_STUB_PINS)"
+    }
+    # CLOCK_STUB_LIMIT_PS is for the check's fault case alone
+    set stub_limit $clock_sink_slew_limit
+    if {[info exists ::env(CLOCK_STUB_LIMIT_PS)] && $::env(CLOCK_STUB_LIMIT_PS) ne ""} {
+        set stub_limit $::env(CLOCK_STUB_LIMIT_PS)
+    }
+    foreach corner $corners {
+        foreach name $stub_pins {
+            set slew [worst_slew [sta_pin $name] $corner]
+            if {$slew eq ""} {
+                cannot_run "no slew at $name in mode $mode at $corner"
+            }
+            set verdict [expr {$slew > $stub_limit ? "FAIL" : "PASS"}]
+            puts [format "%s  stub %s %s %s slew %.1f ps, limit %.1f ps" $verdict $mode $corner $name $slew \
+                      $stub_limit]
+            if {$verdict eq "FAIL"} {
+                set failed 1
+            }
+        }
+    }
+}
+
 if {!$slew_checked} {
     puts "INFO  mode $mode sets no set_max_transition -clock_path, so clock slew is not judged"
 }
