@@ -1,6 +1,6 @@
 CI_THREADS = 8
 
-# four lanes run side by side, each a list of steps in order; a lane's later steps read what its
+# five lanes run side by side, each a list of steps in order; a lane's later steps read what its
 # earlier ones built
 CI_LANE_FUNCTION = ci-function check-ring-fault check-fetch-rate check-fetch-rate-fault check-fetch-rate-deep \
 	check-fetch-rate-deep-fault check-bench-checkers-fault check-deep-bench-fault check-survivors \
@@ -10,7 +10,8 @@ CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci
 	area-report check-area-report-fault check-equiv-exact check-equiv-exact-fault
 CI_LANE_DEEP = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
 	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep ci-area-deep
-CI_LANES = FUNCTION PROOFS RDS DEEP
+CI_LANE_ECO = ci-eco2 check-eco2-bench-fault
+CI_LANES = FUNCTION PROOFS RDS DEEP ECO
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
@@ -63,6 +64,11 @@ ci-function:
 	wait $$deep || status=1; \
 	for config in 800 7500 deep; do echo "== $$config"; cat build/ci/function_$$config.log; done; \
 	exit $$status
+
+# ECO 3.2's bench and mutants on the patched copy of the RTL, model and bench
+ci-eco2: eco-src
+	env -u CORE_PERIOD_PS signoff run signoff/rds_deep_eco2.toml --only lock,design,bench,mutants \
+	    --out build/signoff/ci-eco2 -j 3
 
 ci-flow:
 	$(MAKE) place THREADS=$(CI_THREADS)

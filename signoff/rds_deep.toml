@@ -6,6 +6,15 @@ design = "design_deep.json"
 # frame1080 run of rds-7500 ran out of time beside two other sign-off runs
 patience = 2
 
+# the layout; the netlist is the synthesized one with the spare cells that the layout places before
+# any logic. The spare flops load only in shift, behind a gate whose enable flop has no reset, so
+# their next state is undecided from a free start, and the layout is compared with a netlist that
+# holds them too.
+[files]
+synth = "build/rds_deep/spares.v"
+def = "build/rds_deep/final.def"
+gds = "build/rds_deep/final.gds"
+
 # release 3.1: power may not rise above release 3.0's own figures, rounded up
 [[goal]]
 figure = "power_mw"

@@ -3,6 +3,15 @@ include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "s
 name = "rds-deep-contexts"
 design = "design_deep.json"
 
+# the layout; the netlist is the synthesized one with the spare cells that the layout places before
+# any logic. The spare flops load only in shift, behind a gate whose enable flop has no reset, so
+# their next state is undecided from a free start, and the layout is compared with a netlist that
+# holds them too.
+[files]
+synth = "build/rds_deep/spares.v"
+def = "build/rds_deep/final.def"
+gds = "build/rds_deep/final.gds"
+
 [power]
 from_ns = 11076
 to_ns = 34852

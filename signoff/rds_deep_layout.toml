@@ -1,11 +1,5 @@
-# the layout of rds_deep that its configurations judge; every instance sits under u_core
-# The netlist is the synthesized one with the spare cells that the layout places before any logic.
-# The spare flops load only in shift, behind a gate whose enable flop has no reset, so their next
-# state is undecided from a free start, and the layout is compared with a netlist that holds them too.
-[files]
-synth = "build/rds_deep/spares.v"
-def = "build/rds_deep/final.def"
-gds = "build/rds_deep/final.gds"
+# what every configuration of rds_deep's layout shares; every instance sits under u_core, and each
+# configuration names its own files
 
 [[mode]]
 name = "func"

@@ -1,0 +1,18 @@
+# ECO 3.2 in the workload's all-context phase with both live inputs, from its first ISP beat to its last
+include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "signoff/rds_deep_layout.toml"]
+name = "rds-deep-eco2-contexts"
+design = "eco/design.json"
+
+# ECO 3.2's layout, judged against the patched RTL's netlist with the spare cells left free
+[files]
+synth = "build/eco2/rds_deep/spares.v"
+def = "build/eco2/rds_deep/final.def"
+gds = "build/eco2/rds_deep/final.gds"
+
+[power]
+from_ns = 11076
+to_ns = 34852
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.6
