@@ -160,7 +160,8 @@ signoff-level-deep:
 # project's own checks of its layout, bench and stages
 signoff-level-eco2:
 	$(MAKE) --no-print-directory DESIGN=rds_deep eco2
-	$(MAKE) --no-print-directory DESIGN=rds_deep eco2-views eco2-checks eco2-checks-fault test-eco2 check-eco2-bench-fault
+	$(MAKE) --no-print-directory DESIGN=rds_deep eco2-views eco2-checks eco2-checks-fault eco2-picture test-eco2 \
+	    check-eco2-bench-fault
 
 # every configuration goes ahead even if one fails, and each takes the core period from its own file;
 # the levels are built side by side with ECO 3.2 after rds_deep, the sign-off runs of rds_deep and its

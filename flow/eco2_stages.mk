@@ -132,13 +132,14 @@ eco2-spares-check: eco2-final $(ECO2_RESULTS)/assignment.txt
 
 # GDS layers, grid shares, SLVT, utilization, the rule check, the tree, scan shift through every chain
 # with the taken flops, and the four-state reset
-eco2-checks: eco2-final eco2-clock-report eco2-spares-check
+eco2-checks: eco2-final eco2-clock-report eco2-spares-check eco2-masks
 	+$(ECO2_BACKEND) backend-checks
 	+$(MAKE) --no-print-directory DESIGN=rds_deep check-scan check-x CHECK_NETLIST=$(ECO2_RESULTS)/final.v \
 	    CHECK_SCAN_REPORT=$(ECO2_START)/reports/scan_chains.txt SCAN_DIR=$(ECO2_CHECKS)/scan X_DIR=$(ECO2_CHECKS)/xcheck
 
 # fault cases of the ECO's own checks: the start digest against a moved cell and a moved shape, the
-# stub slew against a limit of 10 ps, and the spare check against an assignment short of one cell
+# stub slew against a limit of 10 ps, the spare check against an assignment short of one cell, and
+# the mask report against a copy of the ECO's GDS with one M5 shape moved
 .PHONY: eco2-checks-fault
 eco2-checks-fault: $(ECO2_RESULTS)/final.odb $(ECO2_RESULTS)/clock_stub_pins.txt $(ECO2_RESULTS)/assignment.txt
 	+$(MAKE) --no-print-directory check-start-digest-fault DIGEST_START=$(ECO2_START) DIGEST_FAULT_DIR=$(ECO2_RESULTS)/digest_fault
@@ -157,7 +158,18 @@ eco2-checks-fault: $(ECO2_RESULTS)/final.odb $(ECO2_RESULTS)/clock_stub_pins.txt
 	    > $(ECO2_RESULTS)/scratch/spares_fault.log 2>&1 || status=$$?; \
 	test $$status -eq 1 && grep -q "^MISS $$first:" $(ECO2_RESULTS)/scratch/spares_fault.log \
 	    || { echo "eco2-checks-fault: a taken cell left out of the assignment was not refused (exit $$status)"; exit 1; }
-	@echo "eco2-checks-fault: the moved start, the slow stub and the short assignment were refused as expected"
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; \
+	    layout = db.Layout(); layout.read(sys.argv[1]); \
+	    shape = next(iter(layout.top_cell().shapes(layout.layer(50, 0)).each())); \
+	    shape.transform(db.Trans(db.Vector(1, 0))); layout.write(sys.argv[2])' \
+	    $(ECO2_RESULTS)/final.gds $(ECO2_RESULTS)/scratch/m5_moved.gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-masks ECO2_MASK_GDS=$(ECO2_RESULTS)/scratch/m5_moved.gds \
+	    ECO2_REPORTS=$(ECO2_RESULTS)/scratch > $(ECO2_RESULTS)/scratch/masks_fault.log 2>&1 || status=$$?; \
+	rm -f $(ECO2_RESULTS)/scratch/m5_moved.gds; \
+	test $$status -ne 0 && grep -q '^changed 50/0 not allowed' $(ECO2_RESULTS)/scratch/masks_fault.log \
+	    || { echo "eco2-checks-fault: an M5 shape moved was not refused (exit $$status)"; exit 1; }
+	@echo "eco2-checks-fault: the moved start, the slow stub, the short assignment and the moved M5 shape were refused as expected"
 
 # the taken spare cells, a colour a context, and the wiring that the ECO added
 .PHONY: eco2-picture
@@ -193,3 +205,26 @@ eco2-paths: $(ECO2_RESULTS)/assignment.txt scripts/eco2_paths.tcl scripts/signof
 	    grep '^eco2_paths' $(ECO2_REPORTS)/paths/$$case.log || { tail -n 5 $(ECO2_REPORTS)/paths/$$case.log; status=1; }; \
 	done; \
 	exit $$status
+
+# the masks that the ECO changed, as the digest of its layout against release 3.1's: only M1 to M4
+# and V1 to V3 may differ, and the cell list may not
+.PHONY: eco2-masks
+ECO2_MASKS := 19/0:M1 21/0:V1 20/0:M2 25/0:V2 30/0:M3 35/0:V3 40/0:M4
+ECO2_MASK_GDS ?= $(ECO2_RESULTS)/final.gds
+eco2-masks: $(ECO2_RESULTS)/final.gds $(ECO2_RESULTS)/final.def eco/rds_deep_3.1.digest scripts/layout_digest.py
+	@mkdir -p $(ECO2_REPORTS) $(ECO2_RESULTS)/digest
+	@status=0; \
+	$(LAYOUT_DIGEST) --compare eco/rds_deep_3.1.digest $(ECO2_MASK_GDS) $(ECO2_RESULTS)/final.def \
+	    $(ECO2_RESULTS)/digest/eco.digest > $(ECO2_RESULTS)/digest/masks.txt 2>&1 || status=$$?; \
+	test $$status -le 1 || { cat $(ECO2_RESULTS)/digest/masks.txt; echo "eco2-masks: the digest could not be made"; exit 1; }; \
+	changed=$$(awk '$$1 == "DIFF" && $$2 == "layout" { print ($$3 == "layer" ? $$4 : $$3) }' $(ECO2_RESULTS)/digest/masks.txt | sort -u); \
+	allowed="$(foreach mask,$(ECO2_MASKS),$(firstword $(subst :, ,$(mask))))"; \
+	{ echo "# masks that ECO 3.2 changed against release 3.1's digest, written by make eco2-masks"; \
+	  for layer in $$changed; do \
+	      name=$$(echo "$(ECO2_MASKS)" | tr ' ' '\n' | awk -F: -v layer=$$layer '$$1 == layer { print $$2 }'); \
+	      echo "changed $$layer $${name:-not allowed}"; \
+	  done; } | tee $(ECO2_REPORTS)/masks.txt; \
+	for layer in $$changed; do \
+	    case " $$allowed " in *" $$layer "*) ;; *) echo "eco2-masks: $$layer changed"; status=2;; esac; \
+	done; \
+	test $$status -ne 2 && test -n "$$changed"
