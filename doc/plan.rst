@@ -1420,9 +1420,10 @@ Groups of spare cells take about 1% of the standard-cell area, on a grid of
 about 30 um over the core, denser in the control-heavy centre and kept off the
 macros and their halos. A group has a few NAND2, NOR2, INV, BUF, AO22, OAI21
 and XOR2 cells with their inputs tied through tie cells and their outputs open,
-and two scan flops (SDFHx1) with D tied. The spare stage places 48 groups, 531
-cells in all with the clock gate, on 74.2 um2 (1.00% of the synthesized cells),
-and 97 spare flops with the gate's enable flop.
+and two scan flops (SDFHx1) with D tied. In release 3.1 the spare stage places
+44 groups, 487 cells in all with the clock gate, on 68.0 um2 (1.01% of the
+synthesized cells), and 89 spare flops with the gate's enable flop (3.0: 48
+groups, 531 cells, 97 flops).
 
 The spare flops are clocked by core_clk through one spare clock gate whose test
 enable is scan_en, so they clock only in shift. Its functional enable comes

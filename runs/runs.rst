@@ -36,6 +36,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 25   ac346cb  release 3.0, all PASS    +78.0   0        +13.3  0         0    63,710  9,223  59.7 %
 26   37be20c  area trial, placement    +40.6   0        n/a    n/a       n/a  41,124  6,269  51.5 %
 27   b9dca74  release 3.1, all PASS    +67.6   0        +8.5   0         0    51,910  7,840  59.4 %
+28   5a5ad7b  ECO 3.2, goals open      +77.5   0        +11.7  0         0    56,699  8,545  59.7 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -78,3 +79,8 @@ Run 27 is release 3.1 from commit b9dca74: ``make signoff`` gave SIGNOFF PASS fo
 and rds-deep with both levels' own checks, and the release runs of all three passed on the same
 build. Its row gives rds-7500's figures; rds_deep's are +77.3 ps, +11.6 ps, 56,699 cells, 8,545
 um2 and 59.7 %, and runs/signoff.csv holds all three configurations' figures.
+
+Run 28 is ECO 3.2's first pass on rds_deep as rebuilt from release 3.1's scripts: the ECO's stages
+and a whole sign-off of rds-deep-eco2, which passed every check but its goals, whose overload
+figures the first bench did not give the sign-off, and its record. Its row gives the ECO's
+layout, whose cells and area are release 3.1's.
