@@ -682,3 +682,53 @@ the clock pin, except at isp_tready hold, where the model reads up to 4.6 ps
 less, and the model is never more than 0.2 ps the more optimistic.
 The parent read-back routes all 762 signal pins and finds every one of the 52
 feed points on a strap of its rail.
+
+ECO 3.2
+-------
+
+ECO 3.2 gives rds_deep's BUDGET register bit 32, AT_DEADLINE_ABORT: a job
+started with the bit 1 is aborted at its deadline miss as an ABORT taken in
+that cycle would abort it (Interface, sections Context registers and Abort).
+Software that writes the bit 0, as every earlier driver does since the bit was
+ignored, sees release 3.1's behaviour. rds at both grades still ignores the
+bit.
+
+The change is made in metal from the spare cells of release 3.1's layout. No
+cell is added, removed, moved or resized, the outline, pins, pin order, ports
+and power grid stay 3.1's, and of the block's masks only M1 to M4 and V1 to V3
+differ. A parent that has taken release 3.1 replaces the block's views and, in
+its own mask set, the block's M1 to M4 and V1 to V3; its other masks, its
+floorplan and its placement of the block stay as they are.
+
+=====================  ======================================================
+View                   Change from release 3.1
+=====================  ======================================================
+GDS                    M1 to M4 and V1 to V3 inside the block
+Netlist                33 spare cells joined to the logic, 4 of them flops
+SPEF                   new wiring of 85 nets
+Liberty, SS, TT, FF    written again from the ECO's layout
+SDC, per mode, corner  written again from the ECO's layout
+LEF                    the same pins, shapes and obstructions, VDD listed first
+Scan chains            unchanged, the taken flops in their places
+Spare-cell map         unchanged, and rds_deep_spare_assignment.txt beside it
+=====================  ======================================================
+
+``make eco2 eco2-views`` writes the views into build/eco2/rds_deep/views/,
+named as rds_deep's, and reads them back as for release 3.1. The read-back of
+run 28's layout agrees with the sign-off run of rds-deep-eco2 on the worst
+setup and hold slack at every mode and corner.
+
+=====  ======  ================  ===============  ===============  ==============
+Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
+=====  ======  ================  ===============  ===============  ==============
+func   SS      77.5 ps           77.5 ps          37.6 ps          37.6 ps
+func   TT      154.1 ps          154.1 ps         24.8 ps          24.8 ps
+func   FF      195.1 ps          195.1 ps         16.2 ps          16.2 ps
+shift  SS      149.6 ps          149.6 ps         23.1 ps          23.1 ps
+shift  TT      437.3 ps          437.3 ps         17.5 ps          17.5 ps
+shift  FF      594.7 ps          594.7 ps         11.7 ps          11.7 ps
+=====  ======  ================  ===============  ===============  ==============
+
+The clock insertion at the registers equals release 3.1's within 0.1 ps at
+every corner, and the power and drop of the workload within 0.01 mW and 0.01
+points, so the budgets and the drop given above still hold.

@@ -121,8 +121,14 @@ ECO2_BACKEND = $(MAKE) --no-print-directory DESIGN=rds_deep BACKEND_RESULTS=$(EC
 ECO2_CHECKS := build/checks/eco2
 
 .PHONY: eco2-views eco2-checks eco2-spares-check
-eco2-views: eco2-final
+eco2-views: eco2-final $(ECO2_RESULTS)/views/rds_deep_spare_assignment.txt
 	+$(ECO2_BACKEND) views views-readback
+
+# the spare-cell map among the views stays release 3.1's, since no cell moved; the assignment
+# beside it tells what each taken cell became
+$(ECO2_RESULTS)/views/rds_deep_spare_assignment.txt: $(ECO2_RESULTS)/assignment.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 eco2-spares-check: eco2-final $(ECO2_RESULTS)/assignment.txt
 	@mkdir -p $(ECO2_REPORTS)
