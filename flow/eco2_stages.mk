@@ -12,7 +12,7 @@ ECO2_LAYOUT_ENV := DESIGN=rds_deep RESULT_DIR=$(ECO2_RESULTS)
 
 .PHONY: eco2 eco2-start eco2-synth eco2-map eco2-rewire eco2-route eco2-final
 
-eco2: eco2-final $(ECO2_RESULTS)/frozen.toml $(ECO2_RESULTS)/spares.v
+eco2: eco2-final $(ECO2_RESULTS)/frozen.toml $(ECO2_RESULTS)/spares.v $(ECO2_REPORTS)/cones.txt
 
 # $(call eco2_stage,NAME,COMMAND)
 define eco2_stage
@@ -234,3 +234,12 @@ eco2-masks: $(ECO2_RESULTS)/final.gds $(ECO2_RESULTS)/final.def eco/rds_deep_3.1
 	    case " $$allowed " in *" $$layer "*) ;; *) echo "eco2-masks: $$layer changed"; status=2;; esac; \
 	done; \
 	test $$status -ne 2 && test -n "$$changed"
+
+# the changed cones as synthesis of each RTL gives them, per context
+.PHONY: eco2-cones
+eco2-cones: $(ECO2_REPORTS)/cones.txt
+
+$(ECO2_REPORTS)/cones.txt: scripts/eco2_cones.py $(ECO2_START)/synth.v $(ECO2_RESULTS)/synth.v
+	@mkdir -p $(@D)
+	python3 scripts/eco2_cones.py $(ECO2_START)/synth.v $(ECO2_RESULTS)/synth.v > $@.tmp && mv $@.tmp $@
+	@cat $@

@@ -29,6 +29,29 @@ Rule check of the whole layout           0 violations (the router's own check)
 Masks that differ from 3.1's digest      M1, V1, M2, V2, M3, V3, M4
 =======================================  ============================================
 
+Synthesis of the patched RTL gives each context one new register, the bit, and its
+aborting and aborted flags' cones grow by 5 to 7 cells (``make eco2-cones``, from the two
+synthesized netlists). The bit's own cone holds 31 to 34 cells back to the registers, nearly all
+of them the decode of a WRITE to BUDGET that the budget register shares, so the patch proper is
+the hold multiplexer and the abort term, as the plan counts it.
+
+=======  =================  ===========  ===========
+Context  Register           3.1 cells    3.2 cells
+=======  =================  ===========  ===========
+0        abort_at_deadline  none         33
+0        aborting           26           32
+0        flag_aborted       26           31
+1        abort_at_deadline  none         31
+1        aborting           28           35
+1        flag_aborted       28           34
+2        abort_at_deadline  none         31
+2        aborting           29           34
+2        flag_aborted       28           33
+3        abort_at_deadline  none         34
+3        aborting           30           37
+3        flag_aborted       29           36
+=======  =================  ===========  ===========
+
 Three faults of the first stub routes were found and mended in the scripts before this run:
 
 - A stub that landed beside an existing via on a small gate input found no access point there
@@ -88,5 +111,14 @@ mutant draws touched no new logic.
 .. image:: 28-eco-region.png
    :alt: rds_deep's control area with the 33 taken spare cells coloured by context and the new nets in red
 
-Not checked here: the sign-off's DRC ran on 55 of the die's 273 windows, drawn at random, as for
-every release, so the region of the new wiring was checked by the router's rule check alone.
+On the same layout, with the chained bench of commit 433d115, two more sign-off runs followed.
+The seed-3 mutant draw (``--only mutants --seed 3``) caught 26 of 30 over all modules and 18 of
+20 in control logic, at the bars; its survivors are release 3.1's known ones (a group generate
+term of the parallel-prefix sums, the unpacker's ``retire_high``, context 1's main gate held
+open, ``row_bad``'s own term and context 0's reset in the stitcher's t_valid) and 96, an arm of
+the scheduler's queue for a count of one, which the changed context unit brought into the draw. A second DRC draw (``--only drc --seed 5``) passed; with the default draw's windows it puts
+25 of the 33 taken cells in a checked window.
+
+Not checked here: the sign-off's DRC runs on 55 of the die's 273 windows, drawn at random, as
+for every release, so the rest of the region of the new wiring was checked by the router's rule
+check alone.
