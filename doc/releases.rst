@@ -10,6 +10,8 @@ targets and results of the current release.
 =======  =======  =========  ==========================================  ==========================
 Release  Commit   Whole run  SIGNOFF PASS, checks passed                 Release run, checks passed
 =======  =======  =========  ==========================================  ==========================
+3.2      41951fc  29         rds 28, rds-7500 28, rds-deep 28,           rds, rds-7500, rds-deep 29,
+                             rds-deep-eco2 30                            rds-deep-eco2 31
 3.1      b9dca74  27         rds 28, rds-7500 28, rds-deep 28            each of the three 29
 3.0      ac346cb  25         rds 28, rds-7500 28, rds-deep 28            rds-deep 29
 2.1      a29ce28  20         rds 28, rds-7500 28                         rds-7500 29
@@ -19,6 +21,25 @@ Release  Commit   Whole run  SIGNOFF PASS, checks passed                 Release
 =======  =======  =========  ==========================================  ==========================
 
 Every release run followed its whole run on the same build, and every one gave SIGNOFF PASS.
+Run 29's window runs and four of its release runs were started again on the same build, after
+the first round had run the machine out of memory.
+
+Release 3.2
+===========
+
+Release 3.2 is ECO 3.2 on rds_deep, made in metal alone on release 3.1's routed layout: BUDGET
+bit 32 (AT_DEADLINE_ABORT) aborts a job at its deadline miss, as an ABORT taken in that cycle
+would (Interface, section Abort). The RTL, model and bench of release 3.1 stay as they are, and
+the ECO's changes are patches in eco/ that make applies to a copy in build/eco2/src. ``make
+signoff`` rebuilds both levels, checks the rebuilt rds_deep against eco/rds_deep_3.1.digest, the
+digest of release 3.1's layout, and runs the ECO's stages (flow/eco2_stages.mk) on it: 33 spare
+cells take the four contexts' new logic, no cell is added, removed, moved or resized, and only
+M1 to M4 and V1 to V3 change. rds and rds-7500 are released again as 3.1 built them.
+
+Its whole run 29, made by ``make -j6 signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout of 41951fc with build/ empty, gave SIGNOFF PASS for rds, rds-7500 and rds-deep with 28
+checks passed each and for rds-deep-eco2 with 30, with the project's own checks of both levels
+and of the ECO passing. Run 28 is the ECO's first pass.
 
 Release 3.1
 ===========
@@ -90,7 +111,9 @@ Release 1.0 is rds at 800 MHz. Its whole run 10, ``make signoff`` from a clean c
 RTL freeze
 ==========
 
-The RTL of release 3.1 is frozen at commit b9dca74, which run 27 built. It last changed at commit
+Release 3.2 keeps release 3.1's RTL, model and bench as they are, and the lock holds them; ECO
+3.2's RTL, model and bench changes are the patches in eco/ as of commit 41951fc. The RTL of
+release 3.1 is frozen at commit b9dca74, which run 27 built. It last changed at commit
 37be20c, and rds_deep's derived outline and its die goal joined the configuration at commits
 e115469 and f6451b3. The freeze of release 3.0 (commit 0d043e2, RTL last changed at cd833c4) was
 lifted for release 3.1 by rds's open start utilization in its slot (Plan, section Area). Release
@@ -104,6 +127,7 @@ Rebuilding a release
 Each release rebuilds from its own commit with build/ empty, and its run records give what that
 run gave::
 
+    git checkout 41951fc && make -j6 signoff THREADS=8    # release 3.2 with ECO 3.2, run 29
     git checkout b9dca74 && make -j6 signoff THREADS=8    # release 3.1, run 27
     git checkout ac346cb && make -j6 signoff THREADS=8    # release 3.0, run 25
     git checkout a29ce28 && make final THREADS=8 && make -j3 signoff THREADS=8    # release 2.1, run 20

@@ -37,6 +37,7 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 26   37be20c  area trial, placement    +40.6   0        n/a    n/a       n/a  41,124  6,269  51.5 %
 27   b9dca74  release 3.1, all PASS    +67.6   0        +8.5   0         0    51,910  7,840  59.4 %
 28   5a5ad7b  ECO 3.2, goals open      +77.5   0        +11.7  0         0    56,699  8,545  59.7 %
+29   41951fc  release 3.2, all PASS    +77.5   0        +11.7  0         0    56,699  8,545  59.7 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -84,3 +85,9 @@ Run 28 is ECO 3.2's first pass on rds_deep as rebuilt from release 3.1's scripts
 and a whole sign-off of rds-deep-eco2, which passed every check but its goals, whose overload
 figures the first bench did not give the sign-off, and its record. Its row gives the ECO's
 layout, whose cells and area are release 3.1's.
+
+Run 29 is release 3.2 from commit 41951fc: ``make signoff`` rebuilt both levels, checked rds_deep
+against release 3.1's digest, ran ECO 3.2's stages and gave SIGNOFF PASS for rds, rds-7500,
+rds-deep and rds-deep-eco2; its window runs, breakdowns and release runs passed when started
+again on the same build after the first round had run the machine out of memory. Its row gives
+rds-deep-eco2's figures, and runs/signoff.csv holds all four configurations'.

@@ -63,6 +63,30 @@ rds-deep,setup_slack_ns,0.077267
 rds-deep,synth_cells,44553
 rds-deep,timed_endpoints,50136
 rds-deep,wire_length_um,398920
+rds-deep-eco2,bench_cmd_tready_low_cycles,86
+rds-deep-eco2,bench_live_latency_cycles,1
+rds-deep-eco2,bench_overload_margin_aborted_cycles,29289
+rds-deep-eco2,bench_overload_margin_kept_cycles,-38043
+rds-deep-eco2,bench_start_accepted_cycles,86
+rds-deep-eco2,bench_start_busy_cycles,6
+rds-deep-eco2,bench_start_refused_cycles,8
+rds-deep-eco2,bench_start_ring_rule_cycles,87
+rds-deep-eco2,bench_tile_cycles,1225
+rds-deep-eco2,bench_tile_cycles_400ns,1224
+rds-deep-eco2,cell_area_um2,8545.02
+rds-deep-eco2,cell_power_mw,7.54523
+rds-deep-eco2,core_area_um2,24983.7
+rds-deep-eco2,die_area_um2,26377.9
+rds-deep-eco2,excepted_endpoints,18915
+rds-deep-eco2,exceptions,20
+rds-deep-eco2,hold_slack_ns,0.011668
+rds-deep-eco2,max_delays_ns,1.0666
+rds-deep-eco2,period_ns,1.0666
+rds-deep-eco2,power_mw,40.5524
+rds-deep-eco2,setup_slack_ns,0.07747
+rds-deep-eco2,synth_cells,44736
+rds-deep-eco2,timed_endpoints,50144
+rds-deep-eco2,wire_length_um,400088
 rds-eco1,bench_cmd_tready_low_cycles,86
 rds-eco1,bench_live_latency_cycles,1
 rds-eco1,bench_start_accepted_cycles,86
