@@ -325,7 +325,25 @@ module rds_fetch
     r_last <= mem_rlast;
   end
 
-  // ID table; a beat for an ID with nothing left is dropped
+  // AR transfers, a cycle late
+  // A beat taken on the edge that transfers its AR was sent before the request, so an ID
+  // opens to beats only from the edge after its AR transfer.
+  logic ar_done;
+  logic [ID_WIDTH-1:0] ar_done_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_done <= 1'b0;
+    end else begin
+      ar_done <= mem_arvalid && mem_arready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_done_id <= mem_arid;
+  end
+
+  // ID table; a beat for an ID with nothing left, or whose AR has not transferred, is dropped
   logic [IDS-1:0][SLOT_WIDTH-1:0] id_slot;
   logic [IDS-1:0][4:0] id_remaining;
   logic [IDS-1:0][4:0] id_len;
@@ -333,6 +351,7 @@ module rds_fetch
   logic [IDS-1:0] id_bad;
   logic [IDS-1:0] id_row_end;
   logic [IDS-1:0] id_done;
+  logic [IDS-1:0] id_issued;
   logic [ID_WIDTH-1:0] release_id;
 
   logic [SLOT_WIDTH-1:0] write_slot;
@@ -342,7 +361,7 @@ module rds_fetch
 
   assign write_slot = id_slot[r_id];
   assign write_remaining = id_remaining[r_id];
-  assign write_go = r_valid && (write_remaining != 5'd0);
+  assign write_go = r_valid && (write_remaining != 5'd0) && id_issued[r_id];
   assign write_final = write_remaining == 5'd1;
 
   // a clock gate an ID
@@ -363,7 +382,7 @@ module rds_fetch
 
     assign id_alloc = alloc && (alloc_id == ID_WIDTH'(i));
     assign id_write = EXACT_GATES
-                      ? r_valid && (r_id == ID_WIDTH'(i)) && (id_remaining[i] != 5'd0)
+                      ? r_valid && (r_id == ID_WIDTH'(i)) && (id_remaining[i] != 5'd0) && id_issued[i]
                       : write_go && (r_id == ID_WIDTH'(i));
     assign id_release = EXACT_GATES
                         ? id_done[i] && (release_id == ID_WIDTH'(i)) && (bursts != '0)
@@ -394,6 +413,16 @@ module rds_fetch
         if (entry_final) id_done[i] <= 1'b1;
       end else if (id_release) begin
         id_done[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        id_issued[i] <= 1'b0;
+      end else if (id_alloc) begin
+        id_issued[i] <= 1'b0;
+      end else if (ar_done && ar_done_id == ID_WIDTH'(i)) begin
+        id_issued[i] <= 1'b1;
       end
     end
 

@@ -160,11 +160,6 @@ module rds_live #(
       discard <= 1'b1;
       line_open <= 1'b0;
       pad_pending <= 1'b0;
-      write_pointer <= '0;
-      mark_write_pointer <= '0;
-      write_pointer_gray <= '0;
-      mark_write_pointer_gray <= '0;
-      error_toggle <= 1'b0;
       read_pointer_seen <= '0;
       mark_read_pointer_seen <= '0;
     end else begin
@@ -181,6 +176,24 @@ module rds_live #(
         line_open <= !in_last;
       end
       pad_pending <= pad_next;
+
+      read_pointer_seen <= {read_pointer_binary, 1'b0};
+      mark_read_pointer_seen <= 4'(from_gray(9'(mark_read_pointer_sync)));
+    end
+  end
+
+  // values that the core side reads
+  // These clear on the edge after cam_run falls and never on the reset itself. A cam reset
+  // reaches each register on an edge of its own, and the core side must see cam_up fall before
+  // any change that the reset makes here.
+  always_ff @(posedge cam_clk) begin
+    if (!cam_run) begin
+      write_pointer <= '0;
+      mark_write_pointer <= '0;
+      write_pointer_gray <= '0;
+      mark_write_pointer_gray <= '0;
+      error_toggle <= 1'b0;
+    end else begin
       if (pad_next) begin
         error_toggle <= !error_toggle;
       end
@@ -195,9 +208,6 @@ module rds_live #(
       // published a cycle after the write, marks and complete beats on the same edge
       write_pointer_gray <= 8'(to_gray(9'(write_pointer[8:1])));
       mark_write_pointer_gray <= 4'(to_gray(9'(mark_write_pointer)));
-
-      read_pointer_seen <= {read_pointer_binary, 1'b0};
-      mark_read_pointer_seen <= 4'(from_gray(9'(mark_read_pointer_sync)));
     end
   end
 
@@ -300,9 +310,9 @@ module rds_live #(
     .q(error_sync)
   );
 
-  // the mark pointer and error toggle are held two cycles behind cam_up, so a camera reset
-  // is seen before its pointer jump, and the beat pointer two more, so a line mark is never
-  // seen after its words
+  // the mark pointer and error toggle are held two cycles behind cam_up, so a change that a
+  // cam reset makes one cam_clk cycle after cam_up falls is seen after it, and the beat pointer
+  // two more, so a line mark is never seen after its words
   logic [3:0] mark_delay;
   logic [3:0] mark_seen;
   logic       error_delay;
