@@ -89,7 +89,7 @@ set_false_path -hold -from $reset_inputs
 # the live write pointers and reset status pass rds_sync into core_clk, and the line marks are read
 # only under a synchronized pointer, so these paths are held to the crossing bound
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
-# the read pointers, the reset handshake and the quasi-static enables pass rds_sync into cam_clk
+# the live read pointers, the line-mark read pointers and core_clr pass rds_sync into cam_clk
 # under the same bound
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 # the clocks are asynchronous, so no hold relation exists from cam_clk to core_clk

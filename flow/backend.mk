@@ -34,7 +34,7 @@ $(BACKEND_RESULTS)/cts.odb: flow/cts.tcl $(BACKEND_RESULTS)/place.odb $(BACKEND_
 $(BACKEND_RESULTS)/global_route.odb: flow/global_route.tcl $(BACKEND_RESULTS)/cts.odb $(BACKEND_COMMON)
 	$(call run_stage,global_route)
 
-$(BACKEND_RESULTS)/route.odb: flow/route.tcl $(BACKEND_RESULTS)/global_route.odb $(BACKEND_COMMON)
+$(BACKEND_RESULTS)/route.odb: flow/route.tcl flow/cell_obstructions.tcl $(BACKEND_RESULTS)/global_route.odb $(BACKEND_COMMON)
 	$(call run_stage,route)
 
 $(BACKEND_RESULTS)/power.odb: flow/power.tcl $(BACKEND_RESULTS)/route.odb $(BACKEND_COMMON)

@@ -8,6 +8,10 @@ foreach lef $lef_files {
     read_lef $lef
 }
 read_def $::env(ECO2_SPLICED)
+
+# cell layouts that their LEF leaves open
+source flow/cell_obstructions.tcl
+add_cell_obstructions $cell_gds_files $v1_cut_spacing
 set block [ord::get_db_block]
 
 # a DEF keeps no do-not-touch attribute, so the spare logic and tie cells get theirs back, as the

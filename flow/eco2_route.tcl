@@ -10,6 +10,11 @@ foreach lef $lef_files {
 }
 read_def $::env(ECO2_REWIRED)
 
+# cell layouts that their LEF leaves open
+source flow/backend_settings.tcl
+source flow/cell_obstructions.tcl
+add_cell_obstructions $cell_gds_files $v1_cut_spacing
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

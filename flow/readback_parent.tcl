@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/backend_settings.tcl
 
 set abstract $::env(READBACK_LEF)
 set readback_dir $::env(READBACK_DIR)
@@ -332,6 +332,8 @@ foreach rail {VDD VSS} {
 
 # the parent's wires to every signal pin, none over the block
 source $platform_dir/layers.tcl
+source flow/cell_obstructions.tcl
+add_cell_obstructions $cell_gds_files $v1_cut_spacing
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_route
 detailed_route -output_drc $readback_dir/parent_drc.rpt

@@ -127,7 +127,7 @@ endef
 
 readback-parent: $(READBACK)/parent.txt
 
-$(READBACK)/parent.txt: flow/readback_parent.tcl $(READBACK)/$(VIEW_NAME)_parent.v $(VIEWS)/$(VIEW_NAME).lef $(READBACK_LIBERTY) \
+$(READBACK)/parent.txt: flow/readback_parent.tcl flow/cell_obstructions.tcl flow/backend_settings.tcl $(READBACK)/$(VIEW_NAME)_parent.v $(VIEWS)/$(VIEW_NAME).lef $(READBACK_LIBERTY) \
 		$(BACKEND_RESULTS)/final.def $(VIEW_POWER_SOURCES)
 	@status=0; $(call run_parent_readback,$(VIEWS)/$(VIEW_NAME).lef,$(READBACK)) || status=$$?; \
 	grep -E '^(INFO|MISS|PASS|FAIL|ERROR)' $(READBACK)/parent.log > $@.tmp; \
