@@ -26,13 +26,12 @@ include tools/tools.mk
 -include scripts/reports.mk
 -include scripts/power.mk
 -include scripts/spares.mk
--include scripts/digest.mk
 -include tests/formal/formal.mk
 -include tests/equiv/equiv.mk
 -include tests/verification.mk
+-include tests/live/live.mk
 -include tests/deep/deep.mk
 -include flow/eco_stages.mk
--include flow/eco2_stages.mk
 -include tests/eco2/eco2.mk
 
 PLATFORM := build/platform
@@ -40,10 +39,15 @@ RESULTS := build/$(DESIGN)
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
-# rds_deep is rds inside a wrapper of its own, so it reads every file of rds and its own top
+# rds_deep is rds inside a wrapper of its own, so it reads every file of rds and its own top. Its
+# context unit also aborts a job at its deadline miss (BUDGET bit 32), which stands as eco/context.patch
+# on a copy of the sources that make eco-src writes into build/eco2/src, since rds keeps the unit as
+# it is
 RTL_SOURCES := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv rtl/rds_deep.sv,$(sort $(wildcard rtl/rds*.sv)))
 ifeq ($(DESIGN),rds_deep)
-RTL_SOURCES += rtl/rds_deep.sv
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+$(RTL_SOURCES): build/eco2/src/applied ;
 endif
 SDC_FUNC := constraints/rds_func.sdc
 FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(PLATFORM)/tech.lef
@@ -137,15 +141,16 @@ clean:
 
 # whole sign-off: each level's layout to GDS, its views and the project's own checks, then the sign-off
 # command; rds is signed off for both grades on one layout, rds_deep for the 7500 part
-.PHONY: signoff signoff-checks signoff-checks-deep signoff-level-rds signoff-level-deep signoff-level-eco2
+.PHONY: signoff signoff-checks signoff-checks-deep signoff-level-rds signoff-level-deep
 signoff-checks: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault check-formal \
 	check-ring-fault check-fetch-rate check-fetch-rate-fault check-bench-checkers-fault \
-	check-equiv-2.1 check-equiv-2.1-fault
+	check-equiv-2.1 check-equiv-2.1-fault check-fetch-stray check-fetch-stray-fault check-live-reset check-live-reset-fault
 
 # rds_deep's own checks, made with DESIGN=rds_deep; the proofs of check-formal cover both levels' units
 signoff-checks-deep: backend-checks check-scan check-scan-fault check-scan-fault-gate check-x check-x-fault \
 	check-spares check-spares-fault check-fetch-rate-deep check-fetch-rate-deep-fault check-deep-bench-fault \
-	check-equiv-exact check-equiv-exact-fault check-deep-survivors check-deep-survivors-fault model-deep model-deep-fault
+	check-equiv-exact check-equiv-exact-fault check-deep-survivors check-deep-survivors-fault model-deep model-deep-fault \
+	test-eco2 check-eco2-bench-fault
 
 # the layout first, since the netlist checks find their netlist by name and not as a prerequisite
 signoff-level-rds:
@@ -156,44 +161,31 @@ signoff-level-deep:
 	$(MAKE) --no-print-directory DESIGN=rds_deep final
 	$(MAKE) --no-print-directory DESIGN=rds_deep views views-readback signoff-checks-deep
 
-# ECO 3.2 on the rds_deep just rebuilt, after its digest check: its stages, views and read-back, and the
-# project's own checks of its layout, bench and stages
-signoff-level-eco2:
-	$(MAKE) --no-print-directory DESIGN=rds_deep eco2
-	$(MAKE) --no-print-directory DESIGN=rds_deep eco2-views eco2-checks eco2-checks-fault eco2-picture test-eco2 \
-	    check-eco2-bench-fault
-
 # every configuration goes ahead even if one fails, and each takes the core period from its own file;
-# the levels are built side by side with ECO 3.2 after rds_deep, the sign-off runs of rds_deep and its
-# ECO go beside rds's two, and the breakdowns and idle runs go in four and three streams, each step
-# keeping its log in build/signoff
+# the levels are built side by side, the sign-off run of rds_deep goes beside rds's two, and the
+# breakdowns and idle runs go in three and two streams, each step keeping its log in build/signoff
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_THREADS ?= 5
-SIGNOFF_CONFIGS := rds_deep rds_deep_eco2 rds rds_7500
+SIGNOFF_CONFIGS := rds_deep rds rds_7500
 POWER_STREAMS := "build/signoff/rds build/signoff/window-rds_tile build/signoff/window-rds_contexts" \
 	"build/signoff/rds-7500 build/signoff/window-rds_7500_tile build/signoff/window-rds_7500_contexts" \
-	"build/signoff/rds-deep build/signoff/window-rds_deep_tile build/signoff/window-rds_deep_contexts" \
-	"build/signoff/rds-deep-eco2 build/signoff/window-rds_deep_eco2_tile build/signoff/window-rds_deep_eco2_contexts"
-signoff: platform
+	"build/signoff/rds-deep build/signoff/window-rds_deep_tile build/signoff/window-rds_deep_contexts"
+signoff: platform eco-src
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level-rds > build/signoff/level-rds.log 2>&1 & rds=$$!; \
-	{ $(MAKE) --no-print-directory signoff-level-deep && $(MAKE) --no-print-directory signoff-level-eco2; } \
-	    > build/signoff/level-deep.log 2>&1 & deep=$$!; \
+	$(MAKE) --no-print-directory signoff-level-deep > build/signoff/level-deep.log 2>&1 & deep=$$!; \
 	wait $$rds || status=1; wait $$deep || status=1; \
 	cat build/signoff/level-rds.log build/signoff/level-deep.log; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds_deep.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
 	    > build/signoff/run-rds_deep.log 2>&1 & deep=$$!; \
-	env -u CORE_PERIOD_PS signoff run signoff/rds_deep_eco2.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
-	    > build/signoff/run-rds_deep_eco2.log 2>&1 & eco=$$!; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
 	    > build/signoff/run-rds.log 2>&1 || status=1; \
 	env -u CORE_PERIOD_PS signoff run signoff/rds_7500.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) \
 	    > build/signoff/run-rds_7500.log 2>&1 || status=1; \
-	wait $$deep || status=1; wait $$eco || status=1; \
+	wait $$deep || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do echo "== $$config"; cat build/signoff/run-$$config.log; done; \
-	$(MAKE) --no-print-directory eco2-paths || status=1; \
 	$(MAKE) --no-print-directory signoff-windows || status=1; \
 	pids=""; index=0; \
 	for folders in $(POWER_STREAMS); do \
@@ -207,16 +199,13 @@ signoff: platform
 	$(MAKE) --no-print-directory power-idle > build/signoff/idle-rds.log 2>&1 & rds=$$!; \
 	$(MAKE) --no-print-directory power-idle IDLE_SIGNOFF=build/signoff/rds-deep POWER_NETLIST=build/rds_deep/final.v \
 	    IDLE_DEFINES="-D IDLE_TOP=rds_deep -D IDLE_ID_BITS=5" > build/signoff/idle-deep.log 2>&1 & deep=$$!; \
-	$(MAKE) --no-print-directory power-idle IDLE_SIGNOFF=build/signoff/rds-deep-eco2 POWER_NETLIST=build/eco2/rds_deep/final.v \
-	    IDLE_DEFINES="-D IDLE_TOP=rds_deep -D IDLE_ID_BITS=5" > build/signoff/idle-eco2.log 2>&1 & eco=$$!; \
-	wait $$rds || status=1; wait $$deep || status=1; wait $$eco || status=1; \
-	cat build/signoff/idle-rds.log build/signoff/idle-deep.log build/signoff/idle-eco2.log; \
+	wait $$rds || status=1; wait $$deep || status=1; \
+	cat build/signoff/idle-rds.log build/signoff/idle-deep.log; \
 	exit $$status
 
-# power and drop over the workload's busiest windows, eight runs side by side on the three layouts; the bench
+# power and drop over the workload's busiest windows, six runs side by side on the two layouts; the bench
 # and placement checks give the figures that the locked goals bound
-SIGNOFF_WINDOWS := rds_tile rds_contexts rds_7500_tile rds_7500_contexts rds_deep_tile rds_deep_contexts \
-	rds_deep_eco2_tile rds_deep_eco2_contexts
+SIGNOFF_WINDOWS := rds_tile rds_contexts rds_7500_tile rds_7500_contexts rds_deep_tile rds_deep_contexts
 WINDOW_THREADS ?= 2
 .PHONY: signoff-windows
 signoff-windows:

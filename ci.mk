@@ -10,8 +10,9 @@ CI_LANE_RDS = ci-flow ci-equiv ci-early check-floorplan check-floorplan-fault ci
 	area-report check-area-report-fault check-equiv-exact check-equiv-exact-fault
 CI_LANE_DEEP = ci-flow-deep ci-equiv-deep ci-early-deep check-floorplan-deep check-floorplan-deep-fault \
 	ci-scan-deep check-table-deep check-table-deep-fault ci-spares-deep ci-area-deep
-CI_LANE_ECO = ci-eco2 check-eco2-bench-fault
-CI_LANES = FUNCTION PROOFS RDS DEEP ECO
+CI_LANE_UNITS = test-eco2 check-eco2-bench-fault check-fetch-stray check-fetch-stray-fault check-live-reset \
+	check-live-reset-fault
+CI_LANES = FUNCTION PROOFS RDS DEEP UNITS
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 CHECK_LEFS = $(shell echo 'source flow/settings.tcl; puts [join $$lef_files]' | tclsh)
@@ -24,8 +25,8 @@ ci-formal:
 	$(MAKE) --no-print-directory -j 6 check-formal
 
 # every step runs, so one failure does not hide the others; each lane keeps its own log, printed
-# whole at the end
-ci: platform
+# whole at the end. The patched copy of rds_deep's sources is written first, since several lanes read it.
+ci: platform eco-src
 	@mkdir -p build/ci
 	@rm -f build/ci/steps_*.txt build/ci/lane_*.log
 	@pids=""; \
@@ -64,11 +65,6 @@ ci-function:
 	wait $$deep || status=1; \
 	for config in 800 7500 deep; do echo "== $$config"; cat build/ci/function_$$config.log; done; \
 	exit $$status
-
-# ECO 3.2's bench and mutants on the patched copy of the RTL, model and bench
-ci-eco2: eco-src
-	env -u CORE_PERIOD_PS signoff run signoff/rds_deep_eco2.toml --only lock,design,bench,mutants \
-	    --out build/signoff/ci-eco2 -j 3
 
 ci-flow:
 	$(MAKE) place THREADS=$(CI_THREADS)

@@ -1,7 +1,7 @@
 # the workload's all-context phase with both live inputs, from its first ISP beat to its last
 include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "signoff/rds_deep_layout.toml"]
 name = "rds-deep-contexts"
-design = "design_deep.json"
+design = "eco/design.json"
 
 # the layout; the netlist is the synthesized one with the spare cells that the layout places before
 # any logic. The spare flops load only in shift, behind a gate whose enable flop has no reset, so
