@@ -86,11 +86,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # clock crossings
-# the live write pointers and reset status pass rds_sync into core_clk, and the line marks are read
-# only under a synchronized pointer, so these paths are held to the crossing bound
+# the live write pointers, the live-error toggles and cam_up pass rds_sync into core_clk, and the
+# line marks are read only under a synchronized pointer, so these paths are held to the crossing bound
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
 # the live read pointers, the line-mark read pointers and core_clr pass rds_sync into cam_clk
-# under the same bound
+# under the same bound, which also covers core_rst_n into the cam reset synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 # the clocks are asynchronous, so no hold relation exists from cam_clk to core_clk
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
