@@ -25,8 +25,9 @@ shift      100 MHz     10 ns       both clock pins in scan shift
 One layout is signed off in both grades. core_clk enters mid-south.
 
 Every crossing between the two clocks is inside the block. Both clocks must run
-during any reset. cam_clk may stop while no live word is offered, but a live
-stream does not return from a reset until it runs again.
+during any reset. cam_clk may stop once it has run 3 cycles after the last
+word taken, and while no live word is offered. A live stream does not return
+from a reset until cam_clk runs again.
 
 Resets
 ======
@@ -163,10 +164,12 @@ halo pixels each side, and a tile is 72 rows, its 64 rows and 4 halo rows
 above and below. Halo pixels outside the frame are mirrored about the edge
 pixel, so the Bayer phase is kept. A live segment is at most 16 beats, and a
 live line arrives as one or more segments. Packets never interleave. Live
-segments take precedence over tile rows at every packet boundary, and tile
-rows of different contexts interleave row by row in deadline order. The ISP
-must therefore sort packets by isp_tid, and it can expect the rows of one
-context in order.
+segments take precedence over tile rows at every packet boundary. A segment
+counts once its first beat has reached the output stage, which a stream's next
+segment does only after its previous one has left, so one tile row may go
+between two segments of a stream. Tile rows of different contexts interleave
+row by row in deadline order. The ISP must therefore sort packets by isp_tid,
+and it can expect the rows of one context in order.
 
 The ISP may hold isp_tready low at any time. Each live FIFO absorbs about
 350 ns of stall at the full camera rate, after which liveN_tready falls and

@@ -84,10 +84,10 @@ Command stream
 Every command is one 64-bit word and words are carried out in order. A packet
 is one or more words ending with cmd_tlast, which has no effect on the
 commands. cmd_tready is low in reset, while the decoder holds a word, and while
-the response queue (8 words) could not take the response that a word may
-cause. With cmd_rsp_tready held high, cmd_tready is never low for more than 86
-cycles in a row, and never for more than 16 unless a START is waiting for the
-ring checks (see Commands).
+the response queue is full (8 words behind the one offered on cmd_rsp), for
+every word, IRQ_CLEAR included. With cmd_rsp_tready held high, cmd_tready is
+never low for more than 86 cycles in a row, and never for more than 16 unless a
+START is waiting for the ring checks (see Commands).
 
 cmd_tready is a flop and the decoder holds one word at a time. With
 cmd_rsp_tready high the next word is taken the number of cycles below after
@@ -98,7 +98,7 @@ Word                                                            Release 1.1  Rel
 ==============================================================  ===========  ===========
 IRQ_CLEAR                                                       3            3
 refused by the decoder (BAD_OPCODE, BAD_CONTEXT)                4            4
-WRITE or ABORT taken                                            5            5
+WRITE or ABORT taken, ABORT ignored                             5            5
 WRITE or ABORT refused, STATUS                                  6            6
 START refused with BUSY                                         6            6
 START refused before the ring checks (FORMAT to RING)           8            8
@@ -304,8 +304,10 @@ again only after every beat of its earlier burst has arrived. rds_deep uses 32
 IDs and keeps up to 32 bursts outstanding (see rds_deep). Bursts of different IDs may return in any order and with their
 beats interleaved. Beats of one ID must arrive in order, as AXI requires.
 mem_rready stays high, because room for every beat is reserved when its burst
-is issued. A beat whose ID has no beat left to receive is dropped. Any other
-breach of AXI by the fabric has an undefined outcome.
+is issued. A beat whose ID has no beat left to receive is dropped. An ID has
+nothing to receive until its AR has transferred, so a beat taken on the edge of
+that transfer, or while the AR waits inside the block or on mem_arready, is
+dropped too. Any other breach of AXI by the fabric has an undefined outcome.
 
 A nonzero mem_rresp on any beat, or a mem_rlast that does not fall on the
 burst's last beat, marks the whole row as read with an error. Its data are
@@ -315,7 +317,8 @@ ISP output
 ==========
 
 The ISP port carries two kinds of packet, tile rows and live segments, and
-switches between them only at packet boundaries.
+switches between them only at packet boundaries. isp_tvalid may fall between
+the beats of a packet.
 
 =======  ===================================================
 isp_tid  Source
@@ -382,8 +385,9 @@ Live inputs
 A live word carries four pixels, pixel 0 in bits 15:0. liveN_tlast marks the
 last word of a line and liveN_tuser the first word of a frame. Line widths must
 be a multiple of 8 pixels. A line of an odd number of words is padded with one
-zero word, during which liveN_tready is low, and reported with LIVE_ERROR code 1
-for that stream. liveN_tuser is read only on the first word of a line. After
+zero word and reported with LIVE_ERROR code 1 for that stream. For the pad,
+liveN_tready is low at the second cam_clk edge after the one that takes the
+line's last word. liveN_tuser is read only on the first word of a line. After
 power-up and after either reset, words are taken and discarded until one with
 liveN_tuser high, which starts a line.
 
@@ -432,8 +436,12 @@ Contention and ordering
 Case                                                 Outcome
 ===================================================  ================================================================================
 Several contexts offer a row for the fetch slot      earliest deadline first, equal deadlines to the lower context number
-Live segment and tile row at one packet boundary     live segment first
-Both live streams at one packet boundary             the stream not served last, live0 first after reset
+Live segment and tile row at one packet boundary     live segment first, a segment counting once its first beat has reached
+                                                     the output stage, which a stream's next segment does only after its
+                                                     previous one has left, so one tile row may go between two segments of
+                                                     a stream
+Both live streams at one packet boundary             the stream not served last, live0 first after reset, a segment counting
+                                                     as in the row above
 Stitch buffer read and write in one cycle            write first, read one cycle later, no beat lost on the ISP port
 Reorder or live buffer read and write of one word    does not occur, a word is read only after its write is seen
 Reorder ring regions                                 reserved at issue, no AR without room, so R beats are always taken

@@ -259,9 +259,11 @@ A beat with a nonzero mem_rresp, or a mem_rlast that disagrees with the burst
 length, marks its burst. When the row's last burst is released the context is
 told once and sets its sticky read-error flag. The pixels are sent unchanged so
 the tile stays complete, and the error is reported in the JOB_END flags. A beat
-for an ID with no beat left to receive is dropped. A core reset clears the
-control state, the remaining-beat counts and the done flags, and the fabric is
-reset with the block, so no beat of an old burst arrives afterwards.
+for an ID with no beat left to receive is dropped. A flag for each ID, set on
+the edge after its AR transfers and cleared when the ID is allocated, gates the
+ID table's write. A core reset clears the control state, the remaining-beat
+counts and the done flags, and the fabric is reset with the block, so no beat
+of an old burst arrives afterwards.
 
 Unpacker and stitcher
 =====================
@@ -416,9 +418,10 @@ cam_clk (1.876 ns). The clocks are asynchronous. In shift mode both run at
 Every crossing goes through rds_sync, a two-flop synchronizer. The crossings
 are the live FIFOs' 8-bit Gray beat pointers and 4-bit Gray line-mark pointers
 in both directions, the reset handshake flags and the live-error toggle. Each
-is bounded by a maximum delay of one core_clk period (1.25 ns) that ignores
-clock latency, with its hold check removed. The line-mark entries are read only
-under the synchronized pointer, so they are stable when read.
+is bounded by a maximum delay that ignores clock latency, 1,066.6 ps (the 7500
+grade's period) in both grades, and its hold check is removed. The line-mark
+entries are read only under the synchronized pointer, so they are stable when
+read.
 
 Resets
 ======
@@ -428,7 +431,8 @@ edges of its own clock. The core synchronizer takes core_rst_n. The cam
 synchronizer takes cam_rst_n AND core_rst_n, so a core reset also resets the
 live write sides. All other flops, including every scan flop, use a
 synchronous reset from these outputs, because no ASAP7 scan flop has an
-asynchronous one. Clock-gate enables include the reset so that gated registers
+asynchronous one. The live write sides' pointers and live-error toggle are the
+exception, and clear from cam_up (see Live FIFO handshake). Clock-gate enables include the reset so that gated registers
 see their reset. Both clocks must run during any reset.
 
 No port accepts a transfer while the logic behind it is in reset. cmd_tready,
@@ -477,14 +481,26 @@ ends. Neither side reads the other's synchronized pointer outside RUN.
 
 A pointer that changes many bits at once would be sampled as a mix of old and
 new values, and the flag that tells the other side to stop reading may arrive a
-cycle late. To avoid this, the core side's views of the cam-side pointers and
-of the live-error toggle lag its view of cam_up by at least two core_clk
-cycles, so the core has left RUN before it can see a pointer changed by a cam
-reset. The beat pointer lags two cycles more, four in all, so a line mark is
-never seen after its words. The core side raises core_clr at least 4
-core_clk cycles after it has cleared its read pointers, so the cam side sees the
-cleared pointers before it starts. A change of the live-error toggle is taken
-only in RUN, so a reset never produces a LIVE_ERROR.
+cycle late. The cam side's write pointers, their Gray copies and the
+live-error toggle, which the core side reads, therefore clear on the cam_clk
+edge after cam_up falls, never on the cam reset itself. The cam reset
+synchronizer asserts its output asynchronously and each register may take it
+on a different edge, but every change that a cam reset makes to these values
+leaves the cam side one cam_clk cycle (1.876 ns) after cam_up falls.
+
+The core side's views of the line-mark pointer and of the live-error toggle lag
+its view of cam_up by two core_clk cycles, and its view of the beat pointer by
+four, so a line mark is never seen after its words. The pointers are read only
+while cam_up is seen high. A change of the live-error toggle is taken only in
+RUN, which the core side leaves one core_clk cycle after it sees cam_up low. So
+the core side acts on no change that a cam reset makes, as long as the change
+reaches its synchronizer no earlier than the fall of cam_up reaches its own.
+Every crossing path is bounded by 1,066.6 ps, so this holds with at least
+0.809 ns to spare (1.876 - 1.0666 ns) for the toggle and with one core_clk
+cycle more for the pointers, and a reset never produces a LIVE_ERROR.
+
+The core side raises core_clr at least 4 core_clk cycles after it has cleared
+its read pointers, so the cam side sees the cleared pointers before it starts.
 
 Minimum lengths
 ---------------
@@ -499,16 +515,15 @@ Specified minimum                                                       16 core_
                                                                         8 cam_clk (20 ns)    (15 ns)
 ======================================================================  ===================  ===========
 
-The cam side resets at its first cam_clk edge, and cam_up low then reaches the
-core side's input within 3.1 ns of the assertion. The core synchronizer holds
-the core in reset for two core_clk edges after release, so about one cam_clk
-cycle of core reset is enough for the core never to see a stale cam_up. A cam
-reset must last until a core_clr left high by the previous handshake has
-fallen, or the cam side would see it after release and enter RUN without a
-handshake. The specified minimums leave at least five cycles of margin on each
-clock. A peer
-that shares a reset as its ARESETn may need a longer one, and the longer need
-governs (see Integration, Resets).
+The cam side drops cam_up at its first cam_clk edge, and cam_up low then
+reaches the core side's input within 3.1 ns of the assertion. The core
+synchronizer holds the core in reset for two core_clk edges after release, so
+about one cam_clk cycle of core reset is enough for the core never to see a
+stale cam_up. A cam reset must last until a core_clr left high by the previous
+handshake has fallen, or the cam side would see it after release and enter RUN
+without a handshake. The specified minimums leave at least five cycles of
+margin on each clock. A peer that shares a reset as its ARESETn may need a
+longer one, and the longer need governs (see Integration, Resets).
 
 After release cmd_tready and mem_rready rise on the third or fourth core_clk
 edge after core_rst_n rises, depending on where the release falls against the
