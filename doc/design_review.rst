@@ -463,3 +463,35 @@ while a job runs.
      - medium
      - The [frozen] table keeps the placement with an empty except list, and V0 joins the kept layers.
      - sign-off's frozen check and its figures in the ECO's run record
+
+Release 3.3
+===========
+
+Release 3.3 mends three faults of the landed release 3.2, each shown by a
+failing case, and lays both levels out again, rds_deep with the abort at the
+deadline synthesized from its patched sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-R1
+     - One context runs a RAW16 job of 128 x 64 pixels, each burst's last beat returns 40 cycles after its AR. The AR with ID 0 transfers at edge 153, a beat with mem_rid 1 and mem_rlast 1 arrives at edge 154, and the AR with ID 1 transfers at edge 155. The fetch engine loaded an ID's remaining count at allocation, when the burst entered the AR queue, so the beat was written as burst 1's first beat, row 1 of the tile left with its pixels in beat 0, and the burst's own five beats filled the four places left. The same held for a beat that arrives while its AR waits on mem_arready.
+     - high
+     - A flag for each read ID, set on the edge after its AR transfers and cleared at allocation, gates the ID table's write at the wide and the exact gates, so such a beat is dropped (Interface, Fabric read port).
+     - ``make check-fetch-stray`` at both levels' sizes, with its fault case
+   * - DR-R2
+     - A live stream sends a 3-word line with frame start, a 32-word line, then nothing, and cam_rst_n is asserted for 8 cam_clk cycles. Each cam-side register took the asynchronously asserted reset on an edge of its own, so the error toggle could clear one cam_clk edge before cam_run. The core side's view of the toggle lagged its view of cam_up by two core_clk cycles, which one cam_clk cycle of skew and a cycle of synchronizer uncertainty use up, and a second LIVE_ERROR left on the edge at which the read side leaves RUN, at 20 of 25 core clock phases at 937.5 MHz and 9 of 25 at 800 MHz.
+     - medium
+     - The live write side's pointers, their Gray copies and the error toggle clear on the cam_clk edge after cam_run falls and never on the reset itself, so every change that a cam reset makes leaves the cam side one cam_clk cycle after cam_up (Plan, Live FIFO handshake).
+     - ``make check-live-reset`` at both grades, with its fault case
+   * - DR-R3
+     - ECO 3.2's stub routing and its final rule check read the cell LEFs afresh, without the M2 and V1 shapes that the route stage adds for FAx1, XOR2x1 and a few more, and placed new V1 cuts and stubs onto spare groups that hold XOR2x1. The router's check of the whole layout cannot see a V1.S.2 fault there, and the sign-off's DRC ran on 55 of the 273 windows, with 8 of the 33 taken cells in none of them.
+     - medium
+     - Every stage that routes or checks a layout read from the LEFs adds the same obstructions through one procedure (flow/cell_obstructions.tcl). The new layouts carry no ECO wiring. Release 3.2's ECO wiring outside the drawn windows stays unchecked by the deck (README, open items).
+     - the route stage and the parent read-back of both levels, sign-off's DRC of the new layouts

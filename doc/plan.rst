@@ -1514,24 +1514,20 @@ Model             Level           Size                                          
 fetch_deep_ring   cycle by cycle  2 IDs, 16 slots in two banks, bursts of 1 to 3       2,708,224  144 s
 ================  ==============  ===================================================  =========  =========
 
-ECO 3.2: abort at the deadline, in metal only
-=============================================
+Abort at the deadline
+=====================
 
-Release 3.2 lets the host of rds_deep drop a job once it is late. Earliest
-deadline grant has one weakness under overload. A job that has passed its
-deadline still holds the earliest deadline of all, so the scheduler grants it
-every row that it offers until it ends, and a job of another context that
-would have met its own deadline misses it as well. Bit 32 of BUDGET
-(AT_DEADLINE_ABORT) lets the host choose to stop a late pass instead. A job
-whose bit is 1 is aborted in the cycle in which it misses, exactly as an ABORT
-taken in that cycle would abort it, so it ends with the tile that it is in and
-its JOB_END carries the aborted and missed flags. With the bit 0 the job runs
-as in release 3.1. The rules at the ports are given in Interface, sections
-Context registers, Abort, Contention and ordering and rds_deep.
-
-The change is made as a metal-only ECO on release 3.1's routed rds_deep
-layout, from its spare cells. rds keeps release 3.1's function at both grades
-and ignores the bit, and it takes the change at its next RTL release.
+rds_deep lets its host drop a job once it is late. Earliest deadline grant has
+one weakness under overload. A job that has passed its deadline still holds
+the earliest deadline of all, so the scheduler grants it every row that it
+offers until it ends, and a job of another context that would have met its own
+deadline misses it as well. Bit 32 of BUDGET (AT_DEADLINE_ABORT) lets the host
+choose to stop a late pass instead. A job whose bit is 1 is aborted in the
+cycle in which it misses, exactly as an ABORT taken in that cycle would abort
+it, so it ends with the tile that it is in and its JOB_END carries the aborted
+and missed flags. With the bit 0 the job runs as in release 3.1. The rules at
+the ports are given in Interface, sections Context registers, Abort,
+Contention and ordering and rds_deep. rds ignores the bit at both grades.
 
 Overload case
 -------------
@@ -1544,7 +1540,7 @@ context 1 starts a 512 x 512 RAW16 job (4 x 8 = 32 tiles) with a budget of
 earlier deadline and is granted every row that it offers.
 
 =======================================  =============================  ====================================
-Event, in tiles from context 0's START   Bit 0 (release 3.1)            Bit 1
+Event, in tiles from context 0's START   Bit 0            Bit 1
 =======================================  =============================  ====================================
 Context 0 misses its deadline            about 8 T                      about 8 T
 Context 0 ends                           64 T, all 64 tiles             about 9 T, with the tile it missed in
@@ -1560,9 +1556,8 @@ bit 0 that job ends at about (64 + N) T, a margin of about (N - 63) T, and
 with the bit 1 at about (9 + N) T, a margin of about (N - 8) T. Context 1
 therefore misses with the bit 0 and meets its deadline with the bit 1 for any
 job of about 9 to 62 tiles, and the chosen 32 tiles sit well inside that range
-(Design review, DR-M3). The ECO's bench runs the case once with each value of
-the bit and prints context 1's margin as a figure of its own each time (see
-Targets of the ECO).
+(Design review, DR-M3). The abort's bench runs the case once with each value of
+the bit and prints context 1's margin as a figure of its own each time.
 
 Logic
 -----
@@ -1582,134 +1577,48 @@ aborting flag and the job flags are clocked through the context's control gate
 term needs no wider enable. The change costs about one flop and nine gates a
 context, four flops and about 36 gates in all.
 
-Start layout
-------------
-
-rtl/ stays as released in 3.1. The RTL, model and bench changes are patches in
-eco/, which make applies to a copy under build/eco2/, and ``make signoff``
-rebuilds release 3.1's rds_deep from its own scripts before the ECO's stages
-run on that database. A rebuild alone would not prove that the start is the
-released layout, since a tool or script changed since 3.1 could place the
-cells and spare groups elsewhere (Design review, DR-M1). A committed digest of
-the released layout therefore holds a checksum of each GDS layer and one of
-the placed cell list, with every cell's name, master, place and orientation.
-It is generated once, by a committed script that says so, from a clean rebuild
-of release 3.1 (b9dca74) whose sign-off figures equal its release record (run
-27). The ECO's first stage compares the rebuilt start with the digest and
-stops on any difference, and its fault case moves one cell in a copy of the
-start. The ECO's reference figures are those of the same layout.
-
-Spare cells and their assignment
---------------------------------
-
-No cell is added, removed, moved or resized. The new logic is built from the
-spare cells of release 3.1's layout (487 in 44 groups) by connecting their
-pins to the nets of the changed cones and opening their ties. Each context's
-new cells are taken from the free spare groups nearest the pins that each cell
-joins. A script reads the spare-cell map and the placed pins of those nets,
-chooses the cells and writes the assignment that it made. A spare flop taken
-for the bit leaves the spare gate's clock net for its context's job-gate clock
-net and keeps its place in its scan chain, so the chain order and the scan
-description stay release 3.1's.
-
-A taken flop now receives its clock on the job-gate branch instead of the
-spare gate's branch, which its chain neighbours may still use. It is therefore
-timed for hold against its chain neighbours in shift at FF. A short path found
-there is mended with a spare buffer or another assignment, never with a new or
-resized cell.
-
-Masks and routing
------------------
-
-Only M1 to M4 and the vias V1 to V3 change. V0, V4, M5, V5, M6, V6 and M7
-stay release 3.1's, as do the base layers, the pins and their order, the
-outline and the ports. M5 to M7 carry the power grid, so its track shares
-cannot move.
-
-A changed net cannot be routed again whole. The job-gate clock nets, the spare
-gate's clock net and bit 32 of the write data, which runs from the command
-decoder to every context, all have release 3.1 wires above M4, and a new route
-would remove or add shapes on the kept layers (Design review, DR-M2). Every
-release 3.1 wire is therefore held as fixed special wiring, those of the
-changed nets included. Only the new connections are routed, as stubs on M1 to
-M4 from an existing shape of the net at or below M4. A clock stub starts from
-the via stack at a job register's clock pin. A connection that goes away is
-cut below V4. A new clock stub does not follow the routing rule of the clock
-nets, so its length, spacing and slew are reported, and its slew is held to
-the clock limit (see Targets of the ECO).
-
-The ECO's stages are scripts on the database, each saving its result: the
-patch, the mapping onto spare cells, the rewiring, the routing of the new
-connections with every other wire held, and extraction. ``make signoff`` runs
-them after it has rebuilt release 3.1's rds_deep and compared it with the
-digest.
-
-Sign-off configuration
-----------------------
-
-The ECO has its own sign-off configuration, ``rds-deep-eco2``
-(signoff/rds_deep_eco2.toml), with rds_deep's locked limits, the patched
-design file, a [frozen] table and its own goals. The [frozen] table starts
-from the rebuilt release 3.1 database, checked against the digest, and keeps
-the ports, pins, pin order, outline, base layers and layers V0, V4, M5, V5,
-M6, V6 and M7. It also keeps the placement with an empty except list, which
-gives the counts of cells added, removed and moved, and the clock tree with
-the taken spare flops listed as exceptions (Design review, DR-M4). The result
-becomes release 3.2 of rds_deep, and rds and rds-7500 are released again
-unchanged.
-
-Targets of the ECO
+Sources and layout
 ------------------
+
+The context unit of rtl/ is locked as rds uses it. rds_deep's change of the
+unit, and the matching changes of the reference model and of the locked
+benches, are patches in eco/ (context.patch, model.patch and bench.patch),
+which ``make eco-src`` applies to a copy of the sources in build/eco2/src.
+rds_deep is synthesized and laid out from that copy, whose design file is
+eco/design.json, so its layout and netlist hold the abort together with the
+rest of the RTL. Release 3.2 first made the change as a metal-only ECO on
+release 3.1's routed rds_deep (Releases).
+
+Targets of the abort
+--------------------
 
 ====================================================  =========================================  ===========================================================
 Figure                                                Target                                     Measured by
 ====================================================  =========================================  ===========================================================
-Start layout                                          equal to release 3.1's                     the digest comparison in the ECO's first stage
-Masks changed                                         at most M1 to M4 and V1 to V3              sign-off's frozen check (base layers, layers)
-Cells added, removed, moved and resized               0 each                                     sign-off's frozen check (placement) and its
-                                                                                                 figures, the ECO's spare-cell map
-Overload margin with the bit 0                        below 0, at most -1 cycle                  the ECO's bench, ``FIGURE overload_margin_kept_cycles``,
-                                                                                                 goal in the configuration
-Overload margin with the bit 1                        at least 0 cycles                          the ECO's bench, ``FIGURE overload_margin_aborted_cycles``,
-                                                                                                 goal in the configuration
-Function with every bit 32 written 0                  equal to release 3.1                       a proof of the patched context unit against 3.1's,
-                                                                                                 cycle for cycle from reset at rds_deep's
+Overload margin with the bit 0                        below 0, at most -1 cycle                  the abort's bench, ``FIGURE overload_margin_kept_cycles``,
+                                                                                                 goal in rds-deep
+Overload margin with the bit 1                        at least 0 cycles                          the abort's bench, ``FIGURE overload_margin_aborted_cycles``,
+                                                                                                 goal in rds-deep
+Function with every bit 32 written 0                  equal to rds_deep without the patch        a proof of the patched context unit against the unit of
+                                                                                                 rtl/, cycle for cycle from reset at rds_deep's
                                                                                                  parameters, with a fault case
-Setup at SS, TT and FF in func and shift              at least +72.27 ps, or the path and cause  sign-off, goal in the configuration
-                                                      in the run record
-Hold at SS, TT and FF in func and shift               at least +6.55 ps, or the path and cause   sign-off, goal in the configuration
-                                                      in the run record
-Power at TT, whole workload run (power_mw)            at most 40.56 mW                           goal in the configuration
-Standard-cell power, whole run                        at most 7.55 mW                            goal in the configuration
-Static drop, each rail, whole run and busiest window  at most 2.6%                               the ECO's window configurations
-Grid share M5 / M6 / M7                               unchanged from 3.1, 9.8 / 18.8 / 20.5 %    the grid share check
-Clock slew on every new clock stub                    within 60 ps at every corner and mode      the clock-slew report of the ECO's layout
-Tile, live latency, tile at 375 cycles, cover         as 3.1, 1,225, 1, 1,224 and 485 cycles     the ECO's bench, the fetch engine's unit test
-Mutants, both draws                                   the sign-off bars                          sign-off's mutant check on the ECO's design and
-                                                                                                 bench, at the release's terms
-CI                                                    under 45 minutes                           CI on a clean checkout
 ====================================================  =========================================  ===========================================================
-
-The slack goals are release 3.1's worst slacks on rds_deep (+77.27 ps setup
-and +11.55 ps hold) less 5 ps. The power goals are release 3.1's own figures
-rounded up to 0.01 mW.
 
 Verification
 ------------
 
-The interface is changed first, and the model patch implements it. The ECO's
-tests are written from the interface: the overload case (two runs, one figure
+The abort's tests are written from the interface: the overload case (two runs, one figure
 each) and the contention rows of Interface that name bit 32, seven runs in
 all. They stand in a bench top of their own, and the locked rds_deep bench on
 the patched RTL and model, whose runs all write the bit 0, runs them too. The
 sign-off command runs only the design file's bench and allows it twelve runs,
-so the design file keeps the twelve locked runs and appends seven of them an
-ECO test, which starts from a core reset and the bench's power-up settings once
+so the design file keeps the twelve locked runs and appends to seven of them a
+test of the abort, which starts from a core reset and the bench's power-up settings once
 the locked test has ended. The locked tests run exactly as before, and the
 overload figures reach the sign-off's goals. The bench top of its own serves
-coverage, mutants and the fault cases. Sign-off's equivalence checks the ECO's
-netlist against the patched RTL, and the proof of the context unit against
-release 3.1 shows that nothing else moved.
+coverage, mutants and the fault cases. Sign-off's equivalence checks rds_deep's
+netlist against the patched RTL, and the proof of the context unit against the
+unit of rtl/ shows that nothing else moved.
 
 Repository
 ----------
