@@ -1,3 +1,4 @@
+# release 3.2 only: the Makefile no longer includes this file, and its targets run at commit 41951fc
 # ECO 3.2: the abort at the deadline on release 3.1's routed rds_deep, in metal alone
 # The start is rds_deep as this checkout rebuilds it, checked against the released layout's digest
 # first. Each stage writes its database as DEF into build/eco2/rds_deep and reads the one before.

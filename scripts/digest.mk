@@ -1,3 +1,4 @@
+# release 3.2 only: the Makefile no longer includes this file, and its targets run at commit 41951fc
 # the ECO starts from a rebuild of release 3.1's rds_deep, which must be the released layout
 DIGEST_START ?= build/rds_deep
 DIGEST_COMMITTED ?= eco/rds_deep_3.1.digest

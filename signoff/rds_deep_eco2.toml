@@ -1,3 +1,4 @@
+# release 3.2 only: make signoff and CI no longer run this configuration, which runs at commit 41951fc
 # ECO 3.2 on release 3.1's routed rds_deep: the abort at the deadline, in metal alone from spare
 # cells; the patched RTL, model and bench are the copies that make eco-src writes into build/eco2/src
 include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "signoff/rds_deep_layout.toml",

@@ -1,3 +1,4 @@
+# release 3.2 only: make signoff and CI no longer run this configuration, which runs at commit 41951fc
 # ECO 3.2 in the workload's single-context tile phase, from its first ISP beat to the last beat of its eighth tile
 include = ["signoff/rds_deep.limits.toml", "signoff/power_sources_deep.toml", "signoff/rds_deep_layout.toml"]
 name = "rds-deep-eco2-tile"
