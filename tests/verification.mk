@@ -3,7 +3,7 @@ VERIFY_PERIOD_NS ?= 1.0666
 VERIFY_RTL := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv,$(sort $(wildcard rtl/rds*.sv)))
 
 .PHONY: check-fetch-rate check-fetch-rate-fault check-fetch-rate-deep check-fetch-rate-deep-fault check-ring-fault \
-    check-bench-checkers-fault
+    check-bench-checkers-fault check-fetch-stray check-fetch-stray-fault
 
 # fetch engine alone at fixed fabric latencies
 FETCH_BENCH := $(VERIFY_DIR)/fetch
@@ -153,6 +153,79 @@ check-fetch-rate-deep-fault: $(FETCH_DEEP_FAULT)/obj/Vfetch_rate_tb
 	grep -m 3 'BENCH FAIL' $$log; \
 	grep -q 'data .*expected' $$log || { echo "check-fetch-rate-deep-fault: no data error, see $$log"; exit 1; }; \
 	echo "check-fetch-rate-deep-fault: the bank taken from the region was refused as expected"
+
+# stray read beats at rds's sizes and gates, at the engine's default wide gates and at rds_deep's sizes
+# Another fetch engine (FETCH_STRAY_SOURCE) must be built under another VERIFY_DIR, because the bench
+# folders are named by configuration alone.
+FETCH_STRAY := $(VERIFY_DIR)/fetch_stray
+FETCH_STRAY_SOURCE ?= rtl/rds_fetch.sv
+FETCH_STRAY_SOURCES := rtl/rds_pkg.sv rtl/rds_fetch.sv rtl/rds_clock_gate.sv rtl/rds_regfile_128x64.sv \
+    model/fakeregfile_128x64.sv tb/cells/icg_model.sv tests/fetch/fetch_stray_tb.sv
+FETCH_STRAY_CONFIGS := rds wide deep
+FETCH_STRAY_SIZES_rds := -GEXACT_GATES=1
+FETCH_STRAY_SIZES_wide :=
+FETCH_STRAY_SIZES_deep := $(FETCH_DEEP_SIZES)
+FETCH_STRAY_SEEDS ?= 1 2 3
+FETCH_STRAY_RUNS := between held same_edge $(addprefix random,$(FETCH_STRAY_SEEDS))
+
+# $(call fetch_stray_bench,FOLDER,RTL_FETCH,SIZES)
+define fetch_stray_bench
+$(1)/obj/Vfetch_stray_tb: $(subst rtl/rds_fetch.sv,$(2),$(FETCH_STRAY_SOURCES))
+	@mkdir -p $(1)
+	$$(SIM_COMPILED) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module fetch_stray_tb $(3) \
+	    -j $$(BENCH_JOBS) --Mdir $(1)/obj $$^ > $(1)/build.log 2>&1 \
+	    || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# $(call fetch_stray_runs,FOLDER) writes every run of every configuration to FOLDER/stray.txt and sets
+# failed, passed and logs
+define fetch_stray_runs
+failed=0; \
+passed=0; \
+logs=; \
+table=$(1)/stray.txt; \
+printf '%-6s %-10s %-6s %-7s %-6s %-7s %-7s %s\n' config run rows bursts beats strays cycles result > $$table; \
+for config in $(FETCH_STRAY_CONFIGS); do \
+    for run in $(FETCH_STRAY_RUNS); do \
+        log=$(1)/$$config/$$run.log; \
+        logs="$$logs $$log"; \
+        case $$run in random*) args="+test=random +seed=$${run#random}" ;; *) args="+test=$$run" ;; esac; \
+        if $(call fetch_run,$$args,$$log,$(1)/$$config/obj/Vfetch_stray_tb); then \
+            result=PASS; passed=$$((passed + 1)); else result="FAIL see $$log"; failed=1; fi; \
+        printf '%-6s %-10s %-6s %-7s %-6s %-7s %-7s %s\n' $$config $$run "$(call figure,rows,$$log)" \
+            "$(call figure,bursts,$$log)" "$(call figure,beats,$$log)" "$(call figure,strays,$$log)" \
+            "$(call figure,cycles,$$log)" "$$result" >> $$table; \
+    done; \
+done; \
+cat $$table
+endef
+
+$(foreach config,$(FETCH_STRAY_CONFIGS),$(eval $(call fetch_stray_bench,$(FETCH_STRAY)/$(config),$(FETCH_STRAY_SOURCE),$(FETCH_STRAY_SIZES_$(config)))))
+
+check-fetch-stray: $(foreach config,$(FETCH_STRAY_CONFIGS),$(FETCH_STRAY)/$(config)/obj/Vfetch_stray_tb)
+	@$(call fetch_stray_runs,$(FETCH_STRAY)); \
+	exit $$failed
+
+# the fetch engine whose ID table takes a beat for any ID with beats left from the burst's allocation
+# on, which every run must refuse with a data or beat count error
+FETCH_STRAY_FAULT := $(VERIFY_DIR)/fetch_stray_fault
+
+$(FETCH_STRAY_FAULT)/rds_fetch.sv: tests/fetch/taken_before_ar.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+$(foreach config,$(FETCH_STRAY_CONFIGS),$(eval $(call fetch_stray_bench,$(FETCH_STRAY_FAULT)/$(config),$(FETCH_STRAY_FAULT)/rds_fetch.sv,$(FETCH_STRAY_SIZES_$(config)))))
+
+check-fetch-stray-fault: $(foreach config,$(FETCH_STRAY_CONFIGS),$(FETCH_STRAY_FAULT)/$(config)/obj/Vfetch_stray_tb)
+	@$(call fetch_stray_runs,$(FETCH_STRAY_FAULT)); \
+	missed=0; \
+	for log in $$logs; do \
+	    grep -q -e 'data .*expected' -e 'beats out, expected' $$log \
+	        || { echo "check-fetch-stray-fault: no data or count error in $$log"; missed=1; }; \
+	done; \
+	if [ $$passed -ne 0 -o $$missed -ne 0 ]; then \
+	    echo "check-fetch-stray-fault: $$passed runs passed the engine that takes stray beats"; exit 1; \
+	fi; \
+	echo "check-fetch-stray-fault: every run refused the engine that takes stray beats, as expected"
 
 # ring assertion fault case: the bench on a copy of the RTL whose START takes a job that reads past
 # its ring end, as release 1.0 did; passes only when the ring assertion fails the run

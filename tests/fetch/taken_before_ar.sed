@@ -1,0 +1,2 @@
+s/ \&\& id_issued\[r_id\];$/;/
+s/ \&\& id_issued\[i\]$//
