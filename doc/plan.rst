@@ -1110,6 +1110,23 @@ reset_cam      cam reset alone, the same
 reset_both     both resets together from a random start
 =============  ==========================================================================================
 
+Two unit tests stand beside the bench for cases that its fabric and camera
+models cannot make.
+
+=============================  =====================================================================================
+Check                          What it shows
+=============================  =====================================================================================
+``make check-fetch-stray``     the fetch engine alone at rds's and rds_deep's sizes drops beats for IDs whose AR has
+                               not transferred (between two ARs, while an AR waits on mem_arready, on the AR's own
+                               edge, and at random with extra beats after a burst's last), every row exact
+``make check-live-reset``      the live FIFO alone through a cam reset with one reset register an edge early or late,
+                               at 25 core clock phases 50 ps apart in both grades, gives no LIVE_ERROR, loses and adds
+                               no beat, and takes the next frame
+=============================  =====================================================================================
+
+Each has a fault case that takes the mend out of a copy of the unit and must
+fail.
+
 Protocol models
 ---------------
 
