@@ -15,6 +15,19 @@ $(RELEASE_2_1_DIR)/%.sv:
 	git show $(RELEASE_2_1):rtl/$*.sv > $@.tmp
 	@mv $@.tmp $@
 
+# 2.1's fetch engine and live unit with this release's stray-beat and cam-reset mends, so that each
+# check again compares only the gating
+$(EQUIV_DIR)/2.1_unmended/%.sv:
+	@mkdir -p $(dir $@)
+	git show $(RELEASE_2_1):rtl/$*.sv > $@.tmp
+	@mv $@.tmp $@
+
+$(RELEASE_2_1_DIR)/rds_fetch.sv: tests/equiv/stray_beat_2.1.sed $(EQUIV_DIR)/2.1_unmended/rds_fetch.sv
+	$(call edited_copy,$<,$(EQUIV_DIR)/2.1_unmended/rds_fetch.sv,$@)
+
+$(RELEASE_2_1_DIR)/rds_live.sv: tests/formal/reference/live_reset_clear.sed $(EQUIV_DIR)/2.1_unmended/rds_live.sv
+	$(call edited_copy,$<,$(EQUIV_DIR)/2.1_unmended/rds_live.sv,$@)
+
 # the fetch engine alone at its default parameters, as rds instantiates it
 FETCH_UNIT_RTL := rtl/rds_pkg.sv rtl/rds_fetch.sv rtl/rds_clock_gate.sv rtl/rds_regfile_128x64.sv
 

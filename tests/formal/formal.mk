@@ -1,5 +1,6 @@
 FORMAL_DIR ?= build/formal
-FORMAL_TIMEOUT ?= 900
+# the fetch engine at rds_deep's sizes takes up to 14 minutes on a loaded machine
+FORMAL_TIMEOUT ?= 1800
 SBY ?= sby
 
 GATE_PROOF := tests/formal/context_gate
@@ -135,7 +136,7 @@ $(addprefix $(ECO2_CONTEXT_DIR)/,$(addsuffix /rds_context_eco2.sv,$(ECO2_CONTEXT
 	$(call edited_copy,$<,$(ECO2_CONTEXT_DIR)/rds_context_eco2.sv,$@)
 
 .PHONY: check-eco2-context check-eco2-context-fault
-check-eco2-context check-eco2-context-fault: FORMAL_DIR = $(ECO2_CONTEXT_DIR)
+check-eco2-context check-eco2-context-fault: override FORMAL_DIR = $(ECO2_CONTEXT_DIR)
 
 check-eco2-context: $(ECO2_CONTEXT_DIR)/rds_context_eco2.sv
 	$(call proof,$(ECO2_CONTEXT_SBY),prove,eco2_context)

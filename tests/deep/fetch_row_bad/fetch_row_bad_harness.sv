@@ -235,6 +235,8 @@ module fetch_row_bad_harness
     `same(r_id)
     `same(r_bad)
     `same(r_last)
+    `same(ar_done)
+    `same(ar_done_id)
   end
 
   // ID table, release and row table
@@ -247,6 +249,7 @@ module fetch_row_bad_harness
       `same(id_bad[i])
       `same(id_row_end[i])
       `same(id_done[i])
+      `same(id_issued[i])
     end
     for (int i = 0; i < ROWS; i++) begin
       `same(row_table[i])

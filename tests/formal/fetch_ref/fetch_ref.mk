@@ -2,6 +2,10 @@ FETCH_REF_PROOF := tests/formal/fetch_ref
 FETCH_REF_SBY = $(FETCH_REF_PROOF)/fetch_ref.sby
 FETCH_REF_HARNESS = $(FETCH_REF_PROOF)/fetch_ref_harness.sv
 
+# release 3.0's copy with this release's stray-beat mend
+$(FORMAL_DIR)/reference/rds_fetch_ref.sv: tests/formal/reference/stray_beat.sed tests/formal/reference/rds_fetch_ref.sv
+	$(call edited_copy,$<,tests/formal/reference/rds_fetch_ref.sv,$@)
+
 $(FORMAL_DIR)/rds_fetch_open.sv: $(FETCH_REF_PROOF)/open.sed rtl/rds_fetch.sv
 	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
 
@@ -21,8 +25,8 @@ $(FORMAL_DIR)/widen_fault/entries_open/rds_fetch_open.sv: $(FETCH_REF_PROOF)/ope
 		$(FORMAL_DIR)/widen_fault/rds_fetch_open.sv
 	$(call edited_copy,$<,$(FORMAL_DIR)/widen_fault/rds_fetch_open.sv,$@)
 
-FETCH_REF_COPIES := $(addprefix $(FORMAL_DIR)/,rds_clock_gate_se_inverted.sv rds_fetch_open.sv as_built/rds_fetch_open.sv \
-    widen_fault/rds_fetch.sv widen_fault/rds_fetch_open.sv)
+FETCH_REF_COPIES := $(addprefix $(FORMAL_DIR)/,reference/rds_fetch_ref.sv rds_clock_gate_se_inverted.sv rds_fetch_open.sv \
+    as_built/rds_fetch_open.sv widen_fault/rds_fetch.sv widen_fault/rds_fetch_open.sv)
 FETCH_REF_WIDE_COPIES := $(addprefix $(FORMAL_DIR)/,entries_open/rds_fetch_open.sv \
     widen_fault/entries_open/rds_fetch_open.sv)
 

@@ -178,6 +178,8 @@ module fetch_ref_harness
     `same(r_id)
     `same(r_bad)
     `same(r_last)
+    `same(ar_done)
+    `same(ar_done_id)
   end
 
   // ID table and release
@@ -190,6 +192,7 @@ module fetch_ref_harness
       `same(id_bad[i])
       `same(id_row_end[i])
       `same(id_done[i])
+      `same(id_issued[i])
     end
     `same(release_id)
     `same(release_end)
