@@ -44,10 +44,11 @@ REPORTS := $(RESULTS)/reports
 # on a copy of the sources that make eco-src writes into build/eco2/src, since rds keeps the unit as
 # it is
 RTL_SOURCES := rtl/rds_pkg.sv $(filter-out rtl/rds_pkg.sv rtl/rds_deep.sv,$(sort $(wildcard rtl/rds*.sv)))
+# the patched copy is older than its stamp, so synthesis waits on the stamp and not on the copy
+RTL_PREREQUISITES := $(RTL_SOURCES)
 ifeq ($(DESIGN),rds_deep)
 RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-$(RTL_SOURCES): build/eco2/src/applied ;
+RTL_PREREQUISITES := build/eco2/src/applied
 endif
 SDC_FUNC := constraints/rds_func.sdc
 FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(PLATFORM)/tech.lef
@@ -79,7 +80,7 @@ $(addprefix $(PLATFORM)/,layers.map layers.tcl tracks.tcl setRC.tcl rcx_patterns
 # synthesis
 synth: $(RESULTS)/synth.v
 
-$(RESULTS)/synth.v: $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(SDC_FUNC) $(PLATFORM)/tech.lef
+$(RESULTS)/synth.v: $(RTL_PREREQUISITES) tools/synth.tcl flow/settings.tcl $(SDC_FUNC) $(PLATFORM)/tech.lef
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -rf $(RESULTS)/synth_stages
 	@start=$$(date +%s); \
