@@ -183,3 +183,24 @@ check-fetch-id-reset-mutant: $(FETCH_RESET_BENCH)/id5_reset/obj/Vid_reset_tb
 	grep -q 'BENCH FAIL .*row 5 beat 0 .*expected' $(FETCH_RESET_BENCH)/id5_reset/run.log || \
 	    { echo "check-fetch-id-reset-mutant: no data error on row 5, see $(FETCH_RESET_BENCH)/id5_reset/run.log"; exit 1; }; \
 	echo "check-fetch-id-reset-mutant: the copy failed as expected"
+
+# the fetch engine at rds's sizes with each ID's issued flag reset to 1, a survivor of rds's draw
+FETCH_ISSUED_SBY = $(SURVIVORS)/fetch_issued_reset/fetch_issued_reset.sby
+
+$(SURVIVOR_DIR)/issued_reset_one/rds_fetch_copy.sv: $(SURVIVORS)/fetch_issued_reset/issued_reset_one.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+# the same copy with the flag also set at allocation
+$(SURVIVOR_DIR)/issued_alloc_fault/rds_fetch_copy.sv: $(SURVIVORS)/fetch_issued_reset/issued_alloc_fault.sed rtl/rds_fetch.sv
+	$(call edited_copy,$<,rtl/rds_fetch.sv,$@)
+
+.PHONY: check-fetch-issued-reset check-fetch-issued-reset-fault
+
+check-survivors: check-fetch-issued-reset check-fetch-issued-reset-fault
+check-survivors-fault: check-fetch-issued-reset-fault
+
+check-fetch-issued-reset: $(SURVIVOR_DIR)/issued_reset_one/rds_fetch_copy.sv
+	$(call proof,$(FETCH_ISSUED_SBY),prove,survivor_fetch_issued_reset)
+
+check-fetch-issued-reset-fault: $(SURVIVOR_DIR)/issued_alloc_fault/rds_fetch_copy.sv
+	$(call counterexample,$(FETCH_ISSUED_SBY),fault,survivor_fetch_issued_reset_fault,$(SURVIVORS)/fetch_issued_reset/fetch_issued_reset_harness.sv,\[0\] == [a-z_]+\[1\])
