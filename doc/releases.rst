@@ -10,6 +10,7 @@ targets and results of the current release.
 =======  =======  =========  ==========================================  ==========================
 Release  Commit   Whole run  SIGNOFF PASS, checks passed                 Release run, checks passed
 =======  =======  =========  ==========================================  ==========================
+3.3      97af92e  31         rds 28, rds-7500 28, rds-deep 28            not ended, see run 31
 3.2      41951fc  29         rds 28, rds-7500 28, rds-deep 28,           rds, rds-7500, rds-deep 29,
                              rds-deep-eco2 30                            rds-deep-eco2 31
 3.1      b9dca74  27         rds 28, rds-7500 28, rds-deep 28            each of the three 29
@@ -23,6 +24,34 @@ Release  Commit   Whole run  SIGNOFF PASS, checks passed                 Release
 Every release run followed its whole run on the same build, and every one gave SIGNOFF PASS.
 Run 29's window runs and four of its release runs were started again on the same build, after
 the first round had run the machine out of memory.
+
+Release 3.3
+===========
+
+Release 3.3 mends three faults and lays both levels out again from a clean build. The fetch
+engine drops a read beat whose ID's AR has not transferred, which release 3.2 took as that
+burst's data (Interface, Fabric read port). The live FIFO's write side clears the values that the
+core side reads on the cam_clk edge after cam_up falls, so a cam reset no longer raises a
+LIVE_ERROR whatever edge each register takes it on (Plan, Live FIFO handshake). Every stage that
+routes or checks a layout read from the LEFs adds the cell obstructions that the DRC deck's V1.S.2
+spacing needs. rds_deep is synthesized from the copy of its sources that eco/context.patch,
+eco/model.patch and eco/bench.patch make, so the abort at the deadline of release 3.2 is part of
+its netlist and layout, and no ECO stands on either level. The outlines, pins, macros, spare
+cells and feed points are release 3.1's, and every mask is new.
+
+Its whole run 31 was made by ``make -j6 signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout of a1eecb1 with build/ empty, and gave SIGNOFF PASS for rds, rds-7500 and rds-deep with
+28 checks passed each. The levels' own checks first failed there on inputs that did not yet carry
+the mends (the comparison with release 2.1 and two fault cases' sed scripts) and on the missing
+rumur, and passed when run again on the same build from commit d899a58. Release 3.3 is commit
+97af92e, which adds only the proof of one mutant survivor, run by CI there; no commit after
+672c662 changes an input of a layout stage, and run 30 built byte-identical final DEFs from
+672c662. The release runs on the same build had not ended when this was written.
+
+ECO 3.2's stages (flow/eco2_stages.mk, the flow/eco2_* scripts, scripts/digest.mk and the
+rds-deep-eco2 configurations) stay in the tree for release 3.2 and run at its commit, 41951fc.
+There they route and check the new wiring without the cell obstructions, which the present copies
+of flow/eco2_route.tcl and flow/eco2_final.tcl add but which have not run since.
 
 Release 3.2
 ===========
@@ -111,8 +140,11 @@ Release 1.0 is rds at 800 MHz. Its whole run 10, ``make signoff`` from a clean c
 RTL freeze
 ==========
 
-Release 3.2 keeps release 3.1's RTL, model and bench as they are, and the lock holds them; ECO
-3.2's RTL, model and bench changes are the patches in eco/ as of commit 41951fc. The RTL of
+Release 3.3 changes rtl/rds_fetch.sv and rtl/rds_live.sv, which the lock no longer holds, and
+keeps the rest of rtl/, the model and the benches as release 3.1 left them; rds_deep's context
+unit, model and bench changes stay the patches in eco/. Release 3.2 kept release 3.1's RTL,
+model and bench as they are; ECO 3.2's RTL, model and bench changes are the patches in eco/ as
+of commit 41951fc. The RTL of
 release 3.1 is frozen at commit b9dca74, which run 27 built. It last changed at commit
 37be20c, and rds_deep's derived outline and its die goal joined the configuration at commits
 e115469 and f6451b3. The freeze of release 3.0 (commit 0d043e2, RTL last changed at cd833c4) was
@@ -127,6 +159,7 @@ Rebuilding a release
 Each release rebuilds from its own commit with build/ empty, and its run records give what that
 run gave::
 
+    git checkout 97af92e && make -j6 signoff THREADS=8    # release 3.3, run 31
     git checkout 41951fc && make -j6 signoff THREADS=8    # release 3.2 with ECO 3.2, run 29
     git checkout b9dca74 && make -j6 signoff THREADS=8    # release 3.1, run 27
     git checkout ac346cb && make -j6 signoff THREADS=8    # release 3.0, run 25
@@ -168,9 +201,10 @@ Target                           Result
                                  case, reading 2.1's RTL from the repository's history
 ===============================  ==================================================================
 
-``flow/eco_stages.mk`` holds the ECO stages (patch, incremental placement and route) with the
-release, the ECO's name and its patches as variables. Every layout target takes ``DESIGN=rds``
-(the default) or ``DESIGN=rds_deep``.
+``flow/eco_stages.mk`` holds release 1.1's ECO stages (patch, incremental placement and route)
+with the release, the ECO's name and its patches as variables, and ``make eco-src``, which writes
+the patched copy of the sources that rds_deep is built from. Every layout target takes
+``DESIGN=rds`` (the default) or ``DESIGN=rds_deep``.
 
 Hand-off views
 --------------

@@ -38,6 +38,8 @@ Run  Commit   Stage reached            WNS     TNS      Hold   Overflow  DRC  Ce
 27   b9dca74  release 3.1, all PASS    +67.6   0        +8.5   0         0    51,910  7,840  59.4 %
 28   5a5ad7b  ECO 3.2, goals open      +77.5   0        +11.7  0         0    56,699  8,545  59.7 %
 29   41951fc  release 3.2, all PASS    +77.5   0        +11.7  0         0    56,699  8,545  59.7 %
+30   672c662  3.3 layouts, sign-off    +79.4   0        +11.7  0         0    51,481  7,845  59.4 %
+31   a1eecb1  release 3.3, all PASS    +79.4   0        +11.7  0         0    51,481  7,845  59.4 %
 ===  =======  =======================  ======  =======  =====  ========  ===  ======  =====  ===========
 
 Run 01 gives the synthesis estimate at four contexts; its hold is not timed. Run 02 has ideal
@@ -91,3 +93,13 @@ against release 3.1's digest, ran ECO 3.2's stages and gave SIGNOFF PASS for rds
 rds-deep and rds-deep-eco2; its window runs, breakdowns and release runs passed when started
 again on the same build after the first round had run the machine out of memory. Its row gives
 rds-deep-eco2's figures, and runs/signoff.csv holds all four configurations'.
+
+Run 30 is release 3.3's first layouts from commit 672c662: both levels to GDS and whole sign-off
+runs of rds-7500 and rds-deep, which passed every check but their record, since runs/signoff.csv
+still held release 3.2's figures. Its row gives rds-7500's figures; rds_deep's are +68.7 ps,
++9.9 ps, 56,953 cells, 8,557 um2 and 59.7 %.
+
+Run 31 is release 3.3 from commit a1eecb1: ``make signoff`` rebuilt both levels and gave SIGNOFF
+PASS for rds, rds-7500 and rds-deep, the levels' own checks passed on the same build once their
+inputs carried the mends, and the release runs followed on the same build. Its row gives
+rds-7500's figures, which equal run 30's, and runs/signoff.csv holds all three configurations'.
