@@ -44,7 +44,7 @@ checkout of a1eecb1 with build/ empty, and gave SIGNOFF PASS for rds, rds-7500 a
 28 checks passed each. The levels' own checks first failed there on inputs that did not yet carry
 the mends (the comparison with release 2.1 and two fault cases' sed scripts) and on the missing
 rumur, and passed when run again on the same build from commit d899a58. Release 3.3 is commit
-97af92e, which adds only the proof of one mutant survivor, run by CI there; no commit after
+97af92e, which adds only the proof of one mutant survivor, run by CI there. No commit after
 672c662 changes an input of a layout stage, and run 30 built byte-identical final DEFs from
 672c662. The release runs on the same build had not ended when this was written.
 
@@ -141,9 +141,9 @@ RTL freeze
 ==========
 
 Release 3.3 changes rtl/rds_fetch.sv and rtl/rds_live.sv, which the lock no longer holds, and
-keeps the rest of rtl/, the model and the benches as release 3.1 left them; rds_deep's context
+keeps the rest of rtl/, the model and the benches as release 3.1 left them, and rds_deep's context
 unit, model and bench changes stay the patches in eco/. Release 3.2 kept release 3.1's RTL,
-model and bench as they are; ECO 3.2's RTL, model and bench changes are the patches in eco/ as
+model and bench as they are, and ECO 3.2's RTL, model and bench changes are the patches in eco/ as
 of commit 41951fc. The RTL of
 release 3.1 is frozen at commit b9dca74, which run 27 built. It last changed at commit
 37be20c, and rds_deep's derived outline and its die goal joined the configuration at commits

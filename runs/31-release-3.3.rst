@@ -31,7 +31,7 @@ no rumur on this machine. Commits 3b2af8d (the bench fault case), 7634b86 (the r
 of 3.0 and 2.1 with the mends, the exact fault case) and d899a58 (a Makefile dependency that made
 every later make call synthesize rds_deep again) landed, rumur was installed from Debian's
 packages, and ``make views views-readback signoff-checks`` of each level was run again on the
-same build from the updated checkout; both ended with status 0, their fault cases failing as
+same build from the updated checkout. Both ended with status 0, their fault cases failing as
 they must. The layouts did not change, since none of those commits touches an input of a layout
 stage, and the make calls found every stage up to date.
 
@@ -69,11 +69,11 @@ The fetch engine's issued flags and the live FIFO's clear from cam_run add about
 power at rds and none at rds_deep, whose synthesis also took in the abort, and every power and
 drop goal holds with at least 0.6 mW and 0.6 points to spare. rds_deep's functional setup at SS
 is 8.8 ps thinner than release 3.2's, on isp_tready into the output stage's isp_tvalid, and its
-hold at FF 6.3 ps thinner, from the fetch engine's r_data[6] into reorder macro 0's write data;
-both are a new placement of unchanged logic. rds's worst setup in shift at SS moved from the
+hold at FF 6.3 ps thinner, from the fetch engine's r_data[6] into reorder macro 0's write data.
+Both are a new placement of unchanged logic. rds's worst setup in shift at SS moved from the
 core reset into the ring checker (+88.7 ps in 3.1) to cam_rst_n, passed by the test-mode
 bypass, into live0's mark_read_pointer_seen[0] at +44.6 ps, under the 1,066.6 ps crossing
-bound; the register still takes the cam reset, and the cause of the 44 ps was not analysed.
+bound. The register still takes the cam reset, and the cause of the 44 ps was not analysed.
 
 rds's mutant draw took three new mutants of the fetch engine's issued flags, which the locked
 bench cannot catch because it sends no stray beat: ar_done stuck at 1 and the flag set at
