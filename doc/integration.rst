@@ -230,7 +230,7 @@ The SPEF is extracted as the sign-off timing extracts it, with the kit's full
 rules and the resistance of every cut, so it is the file that sign-off times.
 The ASAP7 kit has one set of extraction rules, so the same file serves every
 corner. A few flat instance and net names of the reset synchronizers hold a
-slash, which the SPEF escapes (``u_core_reset_sync\/_13_``) as the netlist
+slash, which the SPEF escapes (``u_core_reset_sync\/_01_``) as the netlist
 does. The abstract, netlist and GDS come from one session, the SPEF from
 another, each SDC from a session for its mode, corner and grade, each timing
 model from a session with its corner and grade alone, and the scan chains from
@@ -241,8 +241,8 @@ Outline and pins
 
 The outline is 191.592 x 121.5 um. Its pins lie on the edges as below, on the
 block's own tracks, each 0.024 um wide and reaching 0.084 um into the block.
-Releases 2.0 and 2.1 keep release 1.1's outline, pins, macro places and supply
-straps, so the parent's floorplan and grid serve all three.
+Every release from 1.1 on has this outline and the same pins, macro places and
+supply straps, so one parent floorplan and grid serve them all.
 
 =====  =====  =====  ==========================================================================================
 Side   Layer  Pins   Ports
@@ -301,21 +301,20 @@ the parent's tree must clock its port registers at that arrival. The
 read-back gives these insertion delays from the clock pins, as the midpoint of
 the early and late arrival with the SDC's 5% derate. They are the same in both
 grades, and the mean at each corner is the latency of the reference register
-that sign-off reports. The figures are those of release 3.1's final layout
-(run 27). Against release 2.1's (296.7 ps for core_clk and 150.7 ps for
-cam_clk at SS), core_clk arrives 22.5 ps earlier and cam_clk 51.7 ps later, so
-a parent tree balanced to 2.1 must clock its core_clk port registers that much
-earlier and its cam_clk port registers that much later.
+that sign-off reports. The figures are from run 31, release 3.3's layout.
+Against release 3.1's (274.2 ps for core_clk and 202.4 ps for cam_clk at SS),
+core_clk arrives 3.3 ps earlier and cam_clk 0.5 ps earlier, so a parent tree
+balanced to 3.1 must clock its port registers of both clocks that much earlier.
 
 =========  ======  =========  ==============  =========  ==============
 Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
 =========  ======  =========  ==============  =========  ==============
-core_clk   SS      10,436     260.0 to 284.3  274.2      263.8 to 285.3
-core_clk   TT      10,436     189.6 to 212.2  202.3      193.3 to 210.7
-core_clk   FF      10,436     149.4 to 171.4  161.7      153.6 to 168.6
-cam_clk    SS      420        200.1 to 204.4  202.4
-cam_clk    TT      420        143.4 to 149.1  145.6
-cam_clk    FF      420        110.9 to 117.3  113.4
+core_clk   SS      10,457     257.2 to 281.6  270.9      264.4 to 277.9
+core_clk   TT      10,457     191.1 to 209.2  200.8      195.4 to 206.6
+core_clk   FF      10,457     153.7 to 168.7  161.6      157.0 to 167.0
+cam_clk    SS      420        196.5 to 206.4  201.9
+cam_clk    TT      420        143.2 to 149.8  146.7
+cam_clk    FF      420        111.4 to 118.9  115.7
 =========  ======  =========  ==============  =========  ==============
 
 Inputs are timed as driven by BUFx2_ASAP7_75t_R, and outputs into 10 fF on
@@ -344,16 +343,14 @@ The references are found as the sign-off timing finds them: the helper picks
 each register in a session of the open timer for every mode, corner and grade,
 on the final layout with the views' parasitics. The register nearest the mean
 differs by corner, which is why each corner has its own SDC. Both modes and
-both grades take the same register at a corner, and on release 1.1's layout
-all 24 references equal those of the sign-off runs of both configurations.
+both grades take the same register at a corner, and in run 31, release 3.3's
+layout, all 24 references equal those of the sign-off runs of both
+configurations.
 
 At a setup check against -reference_pin, the sign-off timer takes the
 reference register's late clock arrival, as it takes the launch. A timer that
 takes the reference path early there, with pessimism removal on the shared
-part of the tree, reads the output budgets tighter: on release 1.1's layout, isp_tdata
-at SS read 59.7 ps of setup slack in such a timer against 82.6 ps at
-sign-off. The same timer, read on the same netlist, SPEF and SDC, gave every
-other figure of the read-back below.
+part of the tree, reads the output budgets tighter than sign-off does.
 
 ASAP7's clock gates (ICGx*), with SE held high as in shift mode, pass no
 rising edge in OpenSTA, because the condition on their falling arc disables
@@ -417,13 +414,13 @@ whether it holds the complement of the bit shifted in and whether scan_out
 shows the complement of its state. It is traced in the final layout from each
 scan_in pin through SI and QN to its scan_out pin, with every scan flop's SE
 driven from scan_en, so a layout changed by an ECO is described as it stands.
-The chains of release 2.1's layout are these, as in release 2.0.
+The chains of run 31, release 3.3's layout, are these.
 
 ======  ===========  ============  ========  =====  =================
 Chains  Input        Output        Clock     Flops  scan_out inverted
 ======  ===========  ============  ========  =====  =================
-0, 1    scan_in[k]   scan_out[k]   core_clk  1,305  yes
-2 to 7  scan_in[k]   scan_out[k]   core_clk  1,304  no
+0 to 6  scan_in[k]   scan_out[k]   core_clk  1,307  yes
+7       scan_in[7]   scan_out[7]   core_clk  1,306  no
 8, 9    scan_in[k]   scan_out[k]   cam_clk   209    yes
 ======  ===========  ============  ========  =====  =================
 
@@ -438,35 +435,35 @@ Power is at TT on the workload test of the testbench, as the sign-off command
 computes it, with 1.5 mW added for each register file and 3 mW for each RAM.
 The tile window is the single-context tiling phase and the contexts window the
 phase with every context and both live inputs (see the plan, section Power).
-The figures are those of run 27, the release's layout.
+The figures are from run 31, release 3.3's layout.
 
 ======  ===============  ==========  ===============  ===========  =========  =========
 Grade   Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
 ======  ===============  ==========  ===============  ===========  =========  =========
-6400    whole run        31.7        6.1              6.2          1.30%      1.26%
-6400    tile             36.3        9.1              7.7          1.68%      1.58%
-6400    contexts         29.9        4.9              5.6          1.15%      1.13%
-7500    whole run        33.8        7.1              7.2          1.43%      1.36%
-7500    tile             39.2        10.7             9.0          1.88%      1.75%
-7500    contexts         31.7        5.8              6.6          1.26%      1.22%
+6400    whole run        31.9        6.1              6.4          1.37%      1.25%
+6400    tile             36.5        9.1              7.9          1.78%      1.58%
+6400    contexts         30.1        4.9              5.8          1.21%      1.13%
+7500    whole run        34.0        7.1              7.5          1.52%      1.36%
+7500    tile             39.4        10.7             9.2          2.00%      1.74%
+7500    contexts         31.9        5.8              6.8          1.34%      1.22%
 ======  ===============  ==========  ===============  ===========  =========  =========
 
 Idle, with both clocks running, no job and no live traffic, the block takes
-21.6 mW at 800 MHz and 22.0 mW at 937.5 MHz, of which 19.3 mW are the macros'
+21.7 mW at 800 MHz and 22.0 mW at 937.5 MHz, of which 19.3 mW are the macros'
 fixed power and leakage in their views and none their clock pins, which stay
 stopped (``make power-idle``, 4,000 idle cycles after both resets). The worst drop of both rails lies
-beside reorder macro 0, VDD 2.7 um from it at (108.4, 118.0) um and VSS on
+beside reorder macro 0, VDD 2.7 um from it at (108.4, 117.5) um and VSS on
 its own supply terminals, where the ring's clock pins and the fabric return
 draw. The drop is counted from the block's own feed points, so a
 parent's drop to them adds to it; at 937.5 MHz the busiest window leaves
-1.12 points of the 3% to the parent.
+1.00 points of the 3% to the parent.
 
 Clock gates
 -----------
 
 The block gates its own clocks: 103 clock gates (ICGx2 cells), 18 of them on
 the macros' clock pins, each enabled by that macro port's access, and the rest
-on register groups; 9,612 of 10,856 registers are on a gated branch. Every gate is
+on register groups; 9,612 of 10,877 registers are on a gated branch. Every gate is
 inside the block's tree, which balances the gated branches against the ungated
 registers, so a parent's tree sees only the clock pins core_clk and cam_clk
 with the insertion given under Port budgets, and builds nothing inside the
@@ -497,38 +494,32 @@ It first refuses an SDC that reads an environment variable, sources a file or
 calls at_mean_arrival or mean_clock_arrival, and an SDC that does all four
 must be refused in this way.
 
-The read-back of release 3.1's final layout in both grades agrees with the
-sign-off runs of both configurations, rds and rds-7500, on the same layout
-(run 27) for the worst setup and hold slack at every mode and corner.
+The read-back of run 31, release 3.3's layout, in both grades agrees with the
+sign-off runs of both configurations, rds and rds-7500, on the same layout for
+the worst setup and hold slack at every mode and corner.
 
 =====  =====  ======  ================  ===============  ===============  ==============
 Grade  Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
 =====  =====  ======  ================  ===============  ===============  ==============
-6400   func   SS      126.3 ps          126.3 ps         41.4 ps          41.4 ps
-6400   func   TT      207.1 ps          207.1 ps         25.3 ps          25.3 ps
-6400   func   FF      251.6 ps          251.6 ps         11.8 ps          11.8 ps
-6400   shift  SS      88.7 ps           88.7 ps          14.2 ps          14.2 ps
-6400   shift  TT      399.1 ps          399.1 ps         11.9 ps          11.9 ps
-6400   shift  FF      566.9 ps          566.9 ps         8.5 ps           8.5 ps
-7500   func   SS      67.6 ps           67.6 ps          41.4 ps          41.4 ps
-7500   func   TT      148.4 ps          148.4 ps         25.3 ps          25.3 ps
-7500   func   FF      192.9 ps          192.9 ps         11.8 ps          11.8 ps
-7500   shift  SS      88.7 ps           88.7 ps          14.2 ps          14.2 ps
-7500   shift  TT      399.1 ps          399.1 ps         11.9 ps          11.9 ps
-7500   shift  FF      566.9 ps          566.9 ps         8.5 ps           8.5 ps
+6400   func   SS      138.1 ps          138.1 ps         42.1 ps          42.1 ps
+6400   func   TT      212.5 ps          212.5 ps         26.8 ps          26.8 ps
+6400   func   FF      255.3 ps          255.3 ps         14.4 ps          14.4 ps
+6400   shift  SS      44.6 ps           44.6 ps          29.1 ps          29.1 ps
+6400   shift  TT      390.5 ps          390.5 ps         18.3 ps          18.3 ps
+6400   shift  FF      557.7 ps          557.7 ps         11.7 ps          11.7 ps
+7500   func   SS      79.4 ps           79.4 ps          42.1 ps          42.1 ps
+7500   func   TT      153.8 ps          153.8 ps         26.8 ps          26.8 ps
+7500   func   FF      196.7 ps          196.7 ps         14.4 ps          14.4 ps
+7500   shift  SS      44.6 ps           44.6 ps          29.1 ps          29.1 ps
+7500   shift  TT      390.5 ps          390.5 ps         18.3 ps          18.3 ps
+7500   shift  FF      557.7 ps          557.7 ps         11.7 ps          11.7 ps
 =====  =====  ======  ================  ===============  ===============  ==============
 
 At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF in
-both grades, the models and the block of release 3.1 agree within 0.7 ps, with
-the budgets counted from the clock pin as the models count them. The exception
-is isp_tready hold, where the model reads 2.3 to 4.8 ps less slack than the
-block, so the model is the safer of the two there. On release 1.1's layout the
-same read-back agreed with sign-off within 0.1 ps as well. Its views then had three
-gaps, each with a cause now removed: their SPEF came from the layout tool's own
-extraction, with the seven-layer rules and no cut resistance (func setup at SS
-49.8 ps against 61.1 ps); that tool's timer takes a -reference_pin register's
-clock early with pessimism removal (isp_tdata setup 59.7 ps against 82.6 ps);
-and the insertion figure came from that extraction (247.7 ps against 242.5 ps).
+both grades, the models and the block agree within 0.6 ps, with the budgets
+counted from the clock pin as the models count them. The exception is
+isp_tready hold, where the model reads 2.5 to 5.3 ps less slack than the block,
+so the model is the safer of the two there.
 
 rds_deep
 ========
@@ -549,12 +540,12 @@ Item                     rds                                  rds_deep
 mem_arid, mem_rid        4 bits, 16 bursts outstanding        5 bits, 32 bursts outstanding
 Fabric latency cover     235 cycles, 251 ns at 937.5 MHz      485 cycles, 517 ns
 core_clk                 800 or 937.5 MHz                     937.5 MHz
-Outline                  191.592 x 121.500 um                 203.958 x 129.330 um (3.1)
+Outline                  191.592 x 121.500 um                 203.958 x 129.330 um
 Pins                     760 signal pins                      762 signal pins, in rds's groups,
                                                               sides and order
 Macros                   10 (8 register files, 2 RAMs)        14 (12 register files, 2 RAMs)
 Feed points              24 a rail                            28 on VDD, 24 on VSS
-core_clk insertion, SS   274.2 ps                             318.4 ps
+core_clk insertion, SS   270.9 ps                             303.5 ps
 Spare cells              none                                 44 groups, 487 cells
 =======================  ===================================  ===================================
 
@@ -577,15 +568,11 @@ south  M5     159    cmd_*, cmd_rsp_*, cmd_irq, core_clk, core_rst_n, scan_en, t
 west   M4     138    live0_*, live1_*, cam_clk, cam_rst_n
 =====  =====  =====  ==========================================================================================
 
-Release 3.1 shrinks the outline from 3.0's 208.602 x 132.030 um to 203.958 x
-129.330 um, since its smaller netlist is sized again at 52% start utilization.
-A parent that placed 3.0 moves the block's pins, macros and feed points with
-the new outline and lands its supply on the feed points below. The pins keep
-their sides, layers, groups and order. The pins, macros and outline stand in
-flow/deep_table.txt, which the layout is checked against. The block is placed unmirrored (R0), with its origin on a
-multiple of 0.192 um in x and 0.048 um in y. VDD and VSS are M7 straps as in
-rds, and the parent lands its supply on these feed points, in block
-coordinates:
+The pins keep rds's sides, layers, groups and order. The pins, macros and
+outline stand in flow/deep_table.txt, which the layout is checked against. The
+block is placed unmirrored (R0), with its origin on a multiple of 0.192 um in
+x and 0.048 um in y. VDD and VSS are M7 straps as in rds, and the parent lands
+its supply on these feed points, in block coordinates:
 
 ====  ============================  ============================  ======
 Rail  Columns, x (um)               Rows, y (um)                  Points
@@ -598,35 +585,37 @@ Clock insertion
 ---------------
 
 The budgets count from the mean clock arrival at the block's registers, as
-for rds. In release 3.1 rds_deep's core_clk insertion is 44 ps later than
-rds's at SS and 36 ps later than release 3.0's, and its cam_clk insertion 68 ps
-earlier than rds's, so a parent tree balanced to rds must clock its port
-registers of rds_deep that much later on core_clk and earlier on cam_clk.
+for rds. The figures are from run 31, release 3.3's layout. At SS rds_deep's
+core_clk insertion is 33 ps later than rds's, and its cam_clk insertion 80 ps
+earlier, so a parent tree balanced to rds must clock its port registers of
+rds_deep that much later on core_clk and earlier on cam_clk. Against release
+3.1's rds_deep (318.4 ps and 134.2 ps at SS), core_clk arrives 14.9 ps earlier
+and cam_clk 12.6 ps earlier.
 
 =========  ======  =========  ==============  =========  ==============
 Clock      Corner  Registers  Range (ps)      Mean (ps)  Macros (ps)
 =========  ======  =========  ==============  =========  ==============
-core_clk   SS      11,341     308.1 to 333.0  318.4      313.0 to 327.6
-core_clk   TT      11,341     225.5 to 245.4  233.8      230.0 to 238.8
-core_clk   FF      11,341     178.8 to 196.3  186.4      181.1 to 189.7
-cam_clk    SS      420        131.5 to 136.8  134.2
-cam_clk    TT      420        94.8 to 100.1   97.3
-cam_clk    FF      420        74.2 to 79.6    76.5
+core_clk   SS      11,383     292.7 to 321.7  303.5      298.8 to 318.6
+core_clk   TT      11,383     215.0 to 240.1  224.1      219.3 to 236.8
+core_clk   FF      11,383     170.2 to 193.3  178.8      173.8 to 190.0
+cam_clk    SS      420        118.8 to 123.3  121.6
+cam_clk    TT      420        84.8 to 88.7    87.4
+cam_clk    FF      420        65.0 to 70.3    68.3
 =========  ======  =========  ==============  =========  ==============
 
 Power and IR drop
 -----------------
 
 The figures are estimates for the same reasons as rds's and are given the same
-way, at TT on the workload, from run 27, release 3.1's layout.
+way, at TT on the workload, from run 31, release 3.3's layout.
 The fourteen macros draw 24 mW of fixed power.
 
 ===============  ==========  ===============  ===========  =========  =========
 Window           Power (mW)  Clock pins (mW)  Cells (mW)   VDD drop   VSS drop
 ===============  ==========  ===============  ===========  =========  =========
-whole run        40.6        7.1              7.5          1.43%      1.50%
+whole run        40.5        7.1              7.5          1.42%      1.47%
 tile             46.0        10.6             9.4          1.73%      1.79%
-contexts         38.5        5.8              6.9          1.32%      1.39%
+contexts         38.5        5.8              6.8          1.31%      1.35%
 ===============  ==========  ===============  ===========  =========  =========
 
 Idle, with both clocks running, no job and no live traffic, rds_deep takes
@@ -664,74 +653,45 @@ build/rds_deep/views/, named rds_deep.gds, rds_deep.v, rds_deep.lef,
 rds_deep.spef, rds_deep_SS_7500.lib (and TT, FF), rds_deep_func_SS_7500.sdc
 (and each mode and corner), rds_deep_scan_chains.txt and
 rds_deep_spare_cells.txt, and ``make DESIGN=rds_deep views-readback`` reads
-them back as for rds. The read-back of release 3.1's layout, in run 27,
-agrees with the sign-off run of rds-deep on the same layout for the worst
-setup and hold slack at every mode and corner.
+them back as for rds. The read-back of run 31, release 3.3's layout, agrees
+with the sign-off run of rds-deep on the same layout for the worst setup and
+hold slack at every mode and corner.
 
 =====  ======  ================  ===============  ===============  ==============
 Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
 =====  ======  ================  ===============  ===============  ==============
-func   SS      77.3 ps           77.3 ps          37.6 ps          37.6 ps
-func   TT      153.3 ps          153.3 ps         24.8 ps          24.8 ps
-func   FF      195.0 ps          195.0 ps         16.1 ps          16.1 ps
-shift  SS      149.6 ps          149.6 ps         22.9 ps          22.9 ps
-shift  TT      437.3 ps          437.3 ps         16.8 ps          16.8 ps
-shift  FF      594.8 ps          594.8 ps         11.6 ps          11.6 ps
+func   SS      68.7 ps           68.7 ps          43.9 ps          43.9 ps
+func   TT      148.8 ps          148.8 ps         27.6 ps          27.6 ps
+func   FF      194.3 ps          194.3 ps         9.9 ps           9.9 ps
+shift  SS      161.1 ps          161.1 ps         21.3 ps          21.3 ps
+shift  TT      443.8 ps          443.8 ps         14.4 ps          14.4 ps
+shift  FF      594.0 ps          594.0 ps         9.9 ps           9.9 ps
 =====  ======  ================  ===============  ===============  ==============
 
 At isp_tready, isp_tdata and mem_rdata, for setup and hold at SS, TT and FF,
-rds_deep's models and block agree within 0.7 ps with the budgets counted from
-the clock pin, except at isp_tready hold, where the model reads up to 4.6 ps
-less, and the model is never more than 0.2 ps the more optimistic.
-The parent read-back routes all 762 signal pins and finds every one of the 52
-feed points on a strap of its rail.
+rds_deep's models and block agree within 0.5 ps with the budgets counted from
+the clock pin, isp_tready hold included, and the model is never more than
+0.2 ps the more optimistic. The parent read-back routes all 762 signal pins and
+finds every one of the 52 feed points on a strap of its rail.
 
-ECO 3.2
--------
+Release 3.3
+-----------
 
-ECO 3.2 gives rds_deep's BUDGET register bit 32, AT_DEADLINE_ABORT: a job
+Release 3.3's rds_deep is a new layout of a netlist that holds the abort at
+the deadline and the mended fetch engine and live FIFO. A parent that has
+taken release 3.1 or 3.2 replaces the block's views and, in its own mask set,
+every mask of the block. The outline, the pins with their sides, layers and
+order, the macro places, the supply pins and the feed points are release
+3.1's, so the parent's floorplan, its placement of the block and its supply
+stay as they are. The spare-cell map lists the same 44 groups of 487 cells,
+placed by the same stage on the same outline and macros, and the scan chain
+description keeps its format, traced in the new layout. The clock insertion
+is given under Clock insertion.
+
+rds_deep keeps BUDGET bit 32 (AT_DEADLINE_ABORT) as in release 3.2. A job
 started with the bit 1 is aborted at its deadline miss as an ABORT taken in
-that cycle would abort it (Interface, sections Context registers and Abort).
-Software that writes the bit 0, as every earlier driver does since the bit was
-ignored, sees release 3.1's behaviour. rds at both grades still ignores the
-bit.
-
-The change is made in metal from the spare cells of release 3.1's layout. No
-cell is added, removed, moved or resized, the outline, pins, pin order, ports
-and power grid stay 3.1's, and of the block's masks only M1 to M4 and V1 to V3
-differ. A parent that has taken release 3.1 replaces the block's views and, in
-its own mask set, the block's M1 to M4 and V1 to V3; its other masks, its
-floorplan and its placement of the block stay as they are.
-
-=====================  ======================================================
-View                   Change from release 3.1
-=====================  ======================================================
-GDS                    M1 to M4 and V1 to V3 inside the block
-Netlist                33 spare cells joined to the logic, 4 of them flops
-SPEF                   new wiring of 85 nets
-Liberty, SS, TT, FF    written again from the ECO's layout
-SDC, per mode, corner  written again from the ECO's layout
-LEF                    the same pins, shapes and obstructions, VDD listed first
-Scan chains            unchanged, the taken flops in their places
-Spare-cell map         unchanged, and rds_deep_spare_assignment.txt beside it
-=====================  ======================================================
-
-``make eco2 eco2-views`` writes the views into build/eco2/rds_deep/views/,
-named as rds_deep's, and reads them back as for release 3.1. The read-back of
-run 28's layout agrees with the sign-off run of rds-deep-eco2 on the worst
-setup and hold slack at every mode and corner.
-
-=====  ======  ================  ===============  ===============  ==============
-Mode   Corner  Setup, read-back  Setup, sign-off  Hold, read-back  Hold, sign-off
-=====  ======  ================  ===============  ===============  ==============
-func   SS      77.5 ps           77.5 ps          37.6 ps          37.6 ps
-func   TT      154.1 ps          154.1 ps         24.8 ps          24.8 ps
-func   FF      195.1 ps          195.1 ps         16.2 ps          16.2 ps
-shift  SS      149.6 ps          149.6 ps         23.1 ps          23.1 ps
-shift  TT      437.3 ps          437.3 ps         17.5 ps          17.5 ps
-shift  FF      594.7 ps          594.7 ps         11.7 ps          11.7 ps
-=====  ======  ================  ===============  ===============  ==============
-
-The clock insertion at the registers equals release 3.1's within 0.1 ps at
-every corner, and the power and drop of the workload within 0.01 mW and 0.01
-points, so the budgets and the drop given above still hold.
+that cycle would abort it, and software that writes the bit 0 sees release
+3.1's behaviour (Interface, sections Context registers and Abort). rds at both
+grades ignores the bit. Both levels drop a read beat whose ID has no AR
+transferred, and a cam reset raises no LIVE_ERROR of its own, as Interface
+gives them in sections Fabric read port and Response stream.
