@@ -10,7 +10,7 @@ targets and results of the current release.
 =======  =======  =========  ==========================================  ==========================
 Release  Commit   Whole run  SIGNOFF PASS, checks passed                 Release run, checks passed
 =======  =======  =========  ==========================================  ==========================
-3.3      97af92e  31         rds 28, rds-7500 28, rds-deep 28            not ended, see run 31
+3.3      97af92e  31         rds 28, rds-7500 28, rds-deep 28            each of the three 29
 3.2      41951fc  29         rds 28, rds-7500 28, rds-deep 28,           rds, rds-7500, rds-deep 29,
                              rds-deep-eco2 30                            rds-deep-eco2 31
 3.1      b9dca74  27         rds 28, rds-7500 28, rds-deep 28            each of the three 29
@@ -46,7 +46,7 @@ the mends (the comparison with release 2.1 and two fault cases' sed scripts) and
 rumur, and passed when run again on the same build from commit d899a58. Release 3.3 is commit
 97af92e, which adds only the proof of one mutant survivor, run by CI there. No commit after
 672c662 changes an input of a layout stage, and run 30 built byte-identical final DEFs from
-672c662. The release runs on the same build had not ended when this was written.
+672c662. The release runs of the three on the same build gave SIGNOFF PASS with 29 checks passed each.
 
 ECO 3.2's stages (flow/eco2_stages.mk, the flow/eco2_* scripts, scripts/digest.mk and the
 rds-deep-eco2 configurations) stay in the tree for release 3.2 and run at its commit, 41951fc.

@@ -16,9 +16,9 @@ own checks of both levels       passed on the same build at commits 7634b86 and 
                                 three failures at a1eecb1 (below)
 six window runs                 PARTIAL, every item passing
 power breakdowns, idle power    passed, the fault case refused as expected
-rds, --release                  running at this commit
-rds-7500, --release             running at this commit
-rds-deep, --release             running at this commit
+rds, --release                  SIGNOFF PASS, 29 passed
+rds-7500, --release             SIGNOFF PASS, 29 passed
+rds-deep, --release             SIGNOFF PASS, 29 passed
 ==============================  ===================================================================
 
 Not in one call. The own checks of both levels stopped at a1eecb1 on checks whose inputs had
