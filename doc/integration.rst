@@ -25,7 +25,7 @@ shift      100 MHz     10 ns       both clock pins in scan shift
 One layout is signed off in both grades. core_clk enters mid-south.
 
 Every crossing between the two clocks is inside the block. Both clocks must run
-during any reset. cam_clk may stop once it has run 3 cycles after the last
+during any reset. cam_clk may stop once it has run 4 cycles after the last
 word taken, and while no live word is offered. A live stream does not return
 from a reset until cam_clk runs again.
 

@@ -387,7 +387,8 @@ last word of a line and liveN_tuser the first word of a frame. Line widths must
 be a multiple of 8 pixels. A line of an odd number of words is padded with one
 zero word and reported with LIVE_ERROR code 1 for that stream. For the pad,
 liveN_tready is low at the second cam_clk edge after the one that takes the
-line's last word. liveN_tuser is read only on the first word of a line. After
+line's last word, or at the third when it is low at the first for the pad of
+the line before. liveN_tuser is read only on the first word of a line. After
 power-up and after either reset, words are taken and discarded until one with
 liveN_tuser high, which starts a line.
 
